@@ -7,8 +7,11 @@ file, four on the south edge towards the load-store unit, and APB on the west
 edge. Every input is registered at the boundary and every output comes from a
 register. A valid/ready transfer takes place at a rising edge of ``core_clk``
 at which both valid and ready are high. Once valid is high it stays high, with
-its payload unchanged, until the transfer. Payload bits are undefined while
-valid is low.
+its payload unchanged, until the transfer, with two exceptions: a store
+request at or above a new fault element is withdrawn (see `Faults and
+restart`_), and every valid falls when the core domain enters reset. Payload
+bits are undefined while valid is low. Each ready is a register output gated
+by the domain reset.
 
 Element numbers are 6 bits. A vector is 2,048 bits, so an op holds 32
 elements of 64 bits or 64 elements of 32 bits. Addresses are 48-bit byte
@@ -48,7 +51,7 @@ Clocks, resets and test
        ``apb_clk``.
    * - ``scan_out``
      - 17
-     - Scan chain outputs. Driven low until the chains are stitched.
+     - Scan chain outputs.
 
 Each reset enters a synchronizer in its own domain (two stages with
 asynchronous assertion) followed by two further flops without asynchronous
@@ -73,7 +76,7 @@ Dispatch (``disp_``)
      - Descriptor offered.
    * - ``disp_ready``
      - 1
-     - Descriptor taken. A register output.
+     - Descriptor taken.
    * - ``disp_ctx``
      - 3
      - Context of the op.
@@ -101,9 +104,8 @@ Element *e* is active when ``disp_mask[e]`` is 1, *e* is at least
 elements are never requested and are never written back.
 
 A descriptor may be sent for a context only after the completion report of
-that context's previous op has been accepted. A descriptor can be taken while
-its context is busy with no harm, but it then waits in the intake queue (two
-entries) and holds ``disp_ready`` low once the queue is full. The descriptor
+that context's previous op has been accepted. Descriptors pass through a
+two-entry intake queue into the context's descriptor register. The descriptor
 must not be held back waiting for index or store-data beats to be taken.
 
 Block enable (APB register ``CTRL``) gates ``disp_ready`` only. Index and
@@ -121,7 +123,7 @@ Index and store-data beats (``idx_``, ``sdat_``)
      - Description
    * - ``idx_valid``, ``idx_ready``
      - 1, 1
-     - Index beat handshake. ``idx_ready`` is a register output.
+     - Index beat handshake. ``idx_ready`` is registered.
    * - ``idx_ctx``
      - 3
      - Context of the beat.
@@ -131,7 +133,7 @@ Index and store-data beats (``idx_``, ``sdat_``)
        in the low bits.
    * - ``sdat_valid``, ``sdat_ready``
      - 1, 1
-     - Store-data beat handshake. ``sdat_ready`` is a register output.
+     - Store-data beat handshake. ``sdat_ready`` is registered.
    * - ``sdat_ctx``
      - 3
      - Context of the beat.
@@ -360,8 +362,8 @@ Fill (``fill_``)
      - 42
      - Its line address.
 
-A fill wakes every replay entry waiting on its line, whether the entry was
-made before, with or up to 12 cycles after the fill. Where several entries
+A fill wakes every replay entry waiting on its line, provided that the fill
+arrives at or after the edge at which the missed request was taken. Where several entries
 are ready, the oldest is requested first. Entries waiting on one line leave
 one per cycle per pipe.
 
@@ -441,8 +443,9 @@ from element 0 for each of the eight contexts, one per cycle, and keeps
 ``disp_ready``, ``idx_ready`` and ``sdat_ready`` low for 16 cycles, so that
 stores held from before the reset are discarded and every response to a
 request from before the reset has arrived (and been dropped) before a new op
-can start. An APB access while the core domain is in reset ends with
-``apb_pslverr`` high.
+can start. An op that was in progress at a core reset is lost, with no
+writeback or report, and dispatch must send it again. An APB access while
+the core domain is in reset ends with ``apb_pslverr`` high.
 
 An APB reset alone returns the APB side of the bridge to idle. The
 configuration and the counters, which are on ``core_clk``, are kept. A write

@@ -1,0 +1,259 @@
+Celestite-GSU design review
+===========================
+
+The plan was reviewed before any design work, from the requirements and the
+plan alone, by reviewers who had no part in it. They worked concrete cases
+through the plan, recomputed its budgets and reported only faults they could
+show with a failing case. The plan was then fixed. A second review of the
+fixed plan, again from the requirements and the plan alone, gave six further
+cases, which are settled in the Interface specification. One more fault was
+found while the interface was written.
+
+Severity is high where the case gives a wrong result, loses a request or
+hangs, and medium where it misses a budget or leaves a requirement that cannot
+be tested. The last column names the testbench run, script, sign-off check or
+model that covers the case.
+
+Plan review
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 29 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - P1
+     - A load held a replay entry from select to answer, about 12 cycles, so
+       two pipes at full rate needed 24 entries. At a depth of 16 a
+       32-element gather with all hits took 20 cycles instead of 16.
+     - high
+     - Loads reserve no entry. A miss answer that finds the queue full is
+       handled as a retry.
+     - throughput (``gather_issue_cycles`` ≤ 16), qfull
+   * - P2
+     - The load response carried only the tag. The element's address was
+       only in its address bank, whose read port the select uses every
+       cycle, and reading it back delayed allocation beyond the fill
+       history.
+     - high
+     - The miss answer carries the missed line. The replay entry keeps the
+       line and the tag, and the reissue reads the address bank through the
+       select stage.
+     - protocol models, fills
+   * - P3
+     - An 8-byte element at 0x...103C spans two lines. With the first line
+       resident and the second missing, an entry keyed on the element's own
+       line never matched the fill of the second, and the context hung.
+     - high
+     - The entry waits on the line named by the miss answer. A later miss
+       on the other line parks the element again.
+     - crossing
+   * - P4
+     - A miss answer and the fill of its line were registered at the same
+       edge. The CAM held no entry yet and the 8-cycle history did not yet
+       hold the fill. A fill at the request's own edge had already left an
+       8-cycle window.
+     - high
+     - A 12-cycle fill history, which covers the request's round trip to
+       allocation, and a compare with the fill registered in the allocation
+       cycle.
+     - protocol models, fills
+   * - P5
+     - A gather on context 0 and a scatter on context 1 both needed address
+       bank 0 in one cycle, and the plan gave the banks' read ports to the
+       load pipes only.
+     - high
+     - Joint select. The store pipe claims its bank a cycle ahead, and each
+       load pipe takes the lowest eligible element in an unclaimed bank.
+     - mixed, throughput
+   * - P6
+     - Each gather's writeback took all four data-bank read ports for 8 of
+       every 16 cycles. At full load the store pipe ran at half rate, or
+       writeback starved.
+     - medium
+     - Store data is read a row at a time into a two-row buffer, which
+       takes the read ports one cycle in four (64-bit) or one in eight
+       (32-bit).
+     - workload (store-pipe use)
+   * - P7
+     - With 32-bit elements, lanes on elements 0 to 3 wrote address banks 0,
+       1, 0, 1, so address generation gave two elements a cycle, below the
+       three that full load takes.
+     - medium
+     - A fixed lane order per element width, with lane *i* writing bank *i*,
+       and an assertion that the four banks of a cycle differ.
+     - lane assertion, workload and throughput with 32-bit elements
+   * - P8
+     - Store 10 of a scatter faulted at cycle 21, when stores 11 to 22 had
+       already been sent or answered done.
+     - high
+     - The load-store unit commits a context's stores only at its taken
+       completion report and discards those at or above a squash. A store
+       at or above the fault that has not been taken is withdrawn, and the
+       squash goes in order with the requests.
+     - faults (the load-store model checks memory after completion)
+   * - P9
+     - ``core_rst_n`` fell just before an edge. The registered
+       ``disp_ready`` stayed high, dispatch counted the op as taken, and the
+       descriptor register was reset at the same edge.
+     - medium
+     - Every ready, and ``apb_pready``, is gated by its domain reset.
+     - core_reset, apb_reset
+   * - P10
+     - Trunk, unit gate, bank gate and a register-level gate with their
+       buffers came to about 390 ps at the slow corner with RVT clock cells,
+       over the 350 ps cap.
+     - medium
+     - At most two gates from the clock port to any sink, LVT clock cells,
+       and a stage budget of 335 ps.
+     - insertion-delay script, both modes
+   * - P11
+     - VDD and VSS were each placed on a 50 µm grid, offset by 25 µm. A
+       50 µm array shared by both rails has half as many bumps per rail,
+       which roughly doubles the drop.
+     - high
+     - A 50 µm checkerboard, analysed at the alignment with the highest
+       drop, and macro power of at least 1.5 mW at one access a cycle.
+     - sign-off ir
+   * - P12
+     - With the load pipe fixed by element number, a gather on one context
+       with load pipe 1 idle never completed. A mask stand-in ran the
+       per-op units at full-load rate instead.
+     - medium
+     - Per-pipe enables in ``CTRL``. With one load pipe enabled, every load
+       goes to it.
+     - partial, power-ratio script
+   * - P13
+     - The floorplan put output registers in the macro channels, which made
+       the last return to the first writeback beat six cycles, with no
+       margin.
+     - medium
+     - Only input registers in the channels. Macro outputs go straight to
+       the beat and request registers, which gives five stages.
+     - throughput (``wb_latency_cycles`` ≤ 6)
+
+Lesser points were also taken into the plan:
+
+- The APB bridge uses a four-phase handshake with each side resetting to
+  idle, because a toggle handshake turned an APB reset alone into a phantom
+  write.
+- Functional clock gates are enabled in reset.
+- A replay entry is freed when it is reissued.
+- The power ratios are taken at the typical corner.
+- The macros' hold is 55 ps after the derate.
+
+Points that the review left to the design are settled as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Point
+     - Settled in
+   * - Pin layers for the dense north-east edge
+     - M5 and M7, 55% full (the Specification, section Pins against the
+       edges)
+   * - M5 straps over the macro band against north-south nets
+     - Straps at the pitch the IR budget needs (the Specification, section
+       Floorplan)
+   * - Skid buffers behind registered readies
+     - A four-entry request queue per pipe (the Specification, section
+       Element pipeline)
+   * - Two squashes due in one cycle
+     - The lower context first, the other in the next cycle (the Interface
+       specification, section Store pipe)
+   * - Core height on a whole number of rows
+     - 408 rows, 110.16 µm (the Specification, section Floorplan)
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 29 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - S1
+     - A gather whose only active element hit at once completed while its
+       last index beats still waited in the intake FIFO. Dispatch sent the
+       context's next op, and the old beats were taken as the new op's.
+     - high
+     - An op completes, and its context is free, only after its four index
+       beats and, for a scatter, its four store-data beats have been taken.
+     - faults, protocol models
+   * - S2
+     - Scatter A on context 0 completed with a fault and its report waited
+       behind a gather's writeback. The store pipe went on to scatter B on
+       context 1, which overlapped A, and B's report was taken first. The
+       load-store unit then made A's stores visible last, so at a shared
+       address A's value, not the later B's, was final.
+     - high
+     - Scatter completion reports leave in scatter dispatch order, and
+       stores become visible at the taken report.
+     - mixed, protocol models
+   * - S3
+     - A core reset in mid-scatter left the load-store unit holding that
+       scatter's stores, and the context's next report committed them. A
+       response to a request from before the reset arrived after a new op
+       had started on its context and marked a new element done.
+     - high
+     - After release the block squashes element 0 of all eight contexts and
+       holds its intake readies low for 16 cycles.
+     - core_reset
+   * - S4
+     - With both load pipes disabled, a gather stayed active waiting for a
+       pipe. Enabling one was deferred until no context was active, which
+       never came.
+     - medium
+     - A change takes effect when no context is active, or at once for a
+       kind (load, store) with no pipe enabled in effect.
+     - registers, partial
+   * - S5
+     - A gather on context 2 and a scatter on context 3 met on one address.
+       The load could be answered before or after the store became visible,
+       and the plan gave no rule, so no test could check the loaded value.
+     - medium
+     - None in the block. The order is free by specification, and dispatch
+       must hold back an op that may overlap an active op of the other
+       kind.
+     - mixed (its dispatch model holds back overlapping ops)
+   * - S6
+     - The plan did not say which synchronizer stage drives the resets,
+       the clock-gate overrides and the ready gating. Driven from an
+       asynchronously asserted stage, a ready fell between edges while the
+       state it guarded ran on for a cycle.
+     - medium
+     - Two stages with asynchronous assertion, then two plain flops. The
+       last flop drives the synchronous resets, the clock-gate overrides and
+       the ready gating, so neighbours see only synchronous changes two to
+       four edges after the pin.
+     - core_reset, apb_reset
+
+Interface
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 29 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - I1
+     - The plan's load request carried no element size. A 4-byte element at
+       0x...103C lies in one line and an 8-byte element there spans two, so a
+       load pipe could not tell which bytes to return or whether a second
+       line was needed.
+     - high
+     - ``ldN_req_wide`` gives the element size with every load request.
+     - crossing, workload with 32-bit elements
