@@ -4,8 +4,10 @@ Celestite-GSU interface
 Celestite-GSU (top module ``celestite_gsu``) is reached through nine
 interfaces: four on the north edge towards vector dispatch and the register
 file, four on the south edge towards the load-store unit, and APB on the west
-edge. Every input is registered at the boundary and every output comes from a
-register. A valid/ready transfer takes place at a rising edge of ``core_clk``
+edge. Every input other than a ready is registered at the boundary, and every
+output comes from a register. A ready input reaches the output registers of
+its interface through a few gates, so that a registered valid can transfer in
+every cycle. A valid/ready transfer takes place at a rising edge of ``core_clk``
 at which both valid and ready are high. Once valid is high it stays high, with
 its payload unchanged, until the transfer, with two exceptions: a store
 request at or above a new fault element is withdrawn (see `Faults and
@@ -378,7 +380,9 @@ has code 15 and the element is never requested.
 Each context keeps its fault element, the lowest element that has faulted,
 and its code. A fault below the current fault element replaces both. Elements
 below the fault element still complete. Elements at or above it are no
-longer requested, leave the replay queue, and have later responses dropped.
+longer selected and have later responses dropped. A load of such an element
+that was already queued for its port may still be sent. Replay entries of such
+elements are freed without a request when they next become ready.
 A store at or above it that has not yet been taken is withdrawn, and a squash
 from the fault element is sent for a scatter. The completion report gives the
 fault element and code, and dispatch restarts the op with ``disp_start`` set
