@@ -257,3 +257,57 @@ Interface
      - high
      - ``ldN_req_wide`` gives the element size with every load request.
      - crossing, workload with 32-bit elements
+
+Protocol models
+---------------
+
+M1 was found by the message model against the Interface specification as it
+was first written. M2 to M4 are rules that the specification had left
+unstated. The models with each rule switched off give the failing case shown,
+and the Protocol models document gives the traces.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 29 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - M1
+     - A scatter on context 0 has elements 0 and 1 on one address. The store
+       of element 0 is taken, element 1 is offered while ``st_req_ready`` is
+       low, and element 0 is then answered with a fault. The handshake rule
+       kept element 1 valid until taken, which sent a store above the fault
+       element after its squash.
+     - high
+     - A store request at or above a new fault element is withdrawn, as a
+       stated exception to the handshake rule, and the squash follows.
+     - faults (``store_offer_at_fault``), message model
+   * - M2
+     - A faulted scatter's squash slipped a cycle behind a lower context's
+       squash, while its completion report was already due. The report
+       reached the load-store unit before the squash and committed a store
+       above the fault element.
+     - high
+     - A faulted scatter's report is presented only after its squash has
+       been sent.
+     - faults (``squash_before_report``), message model
+   * - M3
+     - A context faulted below a load that was still in flight, reported,
+       and was restarted. The answer of the old load then arrived and marked
+       an element of the new op done.
+     - high
+     - The report waits for every answer of the op, including the answers
+       that are dropped.
+     - faults (``fault_below_inflight_load``), message model
+   * - M4
+     - A fill arrived at the edge of the request and its miss answer came
+       eight cycles later. A history shorter than the answer time plus the
+       stages up to allocation had already lost the fill, and the entry
+       never woke.
+     - high
+     - Twelve entries of history plus the fill registered in the allocation
+       cycle, against at most ten edges from the request to allocation.
+     - fills (``fill_at_request_edge``), pipeline model
