@@ -1,0 +1,23 @@
+SYNTH_TOOL ?= gatesyn
+PNR_TOOL ?= laypnr
+EQ_TOOL ?= eqcheck
+IMAGE_TOOL ?= openroad
+
+SYNTH_EFFORT ?= medium
+SYNTH_VT ?= RVT LVT
+DONT_USE_CELLS ?= DFFHQx4_ASAP7_75t_* *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*
+
+synth_cmd = $(SYNTH_TOOL) --run-record $(REPORTS_DIR)/synth.run.json $(TOOLS_DIR)/synth.tcl
+pnr_cmd = $(PNR_TOOL) -no_init -no_splash -threads $(THREADS) -exit -log $(LOGS_DIR)/$(1).log $(FLOW_DIR)/$(1).tcl
+image_cmd = QT_QPA_PLATFORM=offscreen $(IMAGE_TOOL) -no_init -no_splash -threads $(THREADS) -exit -log $(LOGS_DIR)/image.log $(FLOW_DIR)/image.tcl
+check_cmd = CHECK_DEF=$(1) $(PNR_TOOL) -no_init -no_splash -threads $(THREADS) -exit scripts/check_floorplan.tcl
+
+EQ_LIBS = $(foreach vt,$(SYNTH_VT),$(foreach group,INVBUF SIMPLE AO OA SEQ,$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*))) \
+          $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+EQ_IGNORED = TAPCELL_ASAP7_75t_R
+export EQ_TOOL EQ_LIBS EQ_IGNORED
+
+ref_cmd = $(SYNTH_TOOL) ref --top $(DESIGN) $(addprefix --lib ,$(EQ_LIBS)) --remove-port scan_out \
+          --findings $(REPORTS_DIR)/eqcheck_findings.txt -o $(RESULTS_DIR)/equivalence/ref/reference.v $(RTL_FILES)
+counts_cmd = SYNTH_BY_MODULE=1 $(SYNTH_TOOL) $(TOOLS_DIR)/synth.tcl
+equivalence_cmd = $(TOOLS_DIR)/eqcheck.sh $(1) $(2)
