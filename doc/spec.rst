@@ -665,17 +665,28 @@ The macro clock pins arrive about 75 ps earlier than the registers.
 Replay depth
 ~~~~~~~~~~~~
 
-The depth sets the logic size most. A replay entry costs about 220 cells
-(the line, tag and state flops, its share of the age matrix, a 42-bit
-compare and its part of the oldest-ready select), and the fill history with
-its allocation compares about 2,100 cells that do not depend on the depth.
-The unit is then about 5,600 cells at 16 entries, 9,000 at 32 and 12,700 at
-48, and the block about 44,600 to 51,700 cells. The depth is set after the
-trial synthesis, in steps of eight entries (one bank gate each), to the value
-between 16 and 48 that brings the block nearest 48,000 cells.
+The depth sets the logic size most. The plan took a replay entry at about
+220 cells. The trial syntheses at the slow corner, with every register kept,
+measured about 590 cells an entry: the 42-bit line compare, the entry's row
+and column of the age matrix, its share of the oldest-ready select and the
+allocation compare against the fill history.
 
-**Depth chosen: entered from the first synthesis run.** Until then
-``REPLAY_DEPTH`` is 32.
+=====  ======  =====================
+Depth  Cells   Area (µm\ :sup:`2`)
+=====  ======  =====================
+16     47,266  8,989
+17     47,376  9,036
+18     49,101  9,173
+24     52,333  9,574
+32     56,698  10,123
+=====  ======  =====================
+
+The depth is kept to whole groups of eight entries, one clock gate each. Of
+those, 16 brings the block nearest 48,000 cells, so ``REPLAY_DEPTH`` is 16.
+A depth of 17 would come 110 cells nearer at the cost of a group gate for a
+single entry. Hit throughput does not depend on the depth, because loads
+reserve no entry. The unit estimates of `Units`_ are the plan's, and the
+measured split is recorded with the runs.
 
 Verification
 ------------

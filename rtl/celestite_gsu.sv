@@ -1,5 +1,5 @@
 module celestite_gsu #(
-  parameter int REPLAY_DEPTH = 32
+  parameter int REPLAY_DEPTH = 16
 ) (
   input  logic         core_clk,
   input  logic         core_rst_n,
