@@ -426,7 +426,8 @@ Clock gating
 ------------
 
 Clock gates are ICG cells behind ``gsu_clock_gate``. The test enable of
-every gate is ``scan_en``, and every functional gate is enabled while its
+every register gate is ``scan_en`` (the macro-port gates are described under
+`Test`_), and every functional gate is enabled while its
 domain is in reset (the enable is ORed with the inverted domain reset).
 
 - Unit gates sit at each unit's root and are enabled while the unit has
@@ -451,17 +452,19 @@ The block has full scan with SDFH flops, in sixteen chains on ``core_clk``
 and one on ``apb_clk``, stitched by placement after the first global placement.
 With about 12,100 flops on ``core_clk`` (estimate, see below), a chain holds
 about 760 flops and a shift load takes about 7.6 µs at 100 MHz. ``scan_en``
-is the shift enable and the test enable of every clock gate, so every gate
-passes the clock during shift. The reset synchronizers are bypassed by
+is the shift enable and the test enable of every register clock gate, so
+those gates pass the clock during shift. The reset synchronizers are bypassed by
 ``test_mode``, which gives the tester direct control of both domain resets.
 The asynchronous stages of the reset synchronizers are not scan flops and
 are left off the chains.
 
 A chain never ends on the first stage of a synchronizer, because that flop
-must drive nothing but the second stage. While ``scan_en`` is high the SRAM
-wrappers hold the macros' read and write enables low. The macro clocks run
-during shift, and without this the macros would read and write at random
-addresses, and a read and a write of one row at one edge would be possible.
+must drive nothing but the second stage. The macro-port gates inside the
+SRAM wrappers are the exception to the rule above: their test enable is tied
+low and ``scan_en`` closes them, so the macro clocks stop during shift. The
+enable registers hold shifted data then, and an open gate would read and
+write the macros at random, including a read and a write of one row at one
+edge.
 
 Floorplan
 ---------
