@@ -23,12 +23,28 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 1.25, "target_ns": 1.25},
-    {"port": "apb_clk", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "core_clk",
+      "period_ns": 1.25,
+      "target_ns": 1.25
+    },
+    {
+      "port": "apb_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "apb_rst_n", "active": "low", "sync": false}
+    {
+      "port": "apb_rst_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "gsu_tb",
@@ -38,8 +54,8 @@
       "rtl/models/fakeregfile_64x64.sv",
       "tb/gsu_tb_pkg.sv",
       "tb/gsu_op.sv",
-      "tb/gsu_ref_model.sv",
       "tb/gsu_lsu_model.sv",
+      "tb/gsu_ref_model.sv",
       "tb/gsu_tb.sv"
     ],
     "inc": [],
@@ -48,24 +64,38 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload +seed=1",
-      "+test=throughput +seed=2",
-      "+test=idle +seed=3",
-      "+test=partial +seed=4",
-      "+test=faults +seed=5",
-      "+test=crossing +seed=6",
-      "+test=qfull +seed=7",
-      "+test=mixed +seed=8",
-      "+test=core_reset +seed=9",
-      "+test=apb_reset +seed=10",
-      "+test=fills +seed=11",
-      "+test=registers +seed=12"
+      "+test=throughput +seed=1",
+      "+test=idle +seed=1",
+      "+test=partial +seed=1",
+      "+test=faults +seed=1",
+      "+test=crossing +seed=1",
+      "+test=qfull +seed=1",
+      "+test=mixed +seed=1",
+      "+test=core_reset +seed=1",
+      "+test=apb_reset +seed=1",
+      "+test=fills +seed=1",
+      "+test=registers +seed=1"
     ]
   },
   "spec": "doc/spec.rst",
   "model": "tb/gsu_ref_model.sv",
-  "macros": ["fakeregfile_128x64", "fakeregfile_64x64"],
+  "macros": [
+    "fakeregfile_128x64",
+    "fakeregfile_64x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "Makefile", "sdc": ["constraints/celestite_gsu.sdc"]},
-  "goal": {"figure": "bench_gather_issue_cycles", "claimed": 16},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/celestite_gsu.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_gather_issue_cycles",
+    "claimed": 16
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -197,7 +197,10 @@ Writeback and completion (``wb_``, ``cmp_``)
      - 4
      - Its fault code. 0 without a fault.
 
-A gather sends eight beats, 0 to 7, even where none of a beat's bytes is
+A gather is complete when every active element below its fault element is
+done, every request it issued has been answered and its four index beats
+have been taken; a scatter also needs its four store-data beats. A gather
+then sends eight beats, 0 to 7, even where none of a beat's bytes is
 enabled, and then its completion report. No other op's beat comes between
 them, and the report is presented only after beat 7 has been taken. A 32-bit
 element *e* occupies bytes 4e to 4e+3 and a 64-bit element bytes 8e to 8e+7.
@@ -381,7 +384,9 @@ Each context keeps its fault element, the lowest element that has faulted,
 and its code. A fault below the current fault element replaces both. Elements
 below the fault element still complete. Elements at or above it are no
 longer selected and have later responses dropped. A load of such an element
-that was already queued for its port may still be sent. Replay entries of such
+that was already selected or queued for its port may still be sent, up to the
+seventh edge after the fault response. A pending load request at or above a
+known fault may also be withdrawn. Replay entries of such
 elements are freed without a request when they next become ready.
 A store at or above it that has not yet been taken is withdrawn, and a squash
 from the fault element is sent for a scatter. The completion report gives the
@@ -441,15 +446,17 @@ Resets
 ------
 
 A core reset alone clears every context, the intake queues, the replay queue,
-the configuration registers and the counters. Every ready on ``core_clk`` is
-low while the core domain is in reset. After release, the block sends a squash
-from element 0 for each of the eight contexts, one per cycle, and keeps
+the configuration registers and the counters. Every ready and every valid on
+``core_clk`` is low while the core domain is in reset. After release, the
+block sends a squash from element 0 for each of the eight contexts, in
+ascending order of context, one per cycle, and keeps
 ``disp_ready``, ``idx_ready`` and ``sdat_ready`` low for 16 cycles, so that
 stores held from before the reset are discarded and every response to a
 request from before the reset has arrived (and been dropped) before a new op
 can start. An op that was in progress at a core reset is lost, with no
 writeback or report, and dispatch must send it again. An APB access while
-the core domain is in reset ends with ``apb_pslverr`` high.
+the core domain is in reset ends with ``apb_pslverr`` high. An access that
+starts within a few ``apb_clk`` cycles of the release may end either way.
 
 An APB reset alone returns the APB side of the bridge to idle. The
 configuration and the counters, which are on ``core_clk``, are kept. A write
@@ -476,8 +483,8 @@ APB (``apb_p*``)
      - Write and read data.
    * - ``apb_pready``
      - 1
-     - Access complete. Low for at least several ``apb_clk`` cycles of every
-       access, while the request crosses to ``core_clk`` and back.
+     - Access complete. Every access has at least two wait cycles, while the
+       request crosses to ``core_clk`` and back.
    * - ``apb_pslverr``
      - 1
      - Error, with ``apb_pready``: unmapped address, or core domain in reset.
@@ -496,13 +503,15 @@ APB (``apb_p*``)
      - RW
      - 0x0000000F
      - [0] block enable, [1] load pipe 0 enable, [2] load pipe 1 enable,
-       [3] store pipe enable
+       [3] store pipe enable. Bits 31:4 read as 0.
    * - 0x004
      - ``STATUS``
      - RO
-     - 0x00000000
+     - 0x0000000E
      - [0] some context active, [1] load pipe 0, [2] load pipe 1 and [3]
-       store pipe enabled in effect, [15:8] active contexts
+       store pipe enabled in effect, [15:8] active contexts. The enables in
+       effect are 0 in the first cycle after reset and follow ``CTRL`` from
+       the next.
    * - 0x008
      - ``FAULT``
      - RO, W1C
@@ -552,5 +561,9 @@ APB (``apb_p*``)
      - Fault responses and address faults
 
 Counters are 32 bits and wrap. RC means that a read returns the count and a
-write of any value clears it. A write to ``STATUS`` is ignored. Any other
+write of any value clears it. Events are counted one cycle after they happen,
+and an event at the edge of a clearing write is kept. ``CNT_MISS`` counts
+every miss response, also one that is dropped or handled as a retry.
+``CNT_FAULT`` counts every fault response and the address faults of active
+elements. A write to ``STATUS`` is ignored. Any other
 offset ends with ``apb_pslverr`` high, and a read there returns 0.
