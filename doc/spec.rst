@@ -182,6 +182,14 @@ is present, it is not issued, done or faulted, and it lies below its
 context's fault element. An element with an address fault is marked faulted
 by address generation and is never eligible.
 
+A context whose miss answer finds the replay queue full gives way in the
+context choice until a replay entry is freed. While some context that has not
+given way has an eligible element for a pipe, the round-robin passes over the
+contexts that gave way, and a context that gave way is never kept from one
+cycle to the next. Without this rule the retried misses of a few contexts
+take every load slot while the queue is full, and a gather that would hit
+waits for the first fill.
+
 The select registers the bank read address and enable, which drive the macro
 pins with no logic between, and the bank's read clock gate takes its enable
 from the same register. The issued bit is set in the select cycle and
@@ -227,8 +235,9 @@ misses again and parks again, which costs one request but loses none.
 
 Full queue. Loads reserve no entry. A miss answer that finds no free entry is
 handled as a retry. The issued bit is cleared and the element is selected
-again later. Hit throughput is therefore independent of the depth, and only
-throughput under misses follows from it.
+again later, after the contexts that can issue (see `Issue`_). Hit
+throughput is therefore independent of the depth, and only throughput under
+misses follows from it.
 
 Entries whose element is at or above its context's fault element are
 dropped in the cycle after the fault element is lowered. The message and

@@ -29,6 +29,10 @@ module gsu_issue
   input  logic [1:0][3:0]   replay_row,
   output logic [1:0]        replay_take,
 
+  input  logic [1:0]        miss_valid,
+  input  logic [1:0]        miss_accept,
+  input  logic [1:0][2:0]   miss_ctx,
+
   output logic [2:0]        select_valid,
   output logic [2:0][2:0]   select_ctx,
   output logic [2:0][5:0]   select_elem,
@@ -144,6 +148,18 @@ module gsu_issue
 
   assign store_fire = store_next_valid & store_next_addressed & |slot_ready & store_credit & st_enable;
 
+  // A context whose miss found the replay queue full gives way in the context choice until an
+  // entry is freed, because its retried elements would otherwise take every load slot.
+  logic [7:0] backoff;
+
+  always_ff @(posedge unit_clk)
+    if (!rst_n || |replay_take)
+      backoff <= '0;
+    else
+      for (int p = 0; p < 2; p++)
+        if (miss_valid[p] && !miss_accept[p])
+          backoff[miss_ctx[p]] <= 1'b1;
+
   // load pipes take a replay entry first, else the lowest eligible element of the chosen context
   logic [1:0]       chosen_valid;
   logic [1:0][2:0]  chosen_ctx;
@@ -159,6 +175,7 @@ module gsu_issue
   logic [1:0][1:0]  load_bank;
   logic [1:0][6:0]  load_row;
   logic [1:0][7:0]  any_for_pipe;
+  logic [1:0][7:0]  choice;
 
   for (genvar p = 0; p < 2; p++) begin : g_load
     logic [2:0]  ctx;
@@ -193,21 +210,24 @@ module gsu_issue
     assign load_bank[p] = replay_go[p] ? replay_bank[p] : address_bank(wide, new_elem[p][2:0]);
     assign load_row[p] = replay_go[p] ? {rctx, replay_row[p]} : {ctx, address_row(wide, new_elem[p][5:1])};
 
-    // next chosen context, kept while it has work, else round robin
+    // The chosen context is kept while it has work, else the next is taken round robin. A context
+    // that gives way is never kept and is taken only when no other context has work.
     for (genvar c = 0; c < 8; c++) begin : g_any
       assign any_for_pipe[p][c] = |(load_eligible[c]
                                 & pipe_elements(1'(p), context_wide[c], load_both, load_pipe_enable[p]));
     end
 
+    assign choice[p] = any_for_pipe[p] & ~(backoff & {8{|(any_for_pipe[p] & ~backoff)}});
+
     always_ff @(posedge unit_clk)
       if (!rst_n) begin
         chosen_valid[p] <= 1'b0;
         chosen_ctx[p] <= '0;
-      end else if (!(chosen_valid[p] && any_for_pipe[p][ctx])) begin
+      end else if (!(chosen_valid[p] && any_for_pipe[p][ctx] && !backoff[ctx])) begin
         logic [15:0] rotated;
         logic [2:0]  offset;
         logic        found;
-        rotated = {any_for_pipe[p], any_for_pipe[p]} >> (ctx + 3'd1);
+        rotated = {choice[p], choice[p]} >> (ctx + 3'd1);
         offset = '0;
         found = 1'b0;
         for (int k = 7; k >= 0; k--)
@@ -472,8 +492,10 @@ module gsu_issue
   assign row_request = store_next_valid & (need_current | need_following) & target_written & |slot_usable;
   assign row_addr = {store_next_ctx, target_row};
 
+  // The buffer is emptied, fetches in flight included, whenever the store pipe has no next
+  // element. That happens between any two scatters, so a row is never used by a later op.
   always_ff @(posedge unit_clk)
-    if (!rst_n) begin
+    if (!rst_n || !store_next_valid) begin
       slot_valid <= '0;
       slot_pending <= '0;
       fetch_valid <= '0;
