@@ -239,8 +239,11 @@ again later, after the contexts that can issue (see `Issue`_). Hit
 throughput is therefore independent of the depth, and only throughput under
 misses follows from it.
 
-Entries whose element is at or above its context's fault element are
-dropped in the cycle after the fault element is lowered. The message and
+An entry whose element is at or above its context's fault element is freed
+without a request when it next becomes ready, that is, after the fill of its
+line. The context's report waits until then. Dropping such entries at once
+would need a compare of every entry against its context's fault element, about
+1,900 cells at 16 entries. The message and
 pipeline rules of this section are model-checked. The models, their sizes and
 what they leave out are described in the Protocol models document.
 
@@ -310,7 +313,8 @@ fault code. A fault response, or an address fault (code 15) from address
 generation, lowers the fault element to the faulting element when it is
 lower and takes its code. From the cycle after, elements below the fault
 element still issue and complete, and elements at or above it are no longer
-selected, their replay entries are dropped and their responses are dropped.
+selected, their replay entries are freed when they next become ready, and
+their responses are dropped.
 For a scatter, a store at or above the fault element that waits in the
 request register or its skid registers is withdrawn, and a squash with the
 context and the fault element is sent. A later, lower fault sends another
