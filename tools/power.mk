@@ -1,0 +1,13 @@
+POWER_DIR ?= /var/cache/celestite/power
+POWER_THREADS := 3
+POWER_TIMEOUT := 1800
+
+# gate-level run of the bench from X: netlist $(1), plusargs $(2); the cell models come from checks.mk
+# the bench holds scan_en and test_mode at 0, and activity_dump writes nothing unless +activity_file is given
+power_sim_cmd = timeout $(POWER_TIMEOUT) $(SIM_TOOL) sim --threads $(POWER_THREADS) --timescale 1ns/1ps -nospecify \
+  -v $(CELL_MODELS) $(1) $(BENCH_FILES) tests/power/activity_dump.sv --top gsu_tb --top activity_dump $(2)
+
+# standard-cell power by window: database $(1), activity folder $(2), idle and partial limits $(3) and $(4) in percent
+power_ratio_cmd = POWER_DB=$(1) POWER_SPEF=$(POWER_SPEF) POWER_ACTIVITY=$(2) POWER_WORK=$(POWER_DIR)/work \
+  IDLE_LIMIT_PCT=$(3) PARTIAL_LIMIT_PCT=$(4) \
+  timeout $(POWER_TIMEOUT) $(PNR_TOOL) -no_init -no_splash -threads $(POWER_THREADS) -exit scripts/check_power_ratio.tcl
