@@ -225,6 +225,7 @@ module celestite_gsu #(
   gsu_addr_gen u_addr_gen (
     .clk              (core_clk),
     .rst_n            (core_rst),
+    .test_enable      (scan_en),
     .beat_valid       (beat_valid),
     .beat_ready       (beat_ready),
     .beat_ctx         (beat_ctx),
@@ -506,6 +507,7 @@ module celestite_gsu #(
     .store_beat_num    (store_beat_num),
     .store_beat_data   (store_beat_data),
     .store_beat_pop    (store_beat_pop),
+    .request_taken     (issue_taken),
     .dbank_write_enable(dbank_write_enable),
     .dbank_write_addr  (dbank_write_addr),
     .dbank_write_data  (dbank_write_data),
@@ -647,6 +649,7 @@ module celestite_gsu #(
     .test_mode       (test_mode),
     .core_clk        (core_clk),
     .core_rst_n      (core_rst),
+    .test_enable     (scan_en),
     .any_active      (any_active),
     .active_contexts (context_active),
     .block_enable    (block_enable),

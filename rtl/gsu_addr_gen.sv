@@ -1,6 +1,7 @@
 module gsu_addr_gen (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             test_enable,
   input  logic             beat_valid,
   output logic             beat_ready,
   input  logic [2:0]       beat_ctx,
@@ -46,12 +47,30 @@ module gsu_addr_gen (
   logic         write_wide;
   logic [6:0]   write_row;
 
+  // unit clock
+  logic unit_clk;
+  logic held_clk;
+
+  gsu_clock_gate u_unit_gate (
+    .clk        (clk),
+    .enable     (beat_valid | busy | shift_valid | write_valid | !rst_n),
+    .test_enable(test_enable),
+    .gated_clk  (unit_clk)
+  );
+
   // beat hold register, two groups of four lanes for 64-bit indices and four for 32-bit
   assign last_group = busy && (held_wide ? group[0] : (group == 2'd3));
   assign beat_ready = !busy || last_group;
   assign take = beat_valid && beat_ready;
 
-  always_ff @(posedge clk) begin
+  gsu_clock_gate u_held_gate (
+    .clk        (unit_clk),
+    .enable     (take | !rst_n),
+    .test_enable(test_enable),
+    .gated_clk  (held_clk)
+  );
+
+  always_ff @(posedge unit_clk) begin
     if (!rst_n) begin
       busy <= 1'b0;
       group <= 2'd0;
@@ -65,7 +84,7 @@ module gsu_addr_gen (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge held_clk) begin
     if (take) begin
       held_data <= beat_data;
       held_ctx <= beat_ctx;
@@ -77,7 +96,7 @@ module gsu_addr_gen (
   end
 
   // select, extend and scale stage
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (!rst_n) begin
       shift_valid <= 1'b0;
     end else begin
@@ -85,7 +104,7 @@ module gsu_addr_gen (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (busy) begin
       shift_ctx <= held_ctx;
       shift_num <= held_num;
@@ -104,7 +123,7 @@ module gsu_addr_gen (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (!rst_n) begin
       write_valid <= 1'b0;
     end else begin
@@ -112,7 +131,7 @@ module gsu_addr_gen (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (shift_valid) begin
       write_ctx <= shift_ctx;
       write_num <= shift_num;
@@ -128,7 +147,7 @@ module gsu_addr_gen (
     gsu_addr_lane #(
       .LANE (lane)
     ) u_lane (
-      .clk        (clk),
+      .clk        (unit_clk),
       .shift_load (busy),
       .beat_data  (held_data),
       .group      (group),
@@ -157,17 +176,17 @@ module gsu_addr_gen (
     end
 
     // each lane writes its own bank, and the row of its element
-    assert property (@(posedge clk) disable iff (!rst_n)
+    assert property (@(posedge unit_clk) disable iff (!rst_n)
         write_valid |-> (bank_of(lane_elem[lane][2:0], write_wide) == LaneBits))
       else $error("lane %0d element %0d is not in its bank", lane, lane_elem[lane]);
 
-    assert property (@(posedge clk) disable iff (!rst_n)
+    assert property (@(posedge unit_clk) disable iff (!rst_n)
         write_valid |-> (row_of(write_ctx, lane_elem[lane][5:1], write_wide) == write_row))
       else $error("lane %0d element %0d has the wrong row", lane, lane_elem[lane]);
   end
 
   // the four banks written in one cycle are different
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge unit_clk) disable iff (!rst_n)
       write_valid |-> distinct_banks(lane_elem, write_wide))
     else $error("two lanes write one address bank");
 

@@ -13,6 +13,7 @@ module gsu_apb (
   input  logic        test_mode,
   input  logic        core_clk,
   input  logic        core_rst_n,
+  input  logic        test_enable,
   input  logic        any_active,
   input  logic [7:0]  active_contexts,
   output logic        block_enable,
@@ -66,6 +67,7 @@ module gsu_apb (
   gsu_apb_regs u_regs (
     .clk             (core_clk),
     .rst_n           (core_rst_n),
+    .test_enable     (test_enable),
     .request         (request),
     .request_addr    (request_addr),
     .request_write   (request_write),

@@ -1,6 +1,7 @@
 module gsu_apb_regs (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_enable,
   input  logic        request,
   input  logic [9:0]  request_addr,
   input  logic        request_write,
@@ -73,9 +74,34 @@ module gsu_apb_regs (
     .sync_out (request_sync)
   );
 
+  // clocks of the access, event and counter registers
+  logic access_clk;
+  logic event_clk;
+  logic event_seen;
+  logic counter_write;
+
+  gsu_clock_gate u_access_gate (
+    .clk        (clk),
+    .enable     (request_sync | (state != Idle) | !rst_n),
+    .test_enable(test_enable),
+    .gated_clk  (access_clk)
+  );
+
+  assign event_seen = event_cmp_taken | event_ld0_taken | event_ld1_taken | event_st_taken
+                    | (|event_miss) | (|event_retry) | (|event_replay) | (|event_fault);
+
+  gsu_clock_gate u_event_gate (
+    .clk        (clk),
+    .enable     (event_seen | (|increment) | cmp_fault | access | !rst_n),
+    .test_enable(test_enable),
+    .gated_clk  (event_clk)
+  );
+
+  assign counter_write = access & access_write;
+
   // four-phase handshake; after a reset a request from before it is let fall unserved,
   // because the apb side has answered it with an error
-  always_ff @(posedge clk) begin
+  always_ff @(posedge access_clk) begin
     if (!rst_n) begin
       state <= Releasing;
       acknowledge <= 1'b0;
@@ -101,7 +127,7 @@ module gsu_apb_regs (
   end
 
   // request payload, taken once the request is seen
-  always_ff @(posedge clk) begin
+  always_ff @(posedge access_clk) begin
     if (state == Idle && request_sync) begin
       access_addr <= request_addr;
       access_write <= request_write;
@@ -139,7 +165,7 @@ module gsu_apb_regs (
   end
 
   // response, held while acknowledge is high
-  always_ff @(posedge clk) begin
+  always_ff @(posedge access_clk) begin
     if (access) begin
       response_data <= read_value;
       response_error <= read_error;
@@ -147,7 +173,7 @@ module gsu_apb_regs (
   end
 
   // control register
-  always_ff @(posedge clk) begin
+  always_ff @(posedge access_clk) begin
     if (!rst_n) begin
       ctrl <= 4'hf;
     end else if (write_ctrl) begin
@@ -178,7 +204,7 @@ module gsu_apb_regs (
   assign st_enable = in_effect[2];
 
   // events, registered once on their way across the block
-  always_ff @(posedge clk) begin
+  always_ff @(posedge event_clk) begin
     if (!rst_n) begin
       cmp_fault <= 1'b0;
       increment <= '0;
@@ -195,7 +221,7 @@ module gsu_apb_regs (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge event_clk) begin
     if (event_cmp_taken) begin
       cmp_ctx <= event_cmp_ctx;
       cmp_elem <= event_cmp_elem;
@@ -204,7 +230,7 @@ module gsu_apb_regs (
   end
 
   // first faulting report since the last clear; a report at the clearing edge is kept
-  always_ff @(posedge clk) begin
+  always_ff @(posedge event_clk) begin
     if (!rst_n) begin
       fault_status <= '0;
     end else if (cmp_fault && (!fault_status[0] || clear_fault)) begin
@@ -216,15 +242,27 @@ module gsu_apb_regs (
 
   // counters; a write clears, and the events of that cycle are still counted
   for (genvar index = 0; index < CounterCount; index++) begin : g_counter
-    always_ff @(posedge clk) begin
+    logic        counter_clk;
+    logic [31:0] count;
+
+    gsu_clock_gate u_gate (
+      .clk        (clk),
+      .enable     ((|increment[index]) | counter_write | !rst_n),
+      .test_enable(test_enable),
+      .gated_clk  (counter_clk)
+    );
+
+    always_ff @(posedge counter_clk) begin
       if (!rst_n) begin
-        counter[index] <= '0;
+        count <= '0;
       end else if (clear_counter[index]) begin
-        counter[index] <= 32'(increment[index]);
+        count <= 32'(increment[index]);
       end else begin
-        counter[index] <= counter[index] + 32'(increment[index]);
+        count <= count + 32'(increment[index]);
       end
     end
+
+    assign counter[index] = count;
   end
 
 endmodule

@@ -148,6 +148,26 @@ module gsu_issue
 
   assign store_fire = store_next_valid & store_next_addressed & |slot_ready & store_credit & st_enable;
 
+  // store pipe clock, while a scatter is being issued or its requests and rows are in flight
+  logic         store_clk;
+  logic         store_busy;
+  stage_t [2:0] stage_read;
+  stage_t [2:0] stage_data;
+  logic [2:0]   queue_occupied;
+  logic [1:0]   fetch_valid;
+  logic [1:0]   slot_valid;
+  logic [1:0]   slot_pending;
+
+  assign store_busy = scatter_valid | store_next_valid | stage_read[2].valid | stage_data[2].valid
+                    | queue_occupied[2] | (|fetch_valid) | (|slot_valid) | (|slot_pending);
+
+  gsu_clock_gate u_store_gate (
+    .clk        (unit_clk),
+    .enable     (store_busy | !rst_n),
+    .test_enable(test_enable),
+    .gated_clk  (store_clk)
+  );
+
   // A context whose miss found the replay queue full gives way in the context choice until an
   // entry is freed, because its retried elements would otherwise take every load slot.
   logic [7:0] backoff;
@@ -274,8 +294,6 @@ module gsu_issue
         abank_read_addr[b] <= load_row[1];
 
   // bank read and data stages
-  stage_t [2:0] stage_read;
-  stage_t [2:0] stage_data;
   logic [63:0]  store_read_data;
   logic [63:0]  store_stage_data;
 
@@ -292,7 +310,7 @@ module gsu_issue
       stage_data <= stage_read;
     end
 
-  always_ff @(posedge unit_clk) begin
+  always_ff @(posedge store_clk) begin
     store_read_data <= store_data;
     store_stage_data <= store_read_data;
   end
@@ -335,8 +353,17 @@ module gsu_issue
     logic        load_from_spill;
     /* verilator lint_on UNUSEDSIGNAL */
 
-    gsu_issue_queue #(.WIDTH(60)) u_queue (
+    logic queue_clk;
+
+    gsu_clock_gate u_gate (
       .clk        (unit_clk),
+      .enable     (stage_data[p].valid | queue_occupied[p] | !rst_n),
+      .test_enable(test_enable),
+      .gated_clk  (queue_clk)
+    );
+
+    gsu_issue_queue #(.WIDTH(60)) u_queue (
+      .clk        (queue_clk),
       .rst_n      (rst_n),
       .push_valid (stage_data[p].valid),
       .push_data  (arriving[p]),
@@ -347,6 +374,7 @@ module gsu_issue
       .head_drop  (1'b0),
       .spill_data (spill_bits),
       .spill_drop (1'b0),
+      .occupied       (queue_occupied[p]),
       .count_next     (queue_count_next[p]),
       .head_dropped   (head_dropped),
       .load_dropped   (load_dropped),
@@ -369,7 +397,7 @@ module gsu_issue
   assign store_head_drop = at_fault(fault_valid, fault_elem, head[2].ctx, head[2].elem);
 
   gsu_issue_queue #(.WIDTH(124)) u_store_queue (
-    .clk        (unit_clk),
+    .clk        (store_clk),
     .rst_n      (rst_n),
     .push_valid (stage_data[2].valid),
     .push_data  ({arriving[2], store_stage_data}),
@@ -380,6 +408,7 @@ module gsu_issue
     .head_drop  (store_head_drop),
     .spill_data ({store_spill, store_spill_data}),
     .spill_drop (store_spill_drop),
+    .occupied       (queue_occupied[2]),
     .count_next     (queue_count_next[2]),
     .head_dropped   (kill_valid[0]),
     .load_dropped   (kill_valid[1]),
@@ -427,7 +456,7 @@ module gsu_issue
   assign event_replay = 2'(head_taken[0] & head[0].replay) + 2'(head_taken[1] & head[1].replay);
 
   // next store, the lowest element of the scatter not yet issued
-  always_ff @(posedge unit_clk)
+  always_ff @(posedge store_clk)
     if (!rst_n) begin
       store_next_valid <= 1'b0;
       store_next_addressed <= 1'b0;
@@ -456,8 +485,6 @@ module gsu_issue
     end
 
   // store-data buffer of two rows across the four data banks
-  logic [1:0]        slot_valid;
-  logic [1:0]        slot_pending;
   logic [1:0][2:0]   slot_ctx;
   logic [1:0][2:0]   slot_row;
   logic [1:0][255:0] slot_data;
@@ -470,7 +497,6 @@ module gsu_issue
   logic [2:0]        target_row;
   logic              target_written;
   logic              victim;
-  logic [1:0]        fetch_valid;
   logic [1:0]        fetch_slot;
 
   assign following_row = store_next_data_row + 3'd1;
@@ -494,7 +520,7 @@ module gsu_issue
 
   // The buffer is emptied, fetches in flight included, whenever the store pipe has no next
   // element. That happens between any two scatters, so a row is never used by a later op.
-  always_ff @(posedge unit_clk)
+  always_ff @(posedge store_clk)
     if (!rst_n || !store_next_valid) begin
       slot_valid <= '0;
       slot_pending <= '0;
@@ -511,7 +537,7 @@ module gsu_issue
       end
     end
 
-  always_ff @(posedge unit_clk) begin
+  always_ff @(posedge store_clk) begin
     fetch_slot <= {fetch_slot[0], victim};
     if (row_grant) begin
       slot_ctx[victim] <= store_next_ctx;

@@ -16,6 +16,7 @@ module gsu_issue_queue #(
   output logic [WIDTH-1:0] spill_data,
   input  logic             spill_drop,
 
+  output logic             occupied,
   output logic [2:0]       count_next,
   output logic             head_dropped,
   output logic             load_dropped,
@@ -46,6 +47,7 @@ module gsu_issue_queue #(
       head_valid_next = head_valid & !head_free;
   end
 
+  assign occupied = head_valid | (spill_count != 2'd0);
   assign spill_count_next = spill_count + 2'(spill_write) - 2'(from_spill);
   assign count_next = 3'(head_valid_next) + 3'(spill_count_next);
   assign head_dropped = head_valid & head_drop & !head_taken;

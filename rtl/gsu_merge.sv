@@ -55,6 +55,8 @@ module gsu_merge
   input  logic [511:0]     store_beat_data,
   output logic             store_beat_pop,
 
+  input  logic [2:0]       request_taken,
+
   output logic [3:0]       dbank_write_enable,
   output logic [3:0][5:0]  dbank_write_addr,
   output logic [3:0][63:0] dbank_write_data,
@@ -91,6 +93,7 @@ module gsu_merge
 
   // response input registers, store status 1 taken as a fault
   logic [2:0]      rsp_valid;
+  response_t [2:0] rsp_in;
   response_t [2:0] rsp;
 
   always_ff @(posedge unit_clk)
@@ -99,11 +102,39 @@ module gsu_merge
     else
       rsp_valid <= {st_rsp_valid, ld1_rsp_valid, ld0_rsp_valid};
 
-  always_ff @(posedge unit_clk) begin
-    rsp[0] <= '{ctx: ld0_rsp_ctx, elem: ld0_rsp_elem, status: ld0_rsp_status, data: ld0_rsp_data, code: ld0_rsp_code};
-    rsp[1] <= '{ctx: ld1_rsp_ctx, elem: ld1_rsp_elem, status: ld1_rsp_status, data: ld1_rsp_data, code: ld1_rsp_code};
-    rsp[2] <= '{ctx: st_rsp_ctx, elem: st_rsp_elem, status: st_rsp_status ? LOAD_FAULT : LOAD_HIT,
-                data: 64'd0, code: st_rsp_code};
+  assign rsp_in[0] = '{ctx: ld0_rsp_ctx, elem: ld0_rsp_elem, status: ld0_rsp_status, data: ld0_rsp_data,
+                       code: ld0_rsp_code};
+  assign rsp_in[1] = '{ctx: ld1_rsp_ctx, elem: ld1_rsp_elem, status: ld1_rsp_status, data: ld1_rsp_data,
+                       code: ld1_rsp_code};
+  assign rsp_in[2] = '{ctx: st_rsp_ctx, elem: st_rsp_elem, status: st_rsp_status ? LOAD_FAULT : LOAD_HIT,
+                       data: 64'd0, code: st_rsp_code};
+
+  // Each pipe's payload register is clocked for eight cycles after a request is taken, the latest
+  // an answer can come. The window also opens at reset, for answers to requests from before it.
+  logic [2:0][3:0] answer_window;
+
+  always_ff @(posedge unit_clk)
+    for (int k = 0; k < 3; k++)
+      if (!rst_n || request_taken[k])
+        answer_window[k] <= 4'd8;
+      else if (answer_window[k] != 4'd0)
+        answer_window[k] <= answer_window[k] - 4'd1;
+
+  for (genvar k = 0; k < 3; k++) begin : g_response
+    logic      response_clk;
+    response_t payload;
+
+    gsu_clock_gate u_gate (
+      .clk        (unit_clk),
+      .enable     ((answer_window[k] != 4'd0) | !rst_n),
+      .test_enable(test_enable),
+      .gated_clk  (response_clk)
+    );
+
+    always_ff @(posedge response_clk)
+      payload <= rsp_in[k];
+
+    assign rsp[k] = payload;
   end
 
   // A response counts against its context while that context is active, and acts only when
@@ -188,21 +219,45 @@ module gsu_merge
       for (int b = 0; b < 4; b++)
         dbank_write_enable[b] <= |return_use[b] | word_write[b] | word_write[b+4];
 
-  always_ff @(posedge unit_clk)
-    for (int b = 0; b < 4; b++)
+  // The bank write registers are clocked for a response that may return to the bank, or a store-data
+  // beat. The enable takes the bank from the element alone, for both widths, to stay short.
+  for (genvar b = 0; b < 4; b++) begin : g_write
+    logic [1:0]  return_maybe;
+    logic        write_clk;
+    logic [5:0]  addr;
+    logic [63:0] data;
+    logic [63:0] mask;
+
+    for (genvar p = 0; p < 2; p++) begin : g_pipe
+      assign return_maybe[p] = rsp_valid[p] & ((rsp[p].elem[1:0] == 2'(b)) | (rsp[p].elem[2:1] == 2'(b)));
+    end
+
+    gsu_clock_gate u_gate (
+      .clk        (unit_clk),
+      .enable     ((|return_maybe) | store_beat_valid | !rst_n),
+      .test_enable(test_enable),
+      .gated_clk  (write_clk)
+    );
+
+    always_ff @(posedge write_clk)
       if (return_use[b][0]) begin
-        dbank_write_addr[b] <= return_row[0];
-        dbank_write_data[b] <= return_data[0];
-        dbank_write_mask[b] <= return_mask[0];
+        addr <= return_row[0];
+        data <= return_data[0];
+        mask <= return_mask[0];
       end else if (return_use[b][1]) begin
-        dbank_write_addr[b] <= return_row[1];
-        dbank_write_data[b] <= return_data[1];
-        dbank_write_mask[b] <= return_mask[1];
+        addr <= return_row[1];
+        data <= return_data[1];
+        mask <= return_mask[1];
       end else if (word_write[b] || word_write[b+4]) begin
-        dbank_write_addr[b] <= {store_beat_ctx, store_beat_num, word_write[b+4]};
-        dbank_write_data[b] <= word_write[b+4] ? store_beat_data[64*(b+4) +: 64] : store_beat_data[64*b +: 64];
-        dbank_write_mask[b] <= '1;
+        addr <= {store_beat_ctx, store_beat_num, word_write[b+4]};
+        data <= word_write[b+4] ? store_beat_data[64*(b+4) +: 64] : store_beat_data[64*b +: 64];
+        mask <= '1;
       end
+
+    assign dbank_write_addr[b] = addr;
+    assign dbank_write_data[b] = data;
+    assign dbank_write_mask[b] = mask;
+  end
 
   // squash, one per cycle, lowest context first, all eight after a reset
   logic [7:0] squash_set;

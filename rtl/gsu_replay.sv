@@ -65,16 +65,31 @@ module gsu_replay #(
   logic [41:0]       history_line [HISTORY];
 
   always_ff @(posedge unit_clk)
-    if (!rst_n) begin
+    if (!rst_n)
       fill_q_valid <= 1'b0;
-      history_valid <= '0;
-    end else begin
+    else
       fill_q_valid <= fill_valid;
-      history_valid <= {history_valid[HISTORY-2:0], fill_q_valid};
-    end
 
-  always_ff @(posedge unit_clk) begin
+  always_ff @(posedge unit_clk)
     fill_q_line <= fill_line;
+
+  // the history shifts only while a fill is in it
+  logic history_clk;
+
+  gsu_clock_gate u_history_gate (
+    .clk        (unit_clk),
+    .enable     (fill_q_valid | (|history_valid) | !rst_n),
+    .test_enable(test_enable),
+    .gated_clk  (history_clk)
+  );
+
+  always_ff @(posedge history_clk)
+    if (!rst_n)
+      history_valid <= '0;
+    else
+      history_valid <= {history_valid[HISTORY-2:0], fill_q_valid};
+
+  always_ff @(posedge history_clk) begin
     history_line[0] <= fill_q_line;
     for (int i = 1; i < HISTORY; i++)
       history_line[i] <= history_line[i-1];
@@ -133,6 +148,7 @@ module gsu_replay #(
     localparam int FIRST = g * GROUP;
     localparam int LAST = (FIRST + GROUP > DEPTH) ? DEPTH : FIRST + GROUP;
     logic group_clk;
+    logic state_clk;
     logic group_free;
 
     assign group_free = |free_entry[LAST-1:FIRST];
@@ -145,10 +161,39 @@ module gsu_replay #(
       .gated_clk  (group_clk)
     );
 
+    // entry state, while the group holds an entry or may take one
+    gsu_clock_gate u_state_gate (
+      .clk        (unit_clk),
+      .enable     ((|miss_arriving & group_free) | (|entry_valid[LAST-1:FIRST]) | !rst_n),
+      .test_enable(test_enable),
+      .gated_clk  (state_clk)
+    );
+
     for (genvar i = FIRST; i < LAST; i++) begin : g_entry
       entry_t payload;
+      logic   valid;
+      logic   ready;
 
       assign entry[i] = payload;
+      assign entry_valid[i] = valid;
+      assign entry_ready[i] = ready;
+
+      always_ff @(posedge state_clk)
+        if (!rst_n) begin
+          valid <= 1'b0;
+          ready <= 1'b0;
+        end else if (allocate[0][i]) begin
+          valid <= 1'b1;
+          ready <= miss_woken[0];
+        end else if (allocate[1][i]) begin
+          valid <= 1'b1;
+          ready <= miss_woken[1];
+        end else if (taken[i]) begin
+          valid <= 1'b0;
+          ready <= 1'b0;
+        end else if (valid && fill_match[i]) begin
+          ready <= 1'b1;
+        end
 
       always_ff @(posedge group_clk)
         if (allocate[0][i])
@@ -165,27 +210,18 @@ module gsu_replay #(
   for (genvar i = 0; i < DEPTH; i++) begin : g_state
     assign fill_match[i] = fill_q_valid & (entry[i].line == fill_q_line);
     assign taken[i] = (selected[0][i] & candidate_take[0]) | (selected[1][i] & candidate_take[1]);
-
-    always_ff @(posedge unit_clk)
-      if (!rst_n) begin
-        entry_valid[i] <= 1'b0;
-        entry_ready[i] <= 1'b0;
-      end else if (allocate[0][i]) begin
-        entry_valid[i] <= 1'b1;
-        entry_ready[i] <= miss_woken[0];
-      end else if (allocate[1][i]) begin
-        entry_valid[i] <= 1'b1;
-        entry_ready[i] <= miss_woken[1];
-      end else if (taken[i]) begin
-        entry_valid[i] <= 1'b0;
-        entry_ready[i] <= 1'b0;
-      end else if (entry_valid[i] && fill_match[i]) begin
-        entry_ready[i] <= 1'b1;
-      end
   end
 
   // age matrix, upper triangle, older[i][j] set when entry i is older than entry j
   logic [DEPTH-1:0][DEPTH-1:0] older;
+  logic                        age_clk;
+
+  gsu_clock_gate u_age_gate (
+    .clk        (unit_clk),
+    .enable     (|miss_arriving | !rst_n),
+    .test_enable(test_enable),
+    .gated_clk  (age_clk)
+  );
 
   for (genvar i = 0; i < DEPTH; i++) begin : g_age_row
     for (genvar j = 0; j < DEPTH; j++) begin : g_age_column
@@ -196,7 +232,7 @@ module gsu_replay #(
         assign allocate_i = allocate[0][i] | allocate[1][i];
         assign allocate_j = allocate[0][j] | allocate[1][j];
 
-        always_ff @(posedge unit_clk)
+        always_ff @(posedge age_clk)
           if (allocate_i && allocate_j)
             older[i][j] <= allocate[0][i];
           else if (allocate_i)

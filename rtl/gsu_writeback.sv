@@ -177,11 +177,23 @@ module gsu_writeback
     for (int i = 0; i < 32; i++)
       beat_mask[8*i +: 8] = {8{beat_enable[i]}};
 
-  always_ff @(posedge unit_clk) begin
-    if (read_q)
-      macro_row <= read_row_q;
+  // beat registers, while a row is read or held
+  logic beat_clk;
+
+  gsu_clock_gate u_beat_gate (
+    .clk        (unit_clk),
+    .enable     (read_q | macro_pending | skid_valid | !rst_n),
+    .test_enable(test_enable),
+    .gated_clk  (beat_clk)
+  );
+
+  always_ff @(posedge unit_clk)
     if (read_next)
       read_row_q <= pick ? 3'd0 : rows_read[2:0];
+
+  always_ff @(posedge beat_clk) begin
+    if (read_q)
+      macro_row <= read_row_q;
     if (skid_load) begin
       skid_row <= macro_row;
       skid_data <= dbank_read_data;
