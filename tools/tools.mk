@@ -2,14 +2,16 @@ SYNTH_TOOL ?= gatesyn
 PNR_TOOL ?= laypnr
 EQ_TOOL ?= eqcheck
 IMAGE_TOOL ?= openroad
+LAYOUT_VIEWER ?= klayout
 
 SYNTH_EFFORT ?= medium
 SYNTH_VT ?= RVT LVT
 DONT_USE_CELLS ?= DFFHQx4_ASAP7_75t_* *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*
 
 synth_cmd = $(SYNTH_TOOL) --run-record $(REPORTS_DIR)/synth.run.json $(TOOLS_DIR)/synth.tcl
-pnr_cmd = $(PNR_TOOL) -no_init -no_splash -threads $(THREADS) -exit -log $(LOGS_DIR)/$(1).log $(FLOW_DIR)/$(1).tcl
-image_cmd = QT_QPA_PLATFORM=offscreen $(IMAGE_TOOL) -no_init -no_splash -threads $(THREADS) -exit -log $(LOGS_DIR)/image.log $(FLOW_DIR)/image.tcl
+pnr_cmd = $(PNR_TOOL) -no_init -no_splash -threads $(or $(2),$(THREADS)) -exit -log $(LOGS_DIR)/$(1).log $(FLOW_DIR)/$(1).tcl
+image_cmd = IMAGE_STAGE=$(1) QT_QPA_PLATFORM=offscreen $(IMAGE_TOOL) -no_init -no_splash -threads $(THREADS) -exit \
+            -log $(LOGS_DIR)/image_$(1).log $(FLOW_DIR)/image.tcl
 check_cmd = CHECK_DEF=$(1) $(PNR_TOOL) -no_init -no_splash -threads $(THREADS) -exit scripts/check_floorplan.tcl
 
 EQ_LIBS = $(foreach vt,$(SYNTH_VT),$(foreach group,INVBUF SIMPLE AO OA SEQ,$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*))) \
@@ -21,3 +23,11 @@ ref_cmd = $(SYNTH_TOOL) ref --top $(DESIGN) $(addprefix --lib ,$(EQ_LIBS)) --rem
           --findings $(REPORTS_DIR)/eqcheck_findings.txt -o $(RESULTS_DIR)/equivalence/ref/reference.v $(RTL_FILES)
 counts_cmd = SYNTH_BY_MODULE=1 $(SYNTH_TOOL) $(TOOLS_DIR)/synth.tcl
 equivalence_cmd = $(TOOLS_DIR)/eqcheck.sh $(1) $(2)
+
+# gds merge by the flow scripts' klayout helpers, with the lef paths counted from the def's folder
+lyt_cmd = python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+          --output $(RESULTS_DIR)/klayout.lyt --lef-files $(LEF_FILES) --reference-dir $(RESULTS_DIR)
+gds_cmd = GDS_ALLOW_EMPTY='fakeregfile_.*' $(LAYOUT_VIEWER) -zz -rd design_name=$(DESIGN) \
+          -rd in_def=$(RESULTS_DIR)/6_final.def -rd in_files="$(GDS_FILES)" -rd seal_file= \
+          -rd out_file=$(RESULTS_DIR)/6_final.gds -rd tech_file=$(RESULTS_DIR)/klayout.lyt -rd layer_map= \
+          -r $(FLOW_HOME)/util/def2stream.py
