@@ -5,7 +5,8 @@ read_lef $tech_lef
 foreach lef $cell_lefs {
   read_lef $lef
 }
-read_def $results/3_place.def
+set stage $::env(IMAGE_STAGE)
+read_def $results/$stage.def
 
 # cells and macros, with the grid above m5 left out since it would hide them
 set options {}
@@ -15,4 +16,4 @@ foreach layer {M6 M7 M8 M9 V5 V6 V7 V8} {
 foreach supply {Power Ground} {
   lappend options -display_option [list "Nets/$supply" false]
 }
-save_image -resolution 0.1 {*}$options $results/3_place.png
+save_image -resolution 0.1 {*}$options $results/$stage.png

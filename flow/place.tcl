@@ -10,6 +10,9 @@ source $::env(FLOW_DIR)/stitch.tcl
 write_db $results/3_2_stitch.odb
 write_def $results/3_2_stitch.def
 
+# a buffer at every port, which sign-off asks of each port that switches
+buffer_ports -inputs -outputs
+
 estimate_parasitics -placement
 repair_design
 write_db $results/3_3_repair.odb

@@ -9,8 +9,17 @@ if {$stage_input eq "netlist"} {
     read_lef $lef
   }
 }
-foreach lib $lib_files {
-  read_liberty $lib
+if {[info exists stage_corners]} {
+  define_corners {*}$stage_corners
+  foreach corner $stage_corners {
+    foreach lib [dict get $corner_libs $corner] {
+      read_liberty -corner $corner $lib
+    }
+  }
+} else {
+  foreach lib $lib_files {
+    read_liberty $lib
+  }
 }
 if {$stage_input eq "netlist"} {
   read_verilog $results/1_synth.v
@@ -107,4 +116,26 @@ proc source_of {net through_gates} {
 
 proc clock_of {inst} {
   source_of [[$inst findITerm CLK] getNet] 1
+}
+
+# slack, clocks and worst paths of a stage, into its reports and the log
+proc report_stage {stage} {
+  set reports $::env(REPORTS_DIR)
+  with_output_to_variable summary {
+    report_design_area
+    report_worst_slack -max -digits 1
+    report_tns -digits 1
+    report_worst_slack -min -digits 1
+    report_tns -min -digits 1
+    report_clock_latency -scenes slow -digits 1
+    report_clock_skew -scenes slow -digits 1
+    report_clock_skew -hold -scenes fast -digits 1
+  }
+  puts $summary
+  set report [open $reports/${stage}_timing.rpt w]
+  puts $report $summary
+  close $report
+  report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -fields {fanout cap slew} -digits 1 > $reports/${stage}_paths.rpt
+  report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -fields {fanout cap slew} -digits 1 > $reports/${stage}_hold.rpt
+  report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 1 > $reports/${stage}_limits.rpt
 }

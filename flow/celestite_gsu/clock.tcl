@@ -1,2 +1,18 @@
 # clock wires estimated on m5, whose resistance is far below the platform's clock figure
 set_wire_rc -clock -layer M5
+
+# low-threshold clock cells; the wrappers instantiate the regular-threshold gate
+set gate_master ICGx2_ASAP7_75t_R
+set clock_gate_master ICGx2_ASAP7_75t_L
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+
+# macro clock pins ahead of the mean register arrival at the slow corner, so that the macros' hold
+# is met by skew from their input registers
+set macro_clock_lead 75
+set macro_spine_buffer BUFx16f_ASAP7_75t_L
+set macro_pin_buffer BUFx6f_ASAP7_75t_L
+
+# repair targets after the tree, in ps
+set setup_margin 10
+set hold_margin 10

@@ -37,7 +37,10 @@ foreach banks [list $address_banks $data_banks] start [list $core_left [expr {$c
     set x [expr {$start + $gap + $pair * ($pair_width + $gap)}]
     set x [expr {0.432 * round($x / 0.432)}]
     place_macro -macro_name [$left getName] -location [list $x $y] -orientation MY
-    set x [expr {0.432 * round(($x + $width + $macro_channel) / 0.432)}]
+    # the right macro sits 16 nm east of the grid, so that an m5 track passes just outside its pin edge, as one
+    # does for the mirrored macro; a via on a track inside the edge meets the address banks' m4 rails,
+    # which start 48 nm inside it
+    set x [expr {0.432 * round(($x + $width + $macro_channel) / 0.432) + 0.016}]
     place_macro -macro_name [$right getName] -location [list $x $y] -orientation R0
   }
 }

@@ -1,19 +1,26 @@
 set design celestite_gsu
 set platform $::env(PLATFORM_DIR)
 
-# slow corner, rvt then lvt; the macros have a typical view only
+# liberty by corner, rvt then lvt; the macros have a typical view only, which serves both corners
+# stages up to placement read the slow corner alone
 set vt_flavours {R L}
-set lib_files {}
-foreach vt {RVT LVT} {
-  foreach group {INVBUF SIMPLE AO OA} {
-    lappend lib_files {*}[glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib.gz]
-  }
-  lappend lib_files {*}[glob $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_SS_nldm_*.lib]
-}
+set releases {INVBUF 220122 SIMPLE 211120 AO 211120 OA 211120}
 set macro_masters {fakeregfile_128x64 fakeregfile_64x64}
-foreach macro $macro_masters {
-  lappend lib_files $platform/lib/NLDM/$macro.lib
+set corner_libs [dict create]
+foreach {corner suffix} {slow SS fast FF} {
+  set files {}
+  foreach vt {RVT LVT} {
+    foreach {group release} $releases {
+      lappend files $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${suffix}_nldm_${release}.lib.gz
+    }
+    lappend files $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${suffix}_nldm_220123.lib
+  }
+  foreach macro $macro_masters {
+    lappend files $platform/lib/NLDM/$macro.lib
+  }
+  dict set corner_libs $corner $files
 }
+set lib_files [dict get $corner_libs slow]
 
 # views
 set tech_lef $platform/lef/asap7_tech_1x_201209.lef
@@ -52,6 +59,9 @@ set core_margin 2.16
 set macro_halo_x 1.08
 set macro_halo_y 1.08
 set macro_channel 10.0
+
+# fillers after routing
+set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
 
 # placement and routing layers
 set signal_layers M2-M7

@@ -1,0 +1,14 @@
+set stage_input 5_grt.odb
+set stage_corners {slow fast}
+set ::clock_tree_built 1
+source $::env(FLOW_DIR)/setup.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+detailed_route -output_drc $reports/route_drc.rpt -verbose 1
+check_antennas -report_file $reports/route_antennas.rpt
+
+# written before extraction, which drops the router's patches
+write_db $results/5_route.odb
+
+extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+report_stage route

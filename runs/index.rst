@@ -1,0 +1,53 @@
+Runs
+====
+
+Each row is a run that decided something. Timing is at the slow corner
+(SS, 0.63 V, 100 C) with 5% derates and 40 ps setup uncertainty; hold is at
+the fast corner once a clock tree exists. Area is the synthesized cell area
+without macros. A dash means the run did not reach the stage that gives the
+figure.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 12 14 9 9 9 9 9 9 14
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cells
+     - Area (µm\ :sup:`2`)
+   * - 001
+     - 8c3bab3
+     - synthesis, depths 16 to 32
+     - --
+     - --
+     - --
+     - --
+     - --
+     - 47,266 to 56,698
+     - 6,929 to 8,063
+   * - 002a
+     - 8c3bab3
+     - placement, depth 32
+     - 0 (+48.2)
+     - 0
+     - -5.8
+     - --
+     - --
+     - 56,698
+     - 8,063
+   * - 002b
+     - e5b2508
+     - placement, depth 16
+     - 0 (+72.9)
+     - 0
+     - -5.8
+     - --
+     - --
+     - 47,266
+     - 6,929
