@@ -80,6 +80,7 @@ module gsu_writeback
   logic [63:0] enabled_q;
   logic [3:0]  rows_read;
   logic        read_q;
+  logic        row_read_q;
   logic [2:0]  read_row_q;
   logic        macro_pending;
   logic [2:0]  macro_row;
@@ -89,6 +90,7 @@ module gsu_writeback
   logic        beat_taken;
   logic        beat_free;
   logic [1:0]  held;
+  logic        room;
   logic        read_next;
   logic        beat_from_skid;
   logic        beat_from_macro;
@@ -99,15 +101,19 @@ module gsu_writeback
   assign beat_free = !wb_valid | wb_ready;
   assign held = 2'(wb_valid) + 2'(skid_valid) + 2'(macro_pending);
 
-  // a read may overwrite the macro output only when its old row can move on at the same edge
+  // Any read, a store-data row included, may overwrite the macro output only when its old
+  // row can move on at the same edge. Row 0 of a new op goes first to keep the latency,
+  // and a store-data row read goes ahead of the later rows. Nothing is held while
+  // writeback is not busy, so room is then always true.
+  assign room = 3'(held) - 3'(beat_taken) + 3'(read_q) <= 3'd2;
   assign read_next = pick ? !context_store[pick_ctx]
-                   : busy & (rows_read != 4'd8) & (3'(held) - 3'(beat_taken) + 3'(read_q) <= 3'd2);
+                   : busy & (rows_read != 4'd8) & room & !row_request;
+  assign row_grant = row_request & !pick & room;
+
   assign beat_from_skid = beat_free & skid_valid;
   assign beat_from_macro = beat_free & !skid_valid & macro_pending;
-  assign skid_load = read_q & macro_pending & !beat_from_macro;
+  assign skid_load = (read_q | row_read_q) & macro_pending & !beat_from_macro;
   assign last_beat = beat_taken & (wb_beat == 3'd7);
-
-  assign row_grant = row_request & !busy & !pick;
 
   always_ff @(posedge unit_clk)
     if (!rst_n) begin
@@ -128,12 +134,14 @@ module gsu_writeback
       busy <= 1'b0;
       rows_read <= '0;
       read_q <= 1'b0;
+      row_read_q <= 1'b0;
       macro_pending <= 1'b0;
       skid_valid <= 1'b0;
       wb_valid <= 1'b0;
       cmp_valid <= 1'b0;
     end else begin
       read_q <= read_next;
+      row_read_q <= row_grant;
       if (pick) begin
         idle <= 1'b0;
         busy <= !context_store[pick_ctx];
@@ -225,6 +233,7 @@ module gsu_writeback
     if (rst_n) begin
       assert (!(skid_load && skid_valid && !beat_from_skid)) else $error("writeback skid overrun");
       assert (!(read_next && row_grant)) else $error("data-bank read port granted twice");
+      assert (busy || (held == 2'd0 && !read_q)) else $error("writeback row held while not busy");
     end
 
 endmodule
