@@ -339,7 +339,11 @@ Ordering between ops, gives the outcomes seen at the ports.
 - A ready replay entry goes ahead of a new select on its pipe, oldest first.
 - A return goes ahead of a store-data row on a data-bank write port.
 - A store-data row read goes ahead of a writeback read on the data-bank
-  read ports. Neither result depends on this order.
+  read ports, except the read of row 0 of a newly selected op, which goes
+  first so that the writeback latency holds. Any read, a row read included,
+  is made only when the writeback row on the macro output can move to the
+  beat or skid register at that edge, so no writeback row is overwritten.
+  Neither result depends on this order.
 - A row is written at least one edge before it is read. This holds for an
   address and its element's select, a return and the writeback read of its
   row, and a store-data row and the store pipe's row read.
