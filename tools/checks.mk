@@ -1,7 +1,7 @@
 SIM_TOOL ?= poppy
 CHECK_THREADS := 3
 CHECK_TIMEOUT := 1800
-CHECKS_DIR ?= /var/cache/celestite/checks
+CHECKS_DIR ?= $(abspath $(BUILD_DIR))/checks
 
 # the kit has behavioural models of its RVT cells only: a run-time copy serves the other flavours under their own names
 KIT_CELL_MODELS := $(addprefix $(PLATFORM_DIR)/verilog/stdcell/, \

@@ -1,4 +1,4 @@
-POWER_DIR ?= /var/cache/celestite/power
+POWER_DIR ?= $(abspath $(BUILD_DIR))/power
 POWER_THREADS := 3
 POWER_TIMEOUT := 1800
 

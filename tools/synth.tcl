@@ -33,8 +33,8 @@ if {$by_module} {
 read_rtl -top $design {*}$::env(RTL_FILES)
 read_sdc -read_dir $::env(SDC_INCLUDE_DIR) $::env(SDC_FILE)
 
-# instantiated clock gates stay as written
-set_dont_touch [get_cells -hierarchical -filter "ref_name =~ ICG*"]
+# kit cells instantiated in the rtl stay as written: the clock gates and the reset bypass
+set_dont_touch [get_cells -hierarchical -filter "ref_name =~ *_ASAP7_75t_*"]
 
 if {$by_module} {
   synthesize -effort $::env(SYNTH_EFFORT)
