@@ -31,8 +31,8 @@ export FLOW_DIR BLOCK_DIR SYNTH_VT SYNTH_EFFORT DONT_USE_CELLS
 
 FLOW_COMMON := $(FLOW_DIR)/setup.tcl $(wildcard $(BLOCK_DIR)/*.tcl) $(SDC_FILE) $(TOOLS_DIR)/tools.mk
 
-.PHONY: all synth floorplan place image cts grt route finish gds final equivalence check-floorplan early model clean FORCE
-all: place image
+.PHONY: all synth floorplan place image cts grt route finish gds final equivalence equivalence-final check-floorplan early model clean FORCE
+all: final
 
 synth: $(RESULTS_DIR)/1_synth.v
 floorplan: $(RESULTS_DIR)/2_3_scan.odb
@@ -111,6 +111,9 @@ equivalence: $(RESULTS_DIR)/1_synth.v $(RESULTS_DIR)/3_place.odb
 	$(call equivalence_cmd,synth,$(RESULTS_DIR)/1_synth.v)
 	$(call equivalence_cmd,place,$(RESULTS_DIR)/3_place.v)
 
+equivalence-final: $(RESULTS_DIR)/6_final.v
+	$(call equivalence_cmd,final,$(RESULTS_DIR)/6_final.v)
+
 # the placed design must pass, and each faulty copy of it must fail
 check-floorplan: $(RESULTS_DIR)/3_place.def
 	$(call check_cmd,$(RESULTS_DIR)/3_place.def) > $(REPORTS_DIR)/check_floorplan.rpt 2>&1 || (cat $(REPORTS_DIR)/check_floorplan.rpt; exit 1)
@@ -125,10 +128,146 @@ check-floorplan: $(RESULTS_DIR)/3_place.def
 	done
 
 early: $(RESULTS_DIR)/3_place.def
-	signoff run signoff/$(DESIGN).toml --early $(RESULTS_DIR)/3_place.def
+	signoff run signoff/$(DESIGN).toml --early $(RESULTS_DIR)/3_place.def --out $(abspath $(BUILD_DIR))/signoff_early
 
 model:
 	$(MAKE) -C model
 
 clean:
 	rm -rf $(RESULTS_DIR)
+
+include $(TOOLS_DIR)/checks.mk
+
+# the specification's targets that sign-off doesn't measure
+INSERTION_LIMIT_PS := 350
+SLVT_LIMIT_PCT := 32
+
+CHECK_NETLIST ?= $(RESULTS_DIR)/6_final.v
+CHECK_DB ?= $(RESULTS_DIR)/6_final.odb
+CASES_DIR := $(CHECKS_DIR)/cases
+
+.PHONY: checks check-scan check-four-state check-insertion check-vt-share
+checks: check-scan check-four-state check-insertion check-vt-share
+
+$(CELL_MODELS): $(TOOLS_DIR)/checks.mk
+	$(cell_models_cmd)
+
+# each check must pass on the design and fail on each faulty copy
+check-scan: $(CHECK_NETLIST) $(CELL_MODELS)
+	mkdir -p $(CHECKS_DIR)/scan $(CASES_DIR)/broken_chain $(CASES_DIR)/se_tied
+	tclsh scripts/check_scan_shift.tcl $(CHECK_NETLIST) $(CHECKS_DIR)/scan/chains.svh
+	$(call scan_shift_cmd,$(CHECKS_DIR)/scan,$(CHECK_NETLIST)) > $(CHECKS_DIR)/scan/shift.log 2>&1 || (tail -20 $(CHECKS_DIR)/scan/shift.log; exit 1)
+	grep -h "^scan_shift: .* PASS$$" $(CHECKS_DIR)/scan/shift.log
+	tclsh tests/cases/bad_scan_chains.tcl $(CHECK_NETLIST) $(CASES_DIR)
+	@if tclsh scripts/check_scan_shift.tcl $(CASES_DIR)/broken_chain.v $(CASES_DIR)/broken_chain/chains.svh > $(CASES_DIR)/broken_chain.log; then \
+	  echo "broken_chain: passed, but must fail"; exit 1; \
+	fi
+	@grep -h "FAIL\|broken" $(CASES_DIR)/broken_chain.log | sed "s/^/broken_chain: /"
+	tclsh scripts/check_scan_shift.tcl $(CASES_DIR)/se_tied.v $(CASES_DIR)/se_tied/chains.svh > $(CASES_DIR)/se_tied.log
+	@if $(call scan_shift_cmd,$(CASES_DIR)/se_tied,$(CASES_DIR)/se_tied.v) >> $(CASES_DIR)/se_tied.log 2>&1; then \
+	  echo "se_tied: passed, but must fail"; exit 1; \
+	fi
+	@grep -h "^scan_shift: .*FAIL$$" $(CASES_DIR)/se_tied.log | sed "s/^/se_tied: /"
+
+check-four-state: $(RTL_FILES) $(RESULTS_DIR)/1_synth.v $(CELL_MODELS)
+	mkdir -p $(CHECKS_DIR)/four_state
+	$(call four_state_cmd,rtl,$(RTL_FILES)) > $(CHECKS_DIR)/four_state/rtl.log 2>&1 || (tail -20 $(CHECKS_DIR)/four_state/rtl.log; exit 1)
+	grep -h "^four_state: .* PASS$$" $(CHECKS_DIR)/four_state/rtl.log
+	$(call four_state_cmd,synth,$(RESULTS_DIR)/1_synth.v) > $(CHECKS_DIR)/four_state/synth.log 2>&1 || (tail -20 $(CHECKS_DIR)/four_state/synth.log; exit 1)
+	grep -h "^four_state: .* PASS$$" $(CHECKS_DIR)/four_state/synth.log
+	tclsh tests/cases/bad_four_state.tcl rtl $(CASES_DIR)/pslverr_unreset
+	@if $(call four_state_cmd,pslverr_unreset,$(addprefix $(CASES_DIR)/pslverr_unreset/,$(notdir $(RTL_FILES)))) \
+	    > $(CASES_DIR)/pslverr_unreset.log 2>&1; then \
+	  echo "pslverr_unreset: passed, but must fail"; exit 1; \
+	fi
+	@grep -h "^four_state: .*FAIL$$" $(CASES_DIR)/pslverr_unreset.log | sed "s/^/pslverr_unreset: /"
+
+# the placed database has no clock tree, so it must miss the limit
+check-insertion: $(CHECK_DB) $(RESULTS_DIR)/3_place.odb
+	mkdir -p $(CHECKS_DIR)/insertion $(CASES_DIR)
+	$(call insertion_cmd,func,constraints/$(DESIGN).sdc,$(CHECK_DB),$(INSERTION_LIMIT_PS)) > $(CHECKS_DIR)/insertion/func.log 2>&1 || (tail -20 $(CHECKS_DIR)/insertion/func.log; exit 1)
+	grep -h "^insertion_delay_ps" $(CHECKS_DIR)/insertion/func.log
+	$(call insertion_cmd,shift,constraints/$(DESIGN)_shift.sdc,$(CHECK_DB),$(INSERTION_LIMIT_PS)) > $(CHECKS_DIR)/insertion/shift.log 2>&1 || (tail -20 $(CHECKS_DIR)/insertion/shift.log; exit 1)
+	grep -h "^insertion_delay_ps" $(CHECKS_DIR)/insertion/shift.log
+	@if $(call insertion_cmd,func,constraints/$(DESIGN).sdc,$(RESULTS_DIR)/3_place.odb,$(INSERTION_LIMIT_PS)) > $(CASES_DIR)/no_tree.log 2>&1; then \
+	  echo "no_tree: passed, but must fail"; exit 1; \
+	fi
+	@grep -h "^insertion_delay_ps .*FAIL$$" $(CASES_DIR)/no_tree.log | sed "s/^/no_tree: /"
+
+check-vt-share: $(CHECK_NETLIST)
+	mkdir -p $(CASES_DIR)
+	tclsh scripts/check_vt_share.tcl $(CHECK_NETLIST) $(SLVT_LIMIT_PCT)
+	tclsh tests/cases/bad_vt_share.tcl $(CHECK_NETLIST) $(CASES_DIR)/half_slvt.v
+	@if tclsh scripts/check_vt_share.tcl $(CASES_DIR)/half_slvt.v $(SLVT_LIMIT_PCT) > $(CASES_DIR)/half_slvt.log; then \
+	  echo "half_slvt: passed, but must fail"; exit 1; \
+	fi
+	@grep -h "FAIL$$" $(CASES_DIR)/half_slvt.log | sed "s/^/half_slvt: /"
+
+include $(TOOLS_DIR)/power.mk
+
+# power at idle and partial load against full load, from gate-level runs of the bench
+BENCH_FILES := $(shell python3 -c 'import json; print(*json.load(open("design.json"))["bench"]["files"])')
+bench_plusargs = $(shell grep -o '"+test=$(1)[ "][^"]*' design.json | tr -d '"') +period_ns=1.25
+window_of = sed -n -E 's/^FIGURE $(1)_(start|end)_ns ([0-9.]+)$$/\2/p' $(2) | paste -sd ' '
+
+POWER_STAGE := $(if $(wildcard $(RESULTS_DIR)/6_final.odb),6_final,3_place)
+POWER_NETLIST := $(RESULTS_DIR)/$(POWER_STAGE).v
+POWER_DB := $(RESULTS_DIR)/$(POWER_STAGE).odb
+POWER_SPEF ?= $(wildcard $(RESULTS_DIR)/$(POWER_STAGE).spef)
+POWER_IDLE_LIMIT_PCT := 15
+POWER_PARTIAL_LIMIT_PCT := 40
+
+.PHONY: check-power check-idle-macros
+
+$(POWER_DIR)/%.vcd: $(POWER_NETLIST) $(BENCH_FILES) tests/power/activity_dump.sv $(CELL_MODELS)
+	mkdir -p $(@D)
+	-$(call power_sim_cmd,$<,$(call bench_plusargs,$*)) > $(@D)/$*.log 2>&1
+	grep -h BENCH $(@D)/$*.log | sed "s/^/$* on $(POWER_STAGE): /"
+	$(call window_of,$*,$(@D)/$*.log) > $(@D)/$*.window
+	read from to < $(@D)/$*.window && test -n "$$to" && \
+	  $(call power_sim_cmd,$<,$(call bench_plusargs,$*) +activity_file=$@.new +activity_from_ns=$$from +activity_to_ns=$$to) \
+	  > $(@D)/$*.activity.log 2>&1; test "$$($(call window_of,$*,$(@D)/$*.activity.log))" = "$$(cat $(@D)/$*.window)"
+	mv $@.new $@
+
+check-power: $(POWER_DIR)/workload.vcd $(POWER_DIR)/idle.vcd $(POWER_DIR)/partial.vcd
+	$(call power_ratio_cmd,$(POWER_DB),$(POWER_DIR),$(POWER_IDLE_LIMIT_PCT),$(POWER_PARTIAL_LIMIT_PCT)) \
+	  > $(REPORTS_DIR)/check_power.rpt 2>&1 || (cat $(REPORTS_DIR)/check_power.rpt; exit 1)
+	grep -h "^power" $(REPORTS_DIR)/check_power.rpt
+	tclsh tests/cases/bad_power.tcl $(POWER_DIR) $(POWER_DIR)/cases $(REPORTS_DIR)/check_power.rpt
+	! $(call power_ratio_cmd,$(POWER_DB),$(POWER_DIR)/cases/idle_busy,$(POWER_IDLE_LIMIT_PCT),$(POWER_PARTIAL_LIMIT_PCT)) \
+	  > $(REPORTS_DIR)/check_power_idle_busy.rpt 2>&1
+	read idle partial < $(POWER_DIR)/cases/tight_limits && \
+	  ! $(call power_ratio_cmd,$(POWER_DB),$(POWER_DIR),$$idle,$$partial) > $(REPORTS_DIR)/check_power_tight.rpt 2>&1
+	grep -h "FAIL" $(REPORTS_DIR)/check_power_idle_busy.rpt $(REPORTS_DIR)/check_power_tight.rpt
+
+check-idle-macros: $(POWER_DIR)/idle.vcd
+	tclsh scripts/check_idle_macros.tcl $(POWER_NETLIST) $< $(POWER_DIR)/idle.window "$(MACROS)"
+	tclsh tests/cases/bad_idle_macros.tcl $< $(POWER_DIR)/idle.window $(POWER_DIR)/cases
+	for case in enable_high clock_toggles; do \
+	  ! tclsh scripts/check_idle_macros.tcl $(POWER_NETLIST) $(POWER_DIR)/cases/idle_$$case.vcd $(POWER_DIR)/idle.window "$(MACROS)" || exit 1; \
+	done
+
+# the whole sign-off: every stage to gds, the sign-off command, then the project's own checks
+.PHONY: signoff own-checks ci ci-function ci-early
+signoff: final
+	signoff run signoff/$(DESIGN).toml --out $(abspath $(BUILD_DIR))/signoff/$(DESIGN)
+	$(MAKE) own-checks
+
+own-checks: check-floorplan checks check-power check-idle-macros equivalence-final
+
+# continuous integration: every step runs, and the last line counts them
+CI_STEPS := ci-function place equivalence ci-early check-floorplan
+
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); echo "ci: $$step passed"; \
+	  else failed=$$((failed + 1)); echo "ci: $$step FAILED"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+ci-function:
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out $(abspath $(BUILD_DIR))/signoff_function
+
+ci-early: early

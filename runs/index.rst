@@ -51,3 +51,13 @@ figure.
      - --
      - 47,266
      - 6,929
+   * - 003
+     - ec06e70
+     - detailed route, fill, GDS
+     - 0 (+30.5)
+     - 0
+     - +5.6
+     - 0 over real capacity
+     - 0
+     - 47,979
+     - see the record

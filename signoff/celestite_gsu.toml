@@ -66,3 +66,50 @@ input_ns = [0.0, 5.0]
 output_ns = [0.0, 5.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
+
+[power]
+mode = "func"
+workload = "test=workload,seed=1"
+from_ns = "workload_start_ns"
+to_ns = "workload_end_ns"
+
+[[allow]]
+what = "constant_output"
+names = ["st_req_be[0]", "st_req_be[1]", "st_req_be[2]", "st_req_be[3]"]
+reason = "the low four byte enables of a store are set for both element widths"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]", "apb_pwdata[4]", "apb_pwdata[5]", "apb_pwdata[6]", "apb_pwdata[7]", "apb_pwdata[8]", "apb_pwdata[9]", "apb_pwdata[10]", "apb_pwdata[11]", "apb_pwdata[12]", "apb_pwdata[13]", "apb_pwdata[14]", "apb_pwdata[15]", "apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "registers are word-aligned, and no register field lies above bit 3 of a write"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.u_regs.acknowledge", "u_apb.u_slave.request"]
+reason = "four-phase request and acknowledge of the APB bridge, each level held until the other side answers"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["apb_rst_n"]
+to = ["u_apb_reset.release_stage"]
+reason = "an outside reset, asserted asynchronously and released through the synchronizer of its domain"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["core_rst_n"]
+to = ["u_core_reset.release_stage", "u_apb.u_slave.u_core_reset_sync.release_stage"]
+reason = "an outside reset, released through a synchronizer on core_clk, and on apb_clk for the bridge's view of the core reset"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.u_regs.response_data", "u_apb.u_regs.response_error"]
+to = ["u_apb.u_slave.prdata", "u_apb.u_slave.pslverr"]
+reason = "held while the acknowledge is high, and taken on apb_clk only once the synchronized acknowledge is seen"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.u_slave.request_write", "u_apb.u_slave.request_data", "u_apb.u_slave.request_addr"]
+to = ["u_apb.u_regs.access_write", "u_apb.u_regs.access_data", "u_apb.u_regs.access_addr"]
+reason = "held while the request is high, and taken on core_clk only once the synchronized request is seen"
