@@ -10,6 +10,7 @@ DONT_USE_CELLS ?= DFFHQx4_ASAP7_75t_* *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*
 
 synth_cmd = $(SYNTH_TOOL) --run-record $(REPORTS_DIR)/synth.run.json $(TOOLS_DIR)/synth.tcl
 pnr_cmd = $(PNR_TOOL) -no_init -no_splash -threads $(or $(2),$(THREADS)) -exit -log $(LOGS_DIR)/$(1).log $(FLOW_DIR)/$(1).tcl
+views_cmd = $(PNR_TOOL) -no_init -no_splash -threads $(THREADS) -exit -log $(LOGS_DIR)/views_$(1).log $(FLOW_DIR)/views.tcl
 image_cmd = IMAGE_STAGE=$(1) QT_QPA_PLATFORM=offscreen $(IMAGE_TOOL) -no_init -no_splash -threads $(THREADS) -exit \
             -log $(LOGS_DIR)/image_$(1).log $(FLOW_DIR)/image.tcl
 check_cmd = CHECK_DEF=$(1) $(PNR_TOOL) -no_init -no_splash -threads $(THREADS) -exit scripts/check_floorplan.tcl
@@ -31,3 +32,7 @@ gds_cmd = GDS_ALLOW_EMPTY='fakeregfile_.*' $(LAYOUT_VIEWER) -zz -rd design_name=
           -rd in_def=$(RESULTS_DIR)/6_final.def -rd in_files="$(GDS_FILES)" -rd seal_file= \
           -rd out_file=$(RESULTS_DIR)/6_final.gds -rd tech_file=$(RESULTS_DIR)/klayout.lyt -rd layer_map= \
           -r $(FLOW_HOME)/util/def2stream.py
+
+# static drop over the bump array's alignments: shard $(1) of $(2), or the summary with $(1) = summary
+ir_cmd = IR_WORK=$(IR_DIR) IR_DEF=$(RESULTS_DIR)/6_final.def IR_SUPPLY=0.7 IR_CELL_MW=$(IR_CELL_MW) IR_MACRO_MW=$(IR_MACRO_MW) \
+  $(if $(filter summary,$(1)),IR_SUMMARY=1,IR_SHARD=$(1) IR_SHARDS=$(2)) $(IMAGE_TOOL) -no_init -no_splash -threads 1 -exit scripts/ir_alignment.tcl
