@@ -9,6 +9,7 @@ RESULTS_DIR := $(abspath $(BUILD_DIR))/$(DESIGN)
 REPORTS_DIR := $(RESULTS_DIR)/reports
 LOGS_DIR := $(RESULTS_DIR)/logs
 STAMPS_DIR := $(RESULTS_DIR)/stamps
+VIEWS_DIR := $(RESULTS_DIR)/views
 
 RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
 SDC_FILE := constraints/$(DESIGN).sdc
@@ -26,7 +27,7 @@ TOOLS_DIR := tools
 
 include $(TOOLS_DIR)/tools.mk
 
-export DESIGN PLATFORM_DIR THREADS RESULTS_DIR REPORTS_DIR LOGS_DIR RTL_FILES SDC_FILE SHIFT_SDC_FILE SDC_INCLUDE_DIR MACROS
+export DESIGN PLATFORM_DIR THREADS RESULTS_DIR REPORTS_DIR LOGS_DIR VIEWS_DIR RTL_FILES SDC_FILE SHIFT_SDC_FILE SDC_INCLUDE_DIR MACROS
 export FLOW_DIR BLOCK_DIR SYNTH_VT SYNTH_EFFORT DONT_USE_CELLS
 
 FLOW_COMMON := $(FLOW_DIR)/setup.tcl $(wildcard $(BLOCK_DIR)/*.tcl) $(SDC_FILE) $(TOOLS_DIR)/tools.mk
@@ -105,6 +106,45 @@ $(RESULTS_DIR)/6_final.gds: $(STAMPS_DIR)/gds.sha
 
 $(RESULTS_DIR)/6_final.png: $(STAMPS_DIR)/final_image.sha
 	$(call image_cmd,6_final) > /dev/null || (tail -20 $(LOGS_DIR)/image_6_final.log; exit 1)
+
+# hand-off views
+.PHONY: views lef lib netlist spef sdc
+views: gds lef lib netlist spef sdc
+lef: $(VIEWS_DIR)/$(DESIGN).lef
+lib: $(VIEWS_DIR)/$(DESIGN)_ss.lib $(VIEWS_DIR)/$(DESIGN)_ff.lib
+netlist: $(VIEWS_DIR)/$(DESIGN).v
+spef: $(VIEWS_DIR)/$(DESIGN).spef
+sdc: $(VIEWS_DIR)/$(DESIGN)_func.sdc $(VIEWS_DIR)/$(DESIGN)_shift.sdc
+
+# the timing models come from a copy of the constraints without the input drivers, because the
+# model would count the clock port's driver into every arc
+MODEL_SDC_FILE := $(RESULTS_DIR)/timing_model.sdc
+
+$(MODEL_SDC_FILE): $(SDC_FILE)
+	mkdir -p $(@D)
+	grep -v '^set_driving_cell' $< > $@
+	! grep -q 'set_driving_cell' $@
+
+$(STAMPS_DIR)/views_slow.sha: $(RESULTS_DIR)/6_final.odb $(FLOW_DIR)/views.tcl $(MODEL_SDC_FILE) $(FLOW_COMMON) FORCE
+$(STAMPS_DIR)/views_fast.sha: $(RESULTS_DIR)/6_final.odb $(VIEWS_DIR)/$(DESIGN).spef $(FLOW_DIR)/views.tcl $(MODEL_SDC_FILE) $(FLOW_COMMON) FORCE
+$(STAMPS_DIR)/views_func.sha: $(RESULTS_DIR)/6_final.odb $(FLOW_DIR)/views.tcl $(FLOW_COMMON) FORCE
+$(STAMPS_DIR)/views_shift.sha: $(RESULTS_DIR)/6_final.odb $(FLOW_DIR)/views.tcl $(SHIFT_SDC_FILE) $(FLOW_COMMON) FORCE
+
+# one corner a session, since with both loaded the fast model takes the slow clock-to-output
+$(VIEWS_DIR)/$(DESIGN).spef $(VIEWS_DIR)/$(DESIGN)_ss.lib $(VIEWS_DIR)/$(DESIGN).lef $(VIEWS_DIR)/$(DESIGN).v &: $(STAMPS_DIR)/views_slow.sha
+	mkdir -p $(VIEWS_DIR)
+	VIEW_CORNER=slow SDC_FILE=$(MODEL_SDC_FILE) $(call views_cmd,slow) > /dev/null || (tail -20 $(LOGS_DIR)/views_slow.log; exit 1)
+
+$(VIEWS_DIR)/$(DESIGN)_ff.lib: $(STAMPS_DIR)/views_fast.sha
+	VIEW_CORNER=fast SDC_FILE=$(MODEL_SDC_FILE) $(call views_cmd,fast) > /dev/null || (tail -20 $(LOGS_DIR)/views_fast.log; exit 1)
+
+$(VIEWS_DIR)/$(DESIGN)_func.sdc: $(STAMPS_DIR)/views_func.sha
+	mkdir -p $(VIEWS_DIR)
+	VIEW_CORNER=slow VIEW_MODE=func SIGNOFF_MODE=func $(call views_cmd,func) > /dev/null || (tail -20 $(LOGS_DIR)/views_func.log; exit 1)
+
+$(VIEWS_DIR)/$(DESIGN)_shift.sdc: $(STAMPS_DIR)/views_shift.sha
+	mkdir -p $(VIEWS_DIR)
+	VIEW_CORNER=slow VIEW_MODE=shift SDC_FILE=$(SHIFT_SDC_FILE) $(call views_cmd,shift) > /dev/null || (tail -20 $(LOGS_DIR)/views_shift.log; exit 1)
 
 # synthesized and placed netlists against the rtl, with scan shift held off
 equivalence: $(RESULTS_DIR)/1_synth.v $(RESULTS_DIR)/3_place.odb
@@ -248,7 +288,7 @@ check-idle-macros: $(POWER_DIR)/idle.vcd
 	done
 
 # the whole sign-off: every stage to gds, the sign-off command, then the project's own checks
-.PHONY: signoff own-checks ci ci-function ci-early
+.PHONY: signoff own-checks ci ci-function ci-early picture ir-alignment
 signoff: final
 	signoff run signoff/$(DESIGN).toml --out $(abspath $(BUILD_DIR))/signoff/$(DESIGN)
 	$(MAKE) own-checks
@@ -271,3 +311,17 @@ ci-function:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out $(abspath $(BUILD_DIR))/signoff_function
 
 ci-early: early
+
+# the small layout picture that the README shows, made from the routed design's picture
+picture: $(RESULTS_DIR)/6_final.png
+	convert $< -resize 560x -colors 96 PNG8:runs/layout.png
+
+# the bump alignment with the highest static drop, from four parallel shards of the sweep
+IR_DIR ?= $(abspath $(BUILD_DIR))/ir
+IR_CELL_MW := 14.15
+IR_MACRO_MW := 1.66
+
+ir-alignment: $(RESULTS_DIR)/6_final.def
+	mkdir -p $(IR_DIR)
+	for shard in 0 1 2 3; do $(call ir_cmd,$$shard,4) > $(IR_DIR)/shard_$$shard.log 2>&1 & done; wait
+	$(call ir_cmd,summary) | tee $(IR_DIR)/summary.log

@@ -1,7 +1,7 @@
 Celestite-GSU integration notes
 ===============================
 
-Celestite-GSU is a flat hard block of about 165 x 110 µm with eight SRAM
+Celestite-GSU is a flat hard block of 173.7 x 117.7 µm with eight SRAM
 macros inside. Vector dispatch and the register file connect on the north
 edge, the load-store unit's two load pipes, store pipe and fill port on the
 south edge, and APB, clocks, resets and scan on the west edge. The ports and
@@ -145,10 +145,11 @@ also has its own target.
 ==================  ================  ============================================
 View                Target            Contents
 ==================  ================  ============================================
-Routed database     ``make route``    Placed and routed design with its clock tree
+Routed database     ``make finish``   Placed, routed and filled design
 GDS                 ``make gds``      Merged layout with the standard cells and
                                       macros
-LEF abstract        ``make lef``      Outline, pins and blockages on M1 to M7
+LEF abstract        ``make lef``      Outline, signal pins on M4 to M7, supply
+                                      pins on M9, blockages on M1 to M9
 Liberty, SS and FF  ``make lib``      Timing model of the ports, one per corner,
                                       written from the routed design
 Netlist             ``make netlist``  Routed Verilog netlist with the scan chains
@@ -158,7 +159,10 @@ SDC                 ``make sdc``      Constraints of the functional and shift
 ==================  ================  ============================================
 
 The macros have a typical-only Liberty view with a 10% derate, so the arcs
-that pass through them in the block's Liberty views are estimates.
+that pass through them in the block's Liberty views are estimates. The
+Liberty views are written from the constraints without the input driving
+cell, and they leave out the bounds on the paths between ``apb_clk`` and
+``core_clk``, which stay inside the block.
 
 Power and IR
 ------------

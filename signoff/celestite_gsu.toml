@@ -72,6 +72,83 @@ mode = "func"
 workload = "test=workload,seed=1"
 from_ns = "workload_start_ns"
 to_ns = "workload_end_ns"
+# bump array at the alignment that gave the highest drop in the project's own sweep (run record: Bump alignment for static IR drop)
+sources.VDD = [
+  ["M9", 50.010, 26.160],
+  ["M9", 50.010, 30.160],
+  ["M9", 50.010, 34.160],
+  ["M9", 50.010, 38.160],
+  ["M9", 43.760, 26.160],
+  ["M9", 43.760, 30.160],
+  ["M9", 43.760, 34.160],
+  ["M9", 43.760, 38.160],
+  ["M9", 37.510, 26.160],
+  ["M9", 37.510, 30.160],
+  ["M9", 37.510, 34.160],
+  ["M9", 37.510, 38.160],
+  ["M9", 100.010, 76.160],
+  ["M9", 100.010, 80.160],
+  ["M9", 100.010, 84.160],
+  ["M9", 100.010, 88.160],
+  ["M9", 93.760, 76.160],
+  ["M9", 93.760, 80.160],
+  ["M9", 93.760, 84.160],
+  ["M9", 93.760, 88.160],
+  ["M9", 87.510, 76.160],
+  ["M9", 87.510, 80.160],
+  ["M9", 87.510, 84.160],
+  ["M9", 87.510, 88.160],
+  ["M9", 150.010, 26.160],
+  ["M9", 150.010, 30.160],
+  ["M9", 150.010, 34.160],
+  ["M9", 150.010, 38.160],
+  ["M9", 143.760, 26.160],
+  ["M9", 143.760, 30.160],
+  ["M9", 143.760, 34.160],
+  ["M9", 143.760, 38.160],
+  ["M9", 137.510, 26.160],
+  ["M9", 137.510, 30.160],
+  ["M9", 137.510, 34.160],
+  ["M9", 137.510, 38.160],
+]
+sources.VSS = [
+  ["M9", 47.410, 76.160],
+  ["M9", 47.410, 80.160],
+  ["M9", 47.410, 84.160],
+  ["M9", 47.410, 88.160],
+  ["M9", 41.160, 76.160],
+  ["M9", 41.160, 80.160],
+  ["M9", 41.160, 84.160],
+  ["M9", 41.160, 88.160],
+  ["M9", 34.910, 76.160],
+  ["M9", 34.910, 80.160],
+  ["M9", 34.910, 84.160],
+  ["M9", 34.910, 88.160],
+  ["M9", 97.410, 26.160],
+  ["M9", 97.410, 30.160],
+  ["M9", 97.410, 34.160],
+  ["M9", 97.410, 38.160],
+  ["M9", 91.160, 26.160],
+  ["M9", 91.160, 30.160],
+  ["M9", 91.160, 34.160],
+  ["M9", 91.160, 38.160],
+  ["M9", 84.910, 26.160],
+  ["M9", 84.910, 30.160],
+  ["M9", 84.910, 34.160],
+  ["M9", 84.910, 38.160],
+  ["M9", 147.410, 76.160],
+  ["M9", 147.410, 80.160],
+  ["M9", 147.410, 84.160],
+  ["M9", 147.410, 88.160],
+  ["M9", 141.160, 76.160],
+  ["M9", 141.160, 80.160],
+  ["M9", 141.160, 84.160],
+  ["M9", 141.160, 88.160],
+  ["M9", 134.910, 76.160],
+  ["M9", 134.910, 80.160],
+  ["M9", 134.910, 84.160],
+  ["M9", 134.910, 88.160],
+]
 
 [[allow]]
 what = "constant_output"
