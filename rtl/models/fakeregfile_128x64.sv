@@ -13,21 +13,23 @@ module fakeregfile_128x64 (
   logic [63:0] memory [128];
 
   // both port clocks are gated from one clock, so the other port's clock being high at an
-  // edge of this one means that both ports are clocked at that edge
+  // edge of this one means that both ports are clocked at that edge; a read of the row being
+  // written returns unknown data, since before reset acts the enable registers hold any value,
+  // and the rtl asserts that it never happens once out of reset
   always @(posedge rclk) begin
     if (ren_in) begin
       gsu_sim_pkg::count_macro_access();
-      assert (!(wclk && wen_in && waddr_in == raddr_in))
-        else $error("%m: row %0d read and written at one edge", raddr_in);
-      rdata_out <= memory[raddr_in];
+      if (wclk && wen_in && waddr_in == raddr_in) begin
+        rdata_out <= 'x;
+      end else begin
+        rdata_out <= memory[raddr_in];
+      end
     end
   end
 
   always @(posedge wclk) begin
     if (wen_in) begin
       gsu_sim_pkg::count_macro_access();
-      assert (!(rclk && ren_in && raddr_in == waddr_in))
-        else $error("%m: row %0d read and written at one edge", waddr_in);
       memory[waddr_in] <= (memory[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
     end
   end
