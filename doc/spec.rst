@@ -486,10 +486,25 @@ edge.
 Floorplan
 ---------
 
-The core is about 165 x 110 µm (3:2), with the north and south edges long,
-set from the first synthesis so that cells, taps and macros fill 52% of it,
-and fixed at RTL freeze. On the placement grid it is 3,056 sites of 0.054 µm
-by 408 rows of 0.27 µm, 165.02 x 110.16 µm.
+The core was planned at about 165 x 110 µm (3:2), with the north and south
+edges long, sized from the synthesized netlist so that cells (counted at
+their scan twins' size), taps and macros fill 52% of it. It was fixed at RTL
+freeze from the netlist of that commit, which has 47,392 cells and
+7,818.9 µm\ :sup:`2` of cells at scan size with 2,059.9 µm\ :sup:`2` of
+macros.
+
+==================  ====================================================
+Outline             Figure
+==================  ====================================================
+Core                169.398 x 113.400 µm (3,137 sites of 0.054 µm by 420
+                    rows of 0.27 µm), aspect 1.494
+Die                 173.718 x 117.720 µm, a 2.16 µm margin all round
+Start utilization   52.0% (cells at scan size, 3,766 taps and the macros)
+==================  ====================================================
+
+The core stands larger than planned because the cells measured 7,819
+against about 7,670 µm\ :sup:`2` estimated, and the rows through the macro
+band need taps and end caps of their own.
 
 .. code-block:: text
 

@@ -45,6 +45,10 @@ set core_height [expr {2 * $row_height * round(sqrt($core_area / $core_aspect) /
 set core_width [expr {$site_width * round($core_area / $core_height / $site_width)}]
 puts [format "floorplan: cells %.1f um2, macros %.1f um2, about %d taps, core %.3f x %.3f um" \
   $cell_area $macro_area $taps $core_width $core_height]
+if {[info exists frozen_core]} {
+  lassign $frozen_core core_width core_height
+  puts [format "floorplan: core fixed at %.3f x %.3f um" $core_width $core_height]
+}
 
 initialize_floorplan -site $site \
   -die_area [list 0 0 [expr {$core_width + 2 * $core_margin}] [expr {$core_height + 2 * $core_margin}]] \

@@ -56,6 +56,9 @@ set apb_chains 1
 set target_utilization 0.52
 set core_aspect 1.5
 set core_margin 2.16
+
+# outline fixed at rtl freeze, from the netlist of that commit at the target utilization
+set frozen_core {169.398 113.400}
 set macro_halo_x 1.08
 set macro_halo_y 1.08
 set macro_channel 10.0
