@@ -311,3 +311,69 @@ and the Protocol models document gives the traces.
      - Twelve entries of history plus the fill registered in the allocation
        cycle, against at most ten edges from the request to allocation.
      - fills (``fill_at_request_edge``), pipeline model
+
+Verification and sign-off
+-------------------------
+
+These faults were found after the RTL was written, by the testbench and by
+the sign-off checks. Each changed a rule of the specification or the design,
+and the same table records them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 29 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - V1
+     - Six contexts gathered with misses while the replay queue was full.
+       Their misses came back as retries and their elements were at once
+       eligible again, so they took every load slot, and an all-hit gather
+       on context 6 waited about 700 cycles for the first fill. Hit
+       throughput then depended on the queue after all.
+     - high
+     - A context whose miss finds the queue full gives way in the context
+       choice until an entry is freed.
+     - qfull
+   * - V2
+     - A scatter on context 1 sent the store data of the previous scatter on
+       that context, because a row of the store-data buffer matched on
+       context and row alone and was never emptied.
+     - high
+     - The buffer is cleared whenever the store pipe has no next element.
+     - workload (seed 7 in the sweep), mixed
+   * - V3
+     - Under the sustained workload the store pipe carried only 0.63
+       requests a cycle, because store-data rows were read only while
+       writeback was idle and the two-row buffer ran dry in every gather's
+       eight beats.
+     - medium
+     - Store-data rows go ahead of writeback's later reads on the data-bank
+       read ports, and a read is made only when the writeback row on the
+       macro output can move on.
+     - workload (store rate printed)
+   * - V4
+     - Synthesis built the ``test_mode`` bypass of each reset synchronizer
+       with a consensus term, so the raw reset pin reached every synchronous
+       reset with ``test_mode`` held low (2,991 unlisted crossings).
+     - high
+     - The bypass is an inverter and an AND-OR cell kept as written.
+     - sign-off crossings
+   * - V5
+     - The first routed design spent 16.1% of full-load power at idle and
+       64.7% at partial load, mostly in flop clock pins of units that had no
+       gate or a gate that opened for any active context.
+     - medium
+     - Gates at unit and bank level where flops have nothing to load, never
+       more than two in series.
+     - own power check
+   * - V6
+     - At many alignments of the bump checkerboard a rail's M9 straps, 25 µm
+       apart, lay outside every 16 µm pad of that rail, and the worst drop
+       was 6.5% at full load.
+     - high
+     - M7, M8 and M9 straps of each rail at 6.25 µm.
+     - own IR sweep, sign-off ir

@@ -60,4 +60,54 @@ figure.
      - 0 over real capacity
      - 0
      - 47,979
-     - see the record
+     - --
+   * - 004
+     - 7205ac8
+     - power on the first routed design
+     - --
+     - --
+     - --
+     - --
+     - --
+     - 47,200
+     - --
+   * - 005
+     - cb21500
+     - static IR over 25 bump alignments
+     - 0 (+44.1)
+     - 0
+     - +8.4
+     - 23 edges over derated capacity
+     - 0
+     - 47,392
+     - --
+   * - 006
+     - ec06e70
+     - power after clock gating
+     - --
+     - --
+     - --
+     - --
+     - --
+     - 47,979
+     - --
+   * - 007
+     - ec06e70
+     - first whole sign-off run
+     - 0 (+30.5)
+     - 0
+     - +5.6
+     - 0 over real capacity
+     - 0
+     - 47,979
+     - --
+   * - 008
+     - 2d952d6
+     - whole sign-off run, own checks
+     - 0 (SETUPSLACK)
+     - 0
+     - HOLDSLACK
+     - 23 edges over derated capacity
+     - 0
+     - 47,392
+     - 6,944
