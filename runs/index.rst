@@ -104,9 +104,9 @@ figure.
    * - 008
      - 2d952d6
      - whole sign-off run, own checks
-     - 0 (SETUPSLACK)
+     - 0 (+54.8)
      - 0
-     - HOLDSLACK
+     - +6.2
      - 23 edges over derated capacity
      - 0
      - 47,392
