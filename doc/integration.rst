@@ -168,25 +168,26 @@ Power and IR
 ------------
 
 Power is taken at the typical corner from gate-level activity of the
-testbench runs named in the table. Full load is the sustained workload with
-eight contexts and both load pipes and the store pipe busy. IR drop is the
-static drop of sign-off at full-load power, with the bumps at the alignment
-that gives the highest drop. The results are entered from the sign-off run
-of the routed database, and until then the table gives the limits only.
+testbench runs named in the table, on the routed netlist with extracted
+parasitics. Full load is the sustained workload with eight contexts and both
+load pipes and the store pipe busy. IR drop is the static drop of sign-off at
+full-load power, with the bumps at the alignment that gives the highest drop.
+The results are from the routed design at the RTL freeze (run record "Whole
+sign-off run at the RTL freeze"). Macro figures rest on the macros'
+typical-only Liberty view and are estimates.
 
-================================  ===========  ====================================  =======
+================================  ===========  ====================================  ===================
 Figure                            Run          Limit                                 Result
-================================  ===========  ====================================  =======
-Full-load standard-cell power     workload                                           not run
-Macro power at full load          workload     at least 1.5 mW a macro at one        not run
-                                               access a cycle (about 26 mW
-                                               expected)
-Idle standard-cell power          idle         15% of full load                      not run
-Partial-load standard-cell power  partial      40% of full load (one context, load   not run
+================================  ===========  ====================================  ===================
+Full-load standard-cell power     workload                                           15.07 mW
+Macro power at full load          workload     at least 1.5 mW a macro at one        21.9 mW (2.7 mW a
+                                               access a cycle                        macro)
+Idle standard-cell power          idle         15% of full load                      0.47 mW (3.1%)
+Partial-load standard-cell power  partial      40% of full load (one context, load   3.84 mW (25.5%)
                                                pipe 1 disabled)
-Static IR drop, VDD and VSS       sign-off ir  2.4% at full load (3% at 1.25 times   not run
+Static IR drop, VDD and VSS       sign-off ir  2.4% at full load (3% at 1.25 times   1.54% and 1.68%
                                                full load)
-================================  ===========  ====================================  =======
+================================  ===========  ====================================  ===================
 
 The full-load IR map is handed off with the views. The 3% limit is the
 block's share from the bumps to the cells. Drop in the package and bumps
