@@ -288,7 +288,7 @@ check-idle-macros: $(POWER_DIR)/idle.vcd
 	done
 
 # the whole sign-off: every stage to gds, the sign-off command, then the project's own checks
-.PHONY: signoff own-checks ci ci-function ci-early picture ir-alignment
+.PHONY: signoff own-checks ci ci-function ci-early picture ir-alignment ir-map
 signoff: final
 	signoff run signoff/$(DESIGN).toml --out $(abspath $(BUILD_DIR))/signoff/$(DESIGN)
 	$(MAKE) own-checks
@@ -325,3 +325,8 @@ ir-alignment: $(RESULTS_DIR)/6_final.def
 	mkdir -p $(IR_DIR)
 	for shard in 0 1 2 3; do $(call ir_cmd,$$shard,4) > $(IR_DIR)/shard_$$shard.log 2>&1 & done; wait
 	$(call ir_cmd,summary) | tee $(IR_DIR)/summary.log
+
+# the full-load IR map: the sign-off run's voltage at every grid node, per rail
+ir-map: $(abspath $(BUILD_DIR))/signoff/$(DESIGN)/ir/VDD.voltage.csv
+	mkdir -p $(RESULTS_DIR)/views
+	for rail in VDD VSS; do cp $(abspath $(BUILD_DIR))/signoff/$(DESIGN)/ir/$$rail.voltage.csv $(RESULTS_DIR)/views/$(DESIGN)_ir_$$rail.csv; done

@@ -189,6 +189,6 @@ Static IR drop, VDD and VSS       sign-off ir  2.4% at full load (3% at 1.25 tim
                                                full load)
 ================================  ===========  ====================================  ===================
 
-The full-load IR map is handed off with the views. The 3% limit is the
+The full-load IR map is the sign-off run's voltage at every grid node of each rail, which ``make ir-map`` copies into the views after ``make signoff``. The 3% limit is the
 block's share from the bumps to the cells. Drop in the package and bumps
 comes on top of it.
