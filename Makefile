@@ -289,9 +289,9 @@ check-idle-macros: $(POWER_DIR)/idle.vcd
 
 # the whole sign-off: every stage to gds, the sign-off command, then the project's own checks
 .PHONY: signoff own-checks ci ci-function ci-early picture ir-alignment ir-map
-signoff: final
+signoff: final views
 	signoff run signoff/$(DESIGN).toml --out $(abspath $(BUILD_DIR))/signoff/$(DESIGN)
-	$(MAKE) own-checks
+	$(MAKE) own-checks ir-map
 
 own-checks: check-floorplan checks check-power check-idle-macros equivalence-final
 
