@@ -458,7 +458,9 @@ writeback or report, and dispatch must send it again. An APB access while
 the core domain is in reset ends with ``apb_pslverr`` high. An access that
 starts within a few ``apb_clk`` cycles of the release may end either way.
 
-An APB reset alone returns the APB side of the bridge to idle. The
+An APB reset alone returns the APB side of the bridge to idle, and
+``apb_pready`` is low while the APB domain is in reset (with ``test_mode``
+high, from the pin itself). The
 configuration and the counters, which are on ``core_clk``, are kept. A write
 in progress at the APB reset may or may not take effect.
 

@@ -66,9 +66,12 @@ What stays open or rests on estimates:
 - The kit has no LVS deck and no antenna rules. Sign-off's LVS traced the
   GDS's metal to the cells' pins, and its DRC ran on a sample of 44 of the
   die's 216 windows, leaving out the rules that stock blocks also break.
-- Seven mutants survive within the bars (28 of 30 and 15 of 20). Two of them,
-  the `apb_clk` reset bypass in test mode and the APB event gate, want a
-  better test.
+- Seven mutants survived the run of record 008 within the bars (28 of 30 and
+  15 of 20). The testbench commit after it catches two more, the `apb_clk`
+  reset bypass in test mode and the APB event gate (29 of 30 and 16 of 20 in
+  a function-only sign-off run on that commit). The other five change
+  nothing that the specification lets a test see, or only hold a clock gate
+  open.
 - Hold repair after the clock tree added about 6,000 buffers for the input
   ports, whose minimum delay of 0 counts from the mean clock arrival.
 - The `scan_en` buffer tree was built by repair and is not balanced (669
