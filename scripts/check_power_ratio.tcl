@@ -31,8 +31,8 @@ foreach run $runs {
 }
 file mkdir $work
 
-# typical corner judged, slow corner for information
-set corners {typical TT slow SS}
+# the specification's corner (slow) is judged, typical is given beside it
+set corners {slow SS typical TT}
 define_corners {*}[dict keys $corners]
 read_db $database
 
@@ -197,7 +197,7 @@ foreach run $runs {
 }
 close $table
 
-# ratios against full load: the typical corner is judged
+# ratios against full load: the slow corner is judged
 set failures 0
 dict for {corner suffix} $corners {
   set full [dict get $cell_mw $corner workload]
@@ -206,7 +206,7 @@ dict for {corner suffix} $corners {
   }
   dict for {run limit} $limits {
     set ratio [expr {100.0 * [dict get $cell_mw $corner $run] / $full}]
-    if {$corner eq "typical"} {
+    if {$corner eq "slow"} {
       set verdict [expr {$ratio <= $limit ? "PASS" : "FAIL"}]
       if {$verdict ne "PASS"} { incr failures }
       puts [format "power_ratio %s %s/full %.1f%% limit %g%% %s" $corner $run $ratio $limit $verdict]

@@ -17,14 +17,14 @@ foreach {run source} {workload workload idle workload partial partial} {
 }
 puts "bad_power: $case_dir has the workload's activity as idle"
 
-# tight_limits: half of each ratio measured at the typical corner
+# tight_limits: half of each ratio measured at the slow corner
 set handle [open $report]
 set text [read $handle]
 close $handle
 set limits {}
 foreach run {idle partial} {
-  if {![regexp "power_ratio typical $run/full (\[0-9.\]+)%" $text -> ratio]} {
-    puts "bad_power: no typical $run ratio in $report"
+  if {![regexp "power_ratio slow $run/full (\[0-9.\]+)%" $text -> ratio]} {
+    puts "bad_power: no slow $run ratio in $report"
     exit 1
   }
   lappend limits [format %.1f [expr {$ratio / 2.0}]]
