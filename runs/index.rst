@@ -111,3 +111,13 @@ figure.
      - 0
      - 47,392
      - 6,944
+   * - 009
+     - 0a00319
+     - power ratios at SS and typical
+     - --
+     - --
+     - --
+     - --
+     - --
+     - 47,392
+     - --
