@@ -462,6 +462,12 @@ that are never gated (synchronizers, enables of the gates). The partial load,
 one context on load pipe 0, clocks one context's bank gates and one pipe's
 macro ports.
 
+The idle and partial-load ratios are judged at the slow corner (SS, 0.63 V,
+100 C), on the routed netlist's gate-level activity, and the typical corner is
+given beside them. Leakage at SS is about twelve times that at typical and
+makes up about a third of the idle power there, so the idle ratio is higher
+at SS than at typical.
+
 Test
 ----
 
@@ -565,8 +571,11 @@ three bumps per rail.
 The static drop limit is 3% per rail at 1.25 times full-load power. Static
 drop scales with current, so the limit at the full-load workload's power is
 3% / 1.25 = 2.4%, which is the figure that sign-off checks. At 0.63 V this
-is about 15 mV. The block is flat, so the whole on-die share of the drop is
-the block's.
+is 15.1 mV. Sign-off takes the drop at the typical corner's power and gives
+it as a share of that corner's 0.70 V supply. The typical corner draws more
+current than SS, so its drop in millivolts is the larger one, and that drop
+is compared with the 15.1 mV. The block is flat, so the whole on-die share of
+the drop is the block's.
 
 For IR each macro must be taken at 1.5 mW or more at one access per cycle.
 The macros' Liberty gives 1.345 pJ per clock edge at a port, which is
