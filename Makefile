@@ -113,7 +113,7 @@ views: gds lef lib netlist spef sdc
 lef: $(VIEWS_DIR)/$(DESIGN).lef
 lib: $(VIEWS_DIR)/$(DESIGN)_ss.lib $(VIEWS_DIR)/$(DESIGN)_ff.lib
 netlist: $(VIEWS_DIR)/$(DESIGN).v
-spef: $(VIEWS_DIR)/$(DESIGN).spef
+spef: $(VIEWS_DIR)/$(DESIGN)_slow.spef $(VIEWS_DIR)/$(DESIGN)_fast.spef
 sdc: $(VIEWS_DIR)/$(DESIGN)_func.sdc $(VIEWS_DIR)/$(DESIGN)_shift.sdc
 
 # the timing models come from a copy of the constraints without the input drivers, because the
@@ -126,16 +126,17 @@ $(MODEL_SDC_FILE): $(SDC_FILE)
 	! grep -q 'set_driving_cell' $@
 
 $(STAMPS_DIR)/views_slow.sha: $(RESULTS_DIR)/6_final.odb $(FLOW_DIR)/views.tcl $(MODEL_SDC_FILE) $(FLOW_COMMON) FORCE
-$(STAMPS_DIR)/views_fast.sha: $(RESULTS_DIR)/6_final.odb $(VIEWS_DIR)/$(DESIGN).spef $(FLOW_DIR)/views.tcl $(MODEL_SDC_FILE) $(FLOW_COMMON) FORCE
+$(STAMPS_DIR)/views_fast.sha: $(RESULTS_DIR)/6_final.odb $(FLOW_DIR)/views.tcl $(MODEL_SDC_FILE) $(FLOW_COMMON) FORCE
 $(STAMPS_DIR)/views_func.sha: $(RESULTS_DIR)/6_final.odb $(FLOW_DIR)/views.tcl $(FLOW_COMMON) FORCE
 $(STAMPS_DIR)/views_shift.sha: $(RESULTS_DIR)/6_final.odb $(FLOW_DIR)/views.tcl $(SHIFT_SDC_FILE) $(FLOW_COMMON) FORCE
 
 # one corner a session, since with both loaded the fast model takes the slow clock-to-output
-$(VIEWS_DIR)/$(DESIGN).spef $(VIEWS_DIR)/$(DESIGN)_ss.lib $(VIEWS_DIR)/$(DESIGN).lef $(VIEWS_DIR)/$(DESIGN).v &: $(STAMPS_DIR)/views_slow.sha
+$(VIEWS_DIR)/$(DESIGN)_slow.spef $(VIEWS_DIR)/$(DESIGN)_ss.lib $(VIEWS_DIR)/$(DESIGN).lef $(VIEWS_DIR)/$(DESIGN).v &: $(STAMPS_DIR)/views_slow.sha
 	mkdir -p $(VIEWS_DIR)
 	VIEW_CORNER=slow SDC_FILE=$(MODEL_SDC_FILE) $(call views_cmd,slow) > /dev/null || (tail -20 $(LOGS_DIR)/views_slow.log; exit 1)
 
-$(VIEWS_DIR)/$(DESIGN)_ff.lib: $(STAMPS_DIR)/views_fast.sha
+$(VIEWS_DIR)/$(DESIGN)_fast.spef $(VIEWS_DIR)/$(DESIGN)_ff.lib &: $(STAMPS_DIR)/views_fast.sha
+	mkdir -p $(VIEWS_DIR)
 	VIEW_CORNER=fast SDC_FILE=$(MODEL_SDC_FILE) $(call views_cmd,fast) > /dev/null || (tail -20 $(LOGS_DIR)/views_fast.log; exit 1)
 
 $(VIEWS_DIR)/$(DESIGN)_func.sdc: $(STAMPS_DIR)/views_func.sha
