@@ -244,6 +244,43 @@ check-vt-share: $(CHECK_NETLIST)
 	fi
 	@grep -h "FAIL$$" $(CASES_DIR)/half_slvt.log | sed "s/^/half_slvt: /"
 
+# the views in an integration top, against the routed block at the same corner: pins on their edges, supply
+# pins and obstructions, and the slack of every port of the interfaces through the models
+VIEWS_CHECK_DIR := $(CHECKS_DIR)/views
+VIEWS_LIMIT_PS := 2
+VIEW_LEF := $(VIEWS_DIR)/$(DESIGN).lef
+VIEW_LIBS := $(VIEWS_DIR)/$(DESIGN)_ss.lib $(VIEWS_DIR)/$(DESIGN)_ff.lib
+VIEW_SPEFS := $(VIEWS_DIR)/$(DESIGN)_slow.spef $(VIEWS_DIR)/$(DESIGN)_fast.spef
+
+.PHONY: check-views
+check-views: $(VIEW_LEF) $(VIEW_LIBS) $(VIEW_SPEFS)
+	rm -rf $(VIEWS_CHECK_DIR) && mkdir -p $(VIEWS_CHECK_DIR)/cases
+	for corner in slow fast; do \
+	  $(call views_check_cmd,block,$$corner,$(VIEWS_CHECK_DIR)) > $(VIEWS_CHECK_DIR)/block_$$corner.log 2>&1 || \
+	    { tail -20 $(VIEWS_CHECK_DIR)/block_$$corner.log; exit 1; }; \
+	done
+	$(call views_check_cmd,top,slow,$(VIEWS_CHECK_DIR),$(VIEW_LEF),$(VIEWS_DIR)/$(DESIGN)_ss.lib) > $(VIEWS_CHECK_DIR)/top_slow.log 2>&1 || \
+	  (grep -h "check_views\|Error" $(VIEWS_CHECK_DIR)/top_slow.log; exit 1)
+	$(call views_check_cmd,top,fast,$(VIEWS_CHECK_DIR),$(VIEW_LEF),$(VIEWS_DIR)/$(DESIGN)_ff.lib) > $(VIEWS_CHECK_DIR)/top_fast.log 2>&1 || \
+	  (grep -h "check_views\|Error" $(VIEWS_CHECK_DIR)/top_fast.log; exit 1)
+	grep -h "^check_views: .* PASS$$" $(VIEWS_CHECK_DIR)/top_slow.log > $(REPORTS_DIR)/check_views.rpt
+	tclsh scripts/compare_views.tcl $(VIEWS_CHECK_DIR) $(VIEWS_LIMIT_PS) >> $(REPORTS_DIR)/check_views.rpt || (cat $(REPORTS_DIR)/check_views.rpt; exit 1)
+	cat $(REPORTS_DIR)/check_views.rpt
+	tclsh tests/cases/bad_views.tcl $(VIEW_LEF) $(VIEWS_DIR)/$(DESIGN)_ss.lib $(VIEWS_CHECK_DIR)/cases
+	@set -e; cases=$(VIEWS_CHECK_DIR)/cases; \
+	for case in pin_moved arc_changed; do \
+	  mkdir -p $$cases/$$case; cp $(VIEWS_CHECK_DIR)/block_* $(VIEWS_CHECK_DIR)/top_fast.tsv $$cases/$$case/; \
+	done; \
+	if $(call views_check_cmd,top,slow,$$cases/pin_moved,$$cases/pin_moved.lef,$(VIEWS_DIR)/$(DESIGN)_ss.lib) > $$cases/pin_moved.log 2>&1; then \
+	  echo "pin_moved: passed, but must fail"; exit 1; \
+	fi; \
+	grep -h "FAIL$$" $$cases/pin_moved.log | sed "s/^/pin_moved: /"; \
+	$(call views_check_cmd,top,slow,$$cases/arc_changed,$(VIEW_LEF),$$cases/arc_changed.lib) > $$cases/arc_changed.log 2>&1; \
+	if tclsh scripts/compare_views.tcl $$cases/arc_changed $(VIEWS_LIMIT_PS) > $$cases/arc_changed.rpt; then \
+	  echo "arc_changed: passed, but must fail"; exit 1; \
+	fi; \
+	grep -h "FAIL$$" $$cases/arc_changed.rpt | sed "s/^/arc_changed: /"
+
 include $(TOOLS_DIR)/power.mk
 
 # power at idle and partial load against full load, from gate-level runs of the bench
