@@ -364,7 +364,31 @@ ir-alignment: $(RESULTS_DIR)/6_final.def
 	for shard in 0 1 2 3; do $(call ir_cmd,$$shard,4) > $(IR_DIR)/shard_$$shard.log 2>&1 & done; wait
 	$(call ir_cmd,summary) | tee $(IR_DIR)/summary.log
 
-# the full-load IR map: the sign-off run's voltage at every grid node, per rail
-ir-map: $(abspath $(BUILD_DIR))/signoff/$(DESIGN)/ir/VDD.voltage.csv
-	mkdir -p $(RESULTS_DIR)/views
-	for rail in VDD VSS; do cp $(abspath $(BUILD_DIR))/signoff/$(DESIGN)/ir/$$rail.voltage.csv $(RESULTS_DIR)/views/$(DESIGN)_ir_$$rail.csv; done
+# the full-load IR map of each rail, as a picture and a report, from the voltage at every supply pin in the
+# sign-off run's ir output; the run must have judged this very layout
+SIGNOFF_DIR := $(abspath $(BUILD_DIR))/signoff/$(DESIGN)
+IR_MAP_FILES := $(VIEWS_DIR)/$(DESIGN)_ir.rpt $(VIEWS_DIR)/$(DESIGN)_ir_VDD.png $(VIEWS_DIR)/$(DESIGN)_ir_VSS.png
+
+ir-map: $(RESULTS_DIR)/6_final.def
+	mkdir -p $(VIEWS_DIR)
+	python3 scripts/ir_map.py $(SIGNOFF_DIR)/ir signoff/$(DESIGN).toml $(RESULTS_DIR)/6_final.def $(VIEWS_DIR) $(DESIGN)
+	for rail in VDD VSS; do cp $(SIGNOFF_DIR)/ir/$$rail.voltage.csv $(VIEWS_DIR)/$(DESIGN)_ir_$$rail.csv; done
+
+# what the chip receives, in one folder; the IR map comes first, so that a missing sign-off run stops it early
+HANDOFF_DIR := $(abspath $(BUILD_DIR))/handoff
+
+.PHONY: handoff
+handoff: final views
+	$(MAKE) --no-print-directory ir-map
+	$(MAKE) --no-print-directory check-views
+	$(MAKE) --no-print-directory POWER_STAGE=6_final check-power
+	python3 scripts/gds_cells.py $(RESULTS_DIR)/6_final.gds $(DESIGN) 8
+	rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)
+	cp $(RESULTS_DIR)/6_final.odb $(HANDOFF_DIR)/$(DESIGN).odb
+	cp $(RESULTS_DIR)/6_final.gds $(HANDOFF_DIR)/$(DESIGN).gds
+	cp $(VIEW_LEF) $(VIEW_LIBS) $(VIEW_SPEFS) $(VIEWS_DIR)/$(DESIGN).v $(VIEWS_DIR)/$(DESIGN)_func.sdc $(VIEWS_DIR)/$(DESIGN)_shift.sdc $(HANDOFF_DIR)/
+	cp $(REPORTS_DIR)/check_power.rpt $(HANDOFF_DIR)/$(DESIGN)_power.rpt
+	cp $(REPORTS_DIR)/check_views.rpt $(HANDOFF_DIR)/$(DESIGN)_views_check.rpt
+	cp $(IR_MAP_FILES) $(HANDOFF_DIR)/
+	cd $(HANDOFF_DIR) && sha256sum $$(ls | grep -v SHA256SUMS) > SHA256SUMS
+	ls -l $(HANDOFF_DIR)
