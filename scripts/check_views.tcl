@@ -89,6 +89,7 @@ if {$role eq "block"} {
     puts $handle [join [list latency $clock {*}[latency_range $clock]] "\t"]
   }
   close $handle
+
   # own slack, then without the credit for the tree that the launching or capturing register shares with the
   # reference register, which no neighbour on the chip's tree gets
   write_slacks $work/block_$corner.tsv {1 0}
