@@ -139,30 +139,145 @@ effect.
 Hand-off views
 --------------
 
-All views are built from the routed database by ``make views``. Each view
+``make handoff`` builds the layout and the views where they are out of date
+and collects them in ``build/handoff/`` with a ``SHA256SUMS`` file. It runs
+the view check below, reuses the gate-level activity of ``make check-power``
+for the power reports, and draws the IR map from a sign-off run of the same
+layout. That run is made by ``make signoff``, or by the sign-off command with
+``--only power,ir``. Without it, or with a run that judged another DEF,
+``make handoff`` stops at the IR map with a message that says so. Each view
 also has its own target.
 
-==================  ================  ============================================
-View                Target            Contents
-==================  ================  ============================================
-Routed database     ``make finish``   Placed, routed and filled design
-GDS                 ``make gds``      Merged layout with the standard cells and
-                                      macros
-LEF abstract        ``make lef``      Outline, signal pins on M4 to M7, supply
-                                      pins on M9, blockages on M1 to M9
-Liberty, SS and FF  ``make lib``      Timing model of the ports, one per corner,
-                                      written from the routed design
-Netlist             ``make netlist``  Routed Verilog netlist with the scan chains
-SPEF                ``make spef``     Extracted parasitics
-SDC                 ``make sdc``      Constraints of the functional and shift
-                                      modes
-==================  ================  ============================================
+=================================  ======================  =====================================================
+File                               Target                  Contents
+=================================  ======================  =====================================================
+``celestite_gsu.odb``              ``make finish``         Placed, routed and filled design
+``celestite_gsu.gds``              ``make gds``            Merged layout, with every standard cell, fill cell
+                                                           and macro kept as an instance of its master. The
+                                                           macro cells are empty, since the kit has no layout
+                                                           for them.
+``celestite_gsu.lef``              ``make lef``            Outline of 173.718 x 117.720 µm, signal pins on their
+                                                           edges on M4 to M7, ``VDD`` and ``VSS`` pins on every
+                                                           M8 and M9 strap, obstructions over the whole outline
+                                                           on M1 to M7
+``celestite_gsu_ss.lib``,          ``make lib``            Timing model of the ports at SS (0.63 V, 100 C) and
+``celestite_gsu_ff.lib``                                   FF, each written in a session of its own: setup,
+                                                           hold and clock-to-output arcs, and the insertion
+                                                           delay of each clock pin
+``celestite_gsu.v``                ``make netlist``        Routed netlist with the scan chains, without fill
+``celestite_gsu_slow.spef``,       ``make spef``           Parasitics for the slow and the fast corner
+``celestite_gsu_fast.spef``
+``celestite_gsu_func.sdc``,        ``make sdc``            Constraints of the functional and shift modes, with
+``celestite_gsu_shift.sdc``                                the reference registers of the port budgets resolved
+``celestite_gsu_power.rpt``        ``make check-power``    Standard-cell and macro power of the full-load, idle
+                                                           and partial-load runs at typical and at SS
+``celestite_gsu_ir.rpt``,          ``make ir-map``         Static drop of each rail at full load, as a report
+``celestite_gsu_ir_VDD.png``,                              and a map, at the bump alignment of record
+``celestite_gsu_ir_VSS.png``
+``celestite_gsu_views_check.rpt``  ``make check-views``    Results of the view check
+=================================  ======================  =====================================================
 
+Sign-off times the slow corner with maximum RC and the fast corner with
+minimum RC. The ASAP7 platform gives a single set of OpenRCX rules
+(``rcx_patterns.rules``, one model with no maximum or minimum variant), and
+the kit has no other extraction deck. Both SPEF files are therefore extracted
+from those nominal rules, the slow one in the SS session and the fast one in
+the FF session, and they differ only in the last digit of a few coupling
+capacitances. Sign-off extracts in the same way. A chip with corner rules of
+its own must extract the block again instead of scaling these files.
+
+The port budgets count from the clock arrival at a register near the mean of
+the block's registers. The chip must clock the neighbouring registers at that
+arrival, which is given in the table. The Liberty views carry the clock pins'
+insertion delay as ``min_clock_tree_path`` and ``max_clock_tree_path``. The
+earliest sinks are the macro clock pins.
+
+======  ============  ================================  ==================
+Corner  Clock         Reference arrival, early to late  Liberty insertion
+======  ============  ================================  ==================
+SS      ``core_clk``  241 to 288 ps                     141 to 272 ps
+SS      ``apb_clk``   50 to 62 ps
+FF      ``core_clk``  147 to 174 ps                     88 to 167 ps
+FF      ``apb_clk``   30 to 36 ps
+======  ============  ================================  ==================
+
+The arrivals include the BUFx2_ASAP7_75t_R driver at the clock port and the
+5% derates. The Liberty figures are the ``core_clk`` rise at zero input slew.
+
+The delay arcs of the Liberty views (clock to output) are written without
+the block's 5% derate, whereas the setup and hold arcs include it. The chip
+must apply its own derates to the block's delay arcs as to any other cell,
+and must not derate its checks. The Liberty views are written from the
+constraints without the input driving cell, and they leave out the bounds on
+the paths between ``apb_clk`` and ``core_clk``, which stay inside the block.
 The macros have a typical-only Liberty view with a 10% derate, so the arcs
-that pass through them in the block's Liberty views are estimates. The
-Liberty views are written from the constraints without the input driving
-cell, and they leave out the bounds on the paths between ``apb_clk`` and
-``core_clk``, which stay inside the block.
+that pass through them in the block's Liberty views are estimates.
+
+Timing models against the block
+-------------------------------
+
+``make check-views`` reads the LEF and each Liberty view, one corner a
+session, into an integration top that holds the block as a macro with a top
+port on each pin. Each input is driven by BUFx2_ASAP7_75t_R and each output
+carries 5 fF. The budgets are those of the port timing table, with minimum
+delays of zero. The neighbouring registers are on virtual clocks whose early
+and late latency is the block's reference arrival at that corner. The top has
+the block's clock uncertainty (40 ps setup, 8 ps hold) and 5% derates. The
+block's own timing comes from the routed database with the corner's SPEF
+and the block's constraints, in a session of its own. Every port of the ten
+interfaces is compared for setup at SS and hold at FF, 2,036 ports in all.
+Of these, 30 unread APB inputs and the four constant store byte enables have
+no timed path, and they must have none through the model either. Every other
+port must agree within 2 ps with the block's slack taken without the credit
+described below.
+
+The same check reads the abstract. All 1,473 north, 482 south and 121 west
+pins lie on their edges, on M4 to M7, ``VDD`` and ``VSS`` each have 45 strap
+pins on M8 and M9, and the obstructions cover M1 to M7. A copy of the
+abstract with ``disp_valid`` moved to the south edge fails, and so does a
+copy of the SS view with the setup arc of ``idx_valid`` made 30 ps longer
+(by 30.09 ps).
+
+The table gives the worst port of each interface in the block's own timing,
+with its slack there and through the model. Credit is the clock
+reconvergence credit in the block's path.
+
+=============  =========  ==========  ============  ==========  ==========  ============  ==========
+Interface      Direction  SS setup,   SS credit     SS setup,   FF hold,    FF credit     FF hold,
+                          block (ps)                model (ps)  block (ps)                model (ps)
+=============  =========  ==========  ============  ==========  ==========  ============  ==========
+dispatch       input      265.2       0             265.1       12.4        0             12.4
+dispatch       output     138.9       14.3          123.9       102.0       8.4           93.5
+index          input      273.6       0             273.5       6.5         0             6.4
+index          output     142.0       14.3          127.6       70.8        8.4           62.1
+store data     input      280.6       0             280.5       15.0        0             15.0
+store data     output     140.3       14.3          125.2       97.5        8.4           89.0
+writeback      input      58.8        0             58.7        23.1        0             23.0
+writeback      output     388.3       14.3          373.4       45.0        8.4           36.6
+completion     input      148.7       0             148.6       45.2        0             45.2
+completion     output     247.8       14.3          233.2       104.5       8.4           96.0
+load pipe 0    input      70.3        0             70.2        13.1        0             13.1
+load pipe 0    output     387.5       14.3          373.0       46.7        8.4           38.1
+load pipe 1    input      100.2       0             100.2       11.6        0             11.6
+load pipe 1    output     309.1       14.3          294.6       57.0        8.4           48.5
+store pipe     input      56.5        0             56.4        12.8        0             12.8
+store pipe     output     302.9       14.3          288.0       36.6        8.4           28.3
+fill           input      429.8       0             429.7       14.2        0             14.2
+APB            input      4,609.1     0             4,609.0     10.0        0             9.9
+APB            output     3,808.3     0             3,808.0     55.6        3.6           52.1
+=============  =========  ==========  ============  ==========  ==========  ============  ==========
+
+Inputs agree within 0.3 ps. Outputs read up to 20 ps worse through the
+models than in the block at SS, and 3 to 12 ps worse at FF. Once the credit
+is taken off the block's figure, every port agrees within 0.84 ps. The
+credit arises because the budgets count from a register inside the block,
+whose clock shares the tree's trunk with the registers that drive the
+outputs, and the block's own timing gives back the derate on that shared
+part of the tree. A neighbour on the chip's tree shares only the path up to
+the clock pin, so the model cannot give that credit, and the chip sees the
+outputs that much later. The difference is on the safe side. On input paths
+the block's timing gives no such credit. The results are from run record
+"Hand-off views and the integration check".
 
 Power and IR
 ------------

@@ -107,6 +107,8 @@ contain. `build/` may be a link to a folder with room for about 3 GB.
 | --- | --- |
 | `make ci` | The test command: testbench, coverage and mutants; the flow through placement; equivalence of the synthesized and placed netlists; the early sign-off on the placed design; the floorplan check. Its last line counts the steps that passed and failed. `.ci/run` calls it. |
 | `make final` | Synthesis, floorplan, power grid, scan, placement, clock tree, routing, fill and GDS (about 4 minutes on 8 threads) |
-| `make views` | LEF abstract, SS and FF Liberty, netlist, SPEF and both modes' SDC in build/celestite_gsu/views/ |
+| `make views` | LEF abstract, SS and FF Liberty, netlist, SPEF of the slow and fast corners and both modes' SDC in build/celestite_gsu/views/ |
 | `make signoff` | Every stage, the whole sign-off run, then the own checks (`make own-checks`) |
+| `make check-views` | The LEF and both Liberty views in an integration top, against the routed block's own timing |
+| `make handoff` | Database, GDS, views, power reports and IR map in build/handoff/; needs a sign-off run of the same layout |
 | `make model` | Both protocol models (outside CI) |
