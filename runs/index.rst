@@ -121,3 +121,13 @@ figure.
      - --
      - 47,392
      - --
+   * - 010
+     - 650fe48
+     - hand-off views, integration check
+     - 0 (+54.8)
+     - 0
+     - +6.2
+     - --
+     - --
+     - 47,392
+     - --
