@@ -331,7 +331,7 @@ signoff: final views
 	signoff run signoff/$(DESIGN).toml --out $(abspath $(BUILD_DIR))/signoff/$(DESIGN)
 	$(MAKE) own-checks ir-map
 
-own-checks: check-floorplan checks check-power check-idle-macros equivalence-final
+own-checks: check-floorplan checks check-power check-idle-macros check-views equivalence-final
 
 # continuous integration: every step runs, and the last line counts them
 CI_STEPS := ci-function place equivalence ci-early check-floorplan
