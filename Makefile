@@ -327,8 +327,11 @@ check-idle-macros: $(POWER_DIR)/idle.vcd
 
 # the whole sign-off: every stage to gds, the sign-off command, then the project's own checks
 .PHONY: signoff own-checks ci ci-function ci-early picture ir-alignment ir-map
+# SIGNOFF_FLAGS takes the sign-off command's --release and --record
+SIGNOFF_FLAGS ?=
+
 signoff: final views
-	signoff run signoff/$(DESIGN).toml --out $(abspath $(BUILD_DIR))/signoff/$(DESIGN)
+	signoff run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS) --out $(abspath $(BUILD_DIR))/signoff/$(DESIGN)
 	$(MAKE) own-checks ir-map
 
 own-checks: check-floorplan checks check-power check-idle-macros check-views equivalence-final
