@@ -260,6 +260,16 @@ has bit 1 equal to *p*. The data word is the element number for 64-bit
 elements and the element number divided by two for 32-bit elements. With one
 load pipe enabled, every load goes to it.
 
+The first load of a gather has a fixed latency when the gather finds the block
+idle, that is, when no context is active, every request has been answered and
+no change of the pipe enables is pending. If its descriptor and its index beat
+0 are taken at the same edge *E*, its lowest active element has a canonical
+address and is among the first four elements that the block takes from beat 0
+(elements 0 to 3 of a 64-bit op, elements 0, 1, 4 and 5 of a 32-bit op), and a
+load pipe is enabled, then that element's request is presented so that it can
+be taken at edge *E* + 10. This holds after a core reset as well as in normal
+operation.
+
 The load-store unit answers every request exactly once, 1 to 8 cycles after
 the edge at which the request was taken. A miss answer names the line that
 missed, which for an element that spans two lines is the line not present.
@@ -341,6 +351,12 @@ scatters' descriptors were taken, and its elements in ascending order. Two
 stores of one scatter to one address therefore leave in element order, and
 the higher element is the final value. Two scatters to one address leave in
 dispatch order, and the later scatter is the final value.
+
+The store pipe moves to the next scatter once the last store of the current
+one has been taken, without waiting for its answers or its report. When the
+next scatter's index and store-data beats are already in and ``st_req_ready``
+stays high, its first store is taken at most eight edges after the last store
+of the scatter before.
 
 The load-store unit holds a context's stores until that context's completion
 report is taken on ``cmp_``, and only then makes them visible. A squash
@@ -460,9 +476,12 @@ starts within a few ``apb_clk`` cycles of the release may end either way.
 
 An APB reset alone returns the APB side of the bridge to idle, and
 ``apb_pready`` is low while the APB domain is in reset (with ``test_mode``
-high, from the pin itself). The
-configuration and the counters, which are on ``core_clk``, are kept. A write
-in progress at the APB reset may or may not take effect.
+high, from the pin itself). The configuration and the counters, which are on
+``core_clk``, are kept. A write in progress at the APB reset may or may not
+take effect. With ``test_mode`` low, the slave is unaffected by the pin until
+the domain reset takes effect, so an ``apb_pready`` that is already high stays
+high, also when ``apb_psel`` and ``apb_penable`` fall with the reset, and
+falls with the domain reset two to four edges of ``apb_clk`` after the pin.
 
 APB (``apb_p*``)
 ----------------

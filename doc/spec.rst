@@ -458,9 +458,14 @@ domain is in reset (the enable is ORed with the inverted domain reset).
   toggle them.
 
 Idle power then consists of the trunk, the unit roots and the few registers
-that are never gated (synchronizers, enables of the gates). The partial load,
-one context on load pipe 0, clocks one context's bank gates and one pipe's
-macro ports.
+that are never gated (synchronizers, enables of the gates). In an idle cycle
+every clock gate is closed. The partial load, gathers of one context on load
+pipe 0 that hit, clocks the unit gates, that context's gates, load pipe 0's
+request and response gates and the macro ports that its accesses use. A
+single load pipe reads every address bank and writes every data bank, so all
+macro ports are clocked in turn. The gates of the other contexts, of load
+pipe 1, of the store pipe and store-data intake, and of the replay queue stay
+closed.
 
 The idle and partial-load ratios are judged at the slow corner (SS, 0.63 V,
 100 C), on the routed netlist's gate-level activity, and the typical corner is
@@ -699,6 +704,14 @@ read ports carry the store-data rows one cycle in four (64-bit) or one in
 eight (32-bit), and writeback eight rows per 16 cycles of gather issue, so
 the read ports are busy at most three cycles in four. Misses do not lower hit
 throughput, because a full replay queue turns a miss into a retry.
+
+Throughput under misses is measured with eight contexts of 64-bit gathers on
+both load pipes, every element on a line of its own, 10% of the lines missing
+and the fill of a missed line arriving 40 cycles after the missed request.
+Hits are answered after two cycles. With ``REPLAY_DEPTH`` at 16, a 32-element
+gather then takes 18.5 cycles on average (1.73 elements a cycle), against 16
+with hits. The replay queue is rarely full at this load, so fewer than one
+miss in a hundred is handled as a retry.
 
 Insertion delay
 ~~~~~~~~~~~~~~~
