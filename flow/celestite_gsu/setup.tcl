@@ -35,6 +35,10 @@ foreach macro $macro_masters {
 # DFFHQx4 has no scan twin; clock gates come only from the wrappers
 set dont_use_cells {DFFHQx4_ASAP7_75t_* *x1p*_ASAP7* *xp*_ASAP7* ICG*}
 
+# delay cells, barred above and freed only for the call of hold repair; hb1 stays barred,
+# since it delays no more than a bufx2
+set hold_cells {HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+
 # rows and taps
 set site asap7sc7p5t
 set tap_master TAPCELL_ASAP7_75t_R
