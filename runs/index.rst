@@ -131,3 +131,13 @@ figure.
      - --
      - 47,392
      - --
+   * - 011
+     - a9a105c
+     - function checks, mutants 29/30 and 19/20
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
