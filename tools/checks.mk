@@ -31,3 +31,6 @@ insertion_cmd = SIGNOFF_MODE=$(1) CHECK_MODE=$(1) CHECK_SDC=$(2) CHECK_DB=$(3) I
 views_check_cmd = CHECK_ROLE=$(1) CHECK_CORNER=$(2) CHECK_WORK=$(3) CHECK_LEF=$(4) CHECK_LIB=$(5) \
   CHECK_DB=$(RESULTS_DIR)/6_final.odb CHECK_SPEF=$(VIEWS_DIR)/$(DESIGN)_$(2).spef TOP_SDC_FILE=tests/views/integration_top.sdc \
   timeout $(CHECK_TIMEOUT) $(PNR_TOOL) -no_init -no_splash -threads $(CHECK_THREADS) -exit scripts/check_views.tcl
+
+# testbench run with every clock gate watched: rtl files $(1), plusargs $(2)
+gates_cmd = $(sim_cmd) $(1) $(BENCH_FILES) tb/gsu_gate_watch.sv --top gsu_tb $(2) +watch_gates
