@@ -187,8 +187,8 @@ CHECK_NETLIST ?= $(RESULTS_DIR)/6_final.v
 CHECK_DB ?= $(RESULTS_DIR)/6_final.odb
 CASES_DIR := $(CHECKS_DIR)/cases
 
-.PHONY: checks check-scan check-four-state check-insertion check-vt-share
-checks: check-scan check-four-state check-insertion check-vt-share
+.PHONY: checks check-scan check-four-state check-insertion check-vt-share check-gates
+checks: check-scan check-four-state check-insertion check-vt-share check-gates
 
 $(CELL_MODELS): $(TOOLS_DIR)/checks.mk
 	$(cell_models_cmd)
@@ -222,6 +222,24 @@ check-four-state: $(RTL_FILES) $(RESULTS_DIR)/1_synth.v $(CELL_MODELS)
 	  echo "pslverr_unreset: passed, but must fail"; exit 1; \
 	fi
 	@grep -h "^four_state: .*FAIL$$" $(CASES_DIR)/pslverr_unreset.log | sed "s/^/pslverr_unreset: /"
+
+# every clock gate closed through the idle window, and those of unused contexts, pipes and queues at partial load;
+# the watcher binds to the gate cells, which the sign-off bench may not do
+GATES_DIR := $(CHECKS_DIR)/gates
+
+check-gates: $(RTL_FILES) $(BENCH_FILES) tb/gsu_gate_watch.sv $(CELL_MODELS)
+	mkdir -p $(GATES_DIR)
+	$(call gates_cmd,$(RTL_FILES),$(call bench_plusargs,idle)) > $(GATES_DIR)/idle.log 2>&1 || (tail -20 $(GATES_DIR)/idle.log; exit 1)
+	$(call gates_cmd,$(RTL_FILES),$(call bench_plusargs,partial)) > $(GATES_DIR)/partial.log 2>&1 || (tail -20 $(GATES_DIR)/partial.log; exit 1)
+	grep -q "BENCH PASS" $(GATES_DIR)/idle.log && grep -q "BENCH PASS" $(GATES_DIR)/partial.log
+	grep -h "clock gates held closed" $(GATES_DIR)/idle.log $(GATES_DIR)/partial.log
+	tclsh tests/cases/bad_gates.tcl rtl $(CASES_DIR)/store_gate_open
+	-$(call gates_cmd,$(addprefix $(CASES_DIR)/store_gate_open/,$(notdir $(RTL_FILES))),$(call bench_plusargs,partial)) \
+	  > $(CASES_DIR)/store_gate_open.log 2>&1
+	@if ! grep -q "BENCH FAIL" $(CASES_DIR)/store_gate_open.log; then \
+	  echo "store_gate_open: passed, but must fail"; exit 1; \
+	fi
+	@grep -h "clock gate u_issue.u_store_gate.* opened" $(CASES_DIR)/store_gate_open.log | head -1 | sed "s/^/store_gate_open: /"
 
 # the placed database has no clock tree, so it must miss the limit
 check-insertion: $(CHECK_DB) $(RESULTS_DIR)/3_place.odb
