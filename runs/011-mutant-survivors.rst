@@ -87,6 +87,16 @@ response payload register is read only with a response, which comes at most
 eight cycles after a store is taken, while the gate is open anyway. Only the
 power changes. Both remain survivors of the sign-off count.
 
+``make check-gates`` (one of ``make checks``, commit fafcd8c) runs the idle
+and partial runs with the watcher and fails on a copy of the RTL with the
+store-pipe gate held open:
+
+::
+
+    idle window: 72 of 72 clock gates held closed, 0 opened
+    partial load: 26 of 72 clock gates held closed, 0 opened
+    store_gate_open: ERROR cycle 1580 (1975.000 ns): clock gate u_issue.u_store_gate.u_icg opened 1430 times in the partial load
+
 Throughput under misses
 -----------------------
 
@@ -137,6 +147,6 @@ Not checked here
 The gate-level runs (gatesim) were not repeated for the new testbench. The
 new figures ``bench_miss_share_pct``, ``bench_miss_fill_cycles`` and
 ``bench_miss_gather_cycles`` are not yet in ``runs/signoff.csv``, so the next
-whole sign-off run should record them. The clock gates are checked only in
-runs built with the watcher, outside sign-off. The testbench ran in the
+whole sign-off run should record them. The clock gates are checked only by
+``make check-gates``, outside sign-off. The testbench ran in the
 team's simulator for the throughput run only.
