@@ -670,7 +670,10 @@ core stays well inside these figures, so the port registers can sit at their
 unit rather than at the edge. The hold side sets their clock. With a minimum
 input delay of zero, a port register's clock must not arrive much later than
 the mean, and port registers are balanced with the rest of the tree to
-within 20 ps.
+within 20 ps. At the fast corner a data input still misses hold by 12 to
+35 ps before repair, 26 ps of it from the 5% derates on a tree of about
+160 ps. Hold repair gives such an input one of the kit's delay cells (HB2 to
+HB4), which are barred from every other step.
 
 Writeback latency
 ~~~~~~~~~~~~~~~~~

@@ -141,3 +141,13 @@ figure.
      - --
      - --
      - --
+   * - 012
+     - bd23fe3
+     - delay cells for hold repair
+     - 0 (+65.0)
+     - 0
+     - +7.8
+     - --
+     - 0
+     - 47,392
+     - 6,944
