@@ -486,6 +486,14 @@ those gates pass the clock during shift. The reset synchronizers are bypassed by
 The asynchronous stages of the reset synchronizers are not scan flops and
 are left off the chains.
 
+``scan_en`` has a buffer tree of its own, built when the chains are
+stitched: a buffer beside the pin, a root amid the chain buffers, a buffer
+for each chain and a leaf for each run of 48 flops along a chain, all
+BUFx12f and each at the middle of its loads. Every SE pin is therefore four
+buffers from the pin, at most about 375 ps at the slow corner. The clock
+gates' test enables join the nearest leaf. Repair leaves the tree's
+buffers as built.
+
 A chain never ends on the first stage of a synchronizer, because that flop
 must drive nothing but the second stage. The macro-port gates inside the
 SRAM wrappers are the exception to the rule above: their test enable is tied

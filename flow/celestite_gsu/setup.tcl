@@ -56,6 +56,12 @@ set scan_twins {
 set core_chains 16
 set apb_chains 1
 
+# scan enable tree: flops a leaf drives, and the buffer of each level
+set scan_enable_leaf_size 48
+set scan_enable_leaf_buffer BUFx12f_ASAP7_75t_R
+set scan_enable_chain_buffer BUFx12f_ASAP7_75t_R
+set scan_enable_root_buffer BUFx12f_ASAP7_75t_R
+
 # floorplan
 set target_utilization 0.52
 set core_aspect 1.5
