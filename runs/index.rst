@@ -151,3 +151,13 @@ figure.
      - 0
      - 47,392
      - 6,944
+   * - 013
+     - ae152ed
+     - scan enable tree
+     - 0 (+56.6)
+     - 0
+     - +0.5
+     - --
+     - 0
+     - 47,392
+     - 6,944
