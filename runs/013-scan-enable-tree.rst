@@ -81,9 +81,10 @@ sign-off checks passed                 4 of 5           4 of 5
 
 The worst slew is at the test enable of a context's clock gate, which joined
 a leaf some distance from it, and the worst at a scan flop is 142 ps. The
-chain nets cross their band and reach the leaves with up to 157 ps of slew;
-a buffer for each half of a band, or smaller leaves, would sharpen both at
-the cost of more buffers. No hold buffer sits on the enable: its earliest
+root net spans the height of the core and each chain net its band, so the
+chain buffers see up to 157 ps of slew at their inputs and the leaves up to
+137 ps. A buffer for each half of a band, or smaller leaves, would sharpen
+these at the cost of more buffers. No hold buffer sits on the enable: its earliest
 arrival at FF, 119.5 ps after the pin, clears the SE hold check by far.
 
 Both modes still pass setup and hold at every corner. The placement moved
