@@ -1,85 +1,161 @@
 Celestite-GSU integration notes
 ===============================
 
-Celestite-GSU is a flat hard block of 173.7 x 117.7 µm with eight SRAM
-macros inside. Vector dispatch and the register file connect on the north
-edge, the load-store unit's two load pipes, store pipe and fill port on the
-south edge, and APB, clocks, resets and scan on the west edge. The ports and
-registers are specified in the Interface specification. These notes give
-what the chip must provide and what it receives.
+Celestite-GSU is a flat hard block of 173.718 x 117.720 µm (core 169.398 x
+113.400 µm inside a 2.16 µm margin) with eight SRAM macros inside. Vector
+dispatch and the register file connect on the north edge, the load-store
+unit's two load pipes, store pipe and fill port on the south edge, and APB,
+clocks, resets and scan on the west edge. The ports and registers are
+specified in the Interface specification. These notes give what the chip must
+provide and what it receives. Figures are from the routed design named in
+the README's results table unless a row says otherwise.
 
-Clocks and resets
------------------
-
-=============  ==========  ==========  ===============================================
-Clock          Period      Shift mode  Notes
-=============  ==========  ==========  ===============================================
-``core_clk``   1.25 ns     10 ns       Enters at the middle of the west edge. Every
-                                       port except APB is on it.
-``apb_clk``    10 ns       10 ns       Asynchronous to ``core_clk``. APB ports only.
-=============  ==========  ==========  ===============================================
-
-The insertion delay of ``core_clk`` inside the block is at most 350 ps at
-the slow corner in every mode, so that the chip can balance it with the
-register file and the load-store unit. The macro clock pins are tapped about
-75 ps ahead of the registers on purpose, and the Liberty views include this.
-
-Both resets are active low and may be asserted at any time, asynchronously
-and in any order. Each enters a synchronizer in its own domain, so assertion
-and release take effect two to four edges of that domain's clock after the
-pin. The functional flops reset synchronously, so a reset must stay asserted
-for at least four edges of its own clock, with that clock running. ``test_mode`` is held at 0 in functional mode.
-At 1 it bypasses the synchronizers so that a tester drives the domain
-resets directly.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 18 82
-
-   * - Reset alone
-     - Effect
-   * - ``core_rst_n``
-     - Clears every context, the intake queues, the replay queue, the
-       configuration (``CTRL`` returns to 0x0000000F) and the counters.
-       Readies on ``core_clk`` are low throughout. After release the block
-       sends a squash from element 0 for each context, one per cycle, and
-       holds ``disp_ready``, ``idx_ready`` and ``sdat_ready`` low for 16
-       cycles. Responses to requests sent before the reset are dropped. APB
-       accesses during the reset end with ``apb_pslverr``.
-   * - ``apb_rst_n``
-     - Returns the APB side of the bridge to idle. Configuration and
-       counters are kept. A write in progress may or may not take effect.
-
-An op whose completion report had not been taken when a core reset began is
-lost. Its stores are discarded by the squashes, and dispatch sends it again
-from its start element. A gather whose beats were partly taken before the
-reset is written again in full.
-
-Port timing
------------
+Ports
+-----
 
 Every input goes to a register at the boundary and every output comes from a
 register. A ready leaves through one AND gate with the domain reset. The
 budgets below are the time outside the block, counted from the mean clock
 arrival at the block's registers. The driver assumed at every input is
 BUFx2_ASAP7_75t_R and the load at every output is 5 fF. Minimum delays are
-zero at every port.
+zero at every port, so hold at the boundary is the block's own.
 
-======================================================  =========  ===============  =============
-Ports                                                   Clock      Budget           Edge
-======================================================  =========  ===============  =============
-``disp_*``, ``idx_*``, ``sdat_*``, ``wb_*``, ``cmp_*``  core_clk   500 ps           north
-``ld0_*``, ``ld1_*``, ``st_*``                          core_clk   560 ps           south
-``fill_*``                                              core_clk   560 ps           south, middle
-``apb_p*``                                              apb_clk    5 ns             west
-``scan_in``, ``scan_out``, ``scan_en``                  both       shift mode only  west
-======================================================  =========  ===============  =============
+==================================  ====  =====  ==========  =========  ===============
+Ports                               Edge  Pins   Layers      Clock      Budget
+==================================  ====  =====  ==========  =========  ===============
+``disp_*`` dispatch                 N     127    M5, M7      core_clk   500 ps
+``idx_*`` index                     N     517    M5, M7      core_clk   500 ps
+``sdat_*`` store data               N     517    M5, M7      core_clk   500 ps
+``wb_*`` writeback                  N     296    M5, M7      core_clk   500 ps
+``cmp_*`` completion                N     16     M5, M7      core_clk   500 ps
+``ld0_*``, ``ld1_*`` load pipes     S     282    M5          core_clk   560 ps
+``st_*`` store pipe                 S     157    M5          core_clk   560 ps
+``fill_*`` fill                     S     43     M5          core_clk   560 ps
+``apb_p*`` APB                      W     81     M4, M6      apb_clk    5 ns
+clocks, resets, scan, test          W     40     M4, M6      --         see `Scan and test`_
+==================================  ====  =====  ==========  =========  ===============
+
+Pins stand on every second track. The chip's routes meet them on the layers
+given, and the LEF abstract gives each pin's shape.
+
+Clocks
+------
+
+=============  ==========  ==========  =================================================
+Clock          Period      Shift mode  Notes
+=============  ==========  ==========  =================================================
+``core_clk``   1.25 ns     10 ns       Enters at the middle of the west edge. Every
+                                       port except APB is on it.
+``apb_clk``    10 ns       10 ns       Asynchronous to ``core_clk``. APB ports only.
+=============  ==========  ==========  =================================================
 
 The chip's tree must deliver ``core_clk`` to the neighbours' registers at the
-block's mean arrival, which is at most 350 ps after the clock port. Hold at
-the boundary is judged with the FF Liberty view. The north edge carries
-1,473 pins on M5 and M7 and the south edge 482 on M5, and the chip's routes
-meet them on those layers.
+block's mean arrival, which is given for each corner under `Hand-off
+views`_ together with the insertion delay in the Liberty views. Shift mode
+uses the same tree, so the figures hold in both modes. The latest register
+or macro clock pin is reached 303 ps after ``core_clk`` and 63 ps after
+``apb_clk`` at SS in both modes, against the specification's 350 ps.
+
+The macro clock pins hang on the register tree about 75 ps ahead of the mean
+register arrival at the slow corner, on purpose: the macros' outputs then
+have more of the cycle, and their hold is met by the skew. The Liberty views
+include this, because it is inside the block.
+
+Resets
+------
+
+Both resets are active low and may be asserted at any time, asynchronously
+and in any order. Each enters a synchronizer in its own domain, so assertion
+and release take effect two to four edges of that domain's clock after the
+pin. The functional flops reset synchronously, so a reset must stay asserted
+for at least four edges of its own clock, with that clock running.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Reset
+     - Effect
+   * - ``core_rst_n`` alone
+     - Clears every context, the intake queues, the replay queue, the
+       configuration (``CTRL`` returns to 0x0000000F) and the counters.
+       Every ready and valid on ``core_clk`` is low throughout. After release
+       the block sends a squash from element 0 for each context, one per
+       cycle in ascending order, and holds ``disp_ready``, ``idx_ready`` and
+       ``sdat_ready`` low for 16 cycles. Responses to requests sent before
+       the reset are dropped. APB accesses during the reset end with
+       ``apb_pslverr``.
+   * - ``apb_rst_n`` alone
+     - Returns the APB side of the bridge to idle, with ``apb_pready`` low
+       during the reset. Configuration and counters are kept. A write in
+       progress may or may not take effect.
+   * - both
+     - Each domain behaves as when reset alone, and the releases may come in
+       either order. An APB access ends with ``apb_pslverr`` while the core
+       domain is in reset, and one that starts within a few ``apb_clk``
+       cycles of the core release may end either way.
+
+An op whose completion report had not been taken when a core reset began is
+lost. Its stores are discarded by the squashes, and dispatch sends it again
+from its start element. A gather whose beats were partly taken before the
+reset is written again in full.
+
+Scan and test
+-------------
+
+The block has full scan in 17 chains: chains 0 to 15 on ``core_clk`` and
+chain 16 on ``apb_clk``. Shift runs at 100 MHz (10 ns on both clocks) in the
+shift mode's constraints.
+
+==================  ==============================================================
+Signal              Use
+==================  ==============================================================
+``scan_in[16:0]``   Chain inputs, west edge
+``scan_out[16:0]``  Chain outputs, west edge
+``scan_en``         Shift enable of every scan flop and test enable of every
+                    register clock gate. It closes the macro-port gates, so the
+                    macro clocks stop during shift.
+``test_mode``       Bypasses both reset synchronizers, so that the tester drives
+                    the domain resets from the pins. Held at 0 in functional
+                    mode.
+==================  ==============================================================
+
+The routed design has 11,420 scan flops. Each ``core_clk`` chain holds 710
+flops and chain 16 holds 60, so a shift load takes 710 cycles, or 7.1 µs at
+100 MHz. ``scan_en`` is distributed by a buffer tree of four levels from the
+west pin (run record "Scan enable tree"), and reaches the last SE pin about
+370 ps after the pin at SS.
+
+The chains invert (SDFHx1 has only QN), and the netlist in the views gives
+each chain's order. The asynchronous stages of the reset synchronizers are
+not scan flops.
+
+APB registers
+-------------
+
+=======  ==============  =======  =================================================
+Offset   Register        Access   Use
+=======  ==============  =======  =================================================
+0x000    ``CTRL``        RW       Block and pipe enables, 0x0000000F at reset
+0x004    ``STATUS``      RO       Activity and the pipe enables in effect
+0x008    ``FAULT``       RO, W1C  First faulting completion report
+0x010    ``CNT_OPS``     RC       Completion reports taken
+0x014    ``CNT_LD0``     RC       Requests taken on load pipe 0
+0x018    ``CNT_LD1``     RC       Requests taken on load pipe 1
+0x01C    ``CNT_ST``      RC       Requests taken on the store pipe
+0x020    ``CNT_MISS``    RC       Miss responses
+0x024    ``CNT_RETRY``   RC       Retry responses
+0x028    ``CNT_REPLAY``  RC       Requests sent from the replay queue
+0x02C    ``CNT_FAULT``   RC       Fault responses and address faults
+=======  ==============  =======  =================================================
+
+The fields are given in the Interface specification, section APB. An access
+crosses to ``core_clk`` and back through two-flop synchronizers in a
+four-phase handshake, and completes after about four to six ``apb_clk``
+cycles. A pipe enable written while contexts are active takes effect when no
+context is active. To change the enables under traffic, clear the block
+enable (``CTRL[0]``), wait until ``STATUS[0]`` reads 0, write the pipe
+enables and set the block enable again.
 
 Load-store unit
 ---------------
@@ -124,17 +200,6 @@ Dispatch must do the following.
 The register file takes eight beats of a gather in order on ``wb_`` and may
 hold ``wb_ready`` low. ``cmp_ready`` may also be held low. While it is low the
 context stays busy.
-
-APB
----
-
-An access crosses to ``core_clk`` and back through two-flop synchronizers in
-a four-phase handshake, and completes after about four to six ``apb_clk``
-cycles. A pipe enable written while contexts are active takes effect when no
-context is active. To change the enables under traffic, clear the block
-enable (``CTRL[0]``), wait until ``STATUS[0]`` reads 0, write the pipe
-enables and set the block enable again. ``STATUS[3:1]`` gives the enables in
-effect.
 
 Hand-off views
 --------------
@@ -195,14 +260,14 @@ earliest sinks are the macro clock pins.
 ======  ============  ================================  ==================
 Corner  Clock         Reference arrival, early to late  Liberty insertion
 ======  ============  ================================  ==================
-SS      ``core_clk``  241 to 288 ps                     141 to 272 ps
-SS      ``apb_clk``   50 to 62 ps
-FF      ``core_clk``  147 to 174 ps                     88 to 167 ps
-FF      ``apb_clk``   30 to 36 ps
+SS      ``core_clk``  243 to 290 ps                     147 to 272 ps
+SS      ``apb_clk``   51 to 62 ps                       39 to 43 ps
+FF      ``core_clk``  150 to 177 ps                     92 to 170 ps
+FF      ``apb_clk``   30 to 36 ps                       25 to 27 ps
 ======  ============  ================================  ==================
 
 The arrivals include the BUFx2_ASAP7_75t_R driver at the clock port and the
-5% derates. The Liberty figures are the ``core_clk`` rise at zero input slew.
+5% derates. The Liberty figures are the clock rise at the smallest input slew of the table.
 
 The delay arcs of the Liberty views (clock to output) are written without
 the block's 5% derate, whereas the setup and hold arcs include it. The chip
@@ -246,64 +311,89 @@ reconvergence credit in the block's path.
 Interface      Direction  SS setup,   SS credit     SS setup,   FF hold,    FF credit     FF hold,
                           block (ps)                model (ps)  block (ps)                model (ps)
 =============  =========  ==========  ============  ==========  ==========  ============  ==========
-dispatch       input      265.2       0             265.1       12.4        0             12.4
-dispatch       output     138.9       14.3          123.9       102.0       8.4           93.5
-index          input      273.6       0             273.5       6.5         0             6.4
-index          output     142.0       14.3          127.6       70.8        8.4           62.1
-store data     input      280.6       0             280.5       15.0        0             15.0
-store data     output     140.3       14.3          125.2       97.5        8.4           89.0
-writeback      input      58.8        0             58.7        23.1        0             23.0
-writeback      output     388.3       14.3          373.4       45.0        8.4           36.6
-completion     input      148.7       0             148.6       45.2        0             45.2
-completion     output     247.8       14.3          233.2       104.5       8.4           96.0
-load pipe 0    input      70.3        0             70.2        13.1        0             13.1
-load pipe 0    output     387.5       14.3          373.0       46.7        8.4           38.1
-load pipe 1    input      100.2       0             100.2       11.6        0             11.6
-load pipe 1    output     309.1       14.3          294.6       57.0        8.4           48.5
-store pipe     input      56.5        0             56.4        12.8        0             12.8
-store pipe     output     302.9       14.3          288.0       36.6        8.4           28.3
-fill           input      429.8       0             429.7       14.2        0             14.2
-APB            input      4,609.1     0             4,609.0     10.0        0             9.9
-APB            output     3,808.3     0             3,808.0     55.6        3.6           52.1
+dispatch       input      260.2       0             260.1       5.7         0             5.6
+dispatch       output     149.3       17.9          130.5       102.6       10.4          92.0
+index          input      286.0       0             285.9       9.2         0             9.1
+index          output     132.9       17.9          114.7       74.5        10.4          63.8
+store data     input      307.6       0             307.5       8.1         0             8.0
+store data     output     141.9       17.9          123.7       84.0        14.7          69.0
+writeback      input      76.5        0             76.5        17.2        0             17.1
+writeback      output     399.6       17.9          381.4       46.8        10.4          36.5
+completion     input      130.3       0             130.3       49.8        0             49.7
+completion     output     277.0       17.9          258.8       96.8        10.4          86.3
+load pipe 0    input      110.3       0             110.2       8.1         0             8.0
+load pipe 0    output     398.0       13.6          384.1       45.3        8.2           37.0
+load pipe 1    input      81.5        0             81.5        3.2         0             3.1
+load pipe 1    output     303.6       13.6          289.8       52.7        8.2           44.5
+store pipe     input      76.3        0             76.3        11.2        0             11.1
+store pipe     output     300.4       13.6          286.1       41.0        8.2           32.9
+fill           input      433.4       0             433.3       11.9        0             11.8
+APB            input      4,609.7     0             4,609.7     10.4        0             10.3
+APB            output     3,810.1     0             3,809.8     53.0        3.5           49.5
 =============  =========  ==========  ============  ==========  ==========  ============  ==========
 
-Inputs agree within 0.3 ps. Outputs read up to 20 ps worse through the
-models than in the block at SS, and 3 to 12 ps worse at FF. Once the credit
-is taken off the block's figure, every port agrees within 0.84 ps. The
+Inputs agree within 0.2 ps. Outputs read up to 19 ps worse through the
+models than in the block at SS, and 3 to 15 ps worse at FF. Once the credit
+is taken off the block's figure, every port agrees within 0.86 ps. The
 credit arises because the budgets count from a register inside the block,
 whose clock shares the tree's trunk with the registers that drive the
 outputs, and the block's own timing gives back the derate on that shared
 part of the tree. A neighbour on the chip's tree shares only the path up to
 the clock pin, so the model cannot give that credit, and the chip sees the
 outputs that much later. The difference is on the safe side. On input paths
-the block's timing gives no such credit. The results are from run record
-"Hand-off views and the integration check".
+the block's timing gives no such credit. The results are from the release
+build (run record "Release 1.0"), and the method from run record "Hand-off
+views and the integration check".
 
 Power and IR
 ------------
 
-Power is taken at the typical corner from gate-level activity of the
-testbench runs named in the table, on the routed netlist with extracted
-parasitics. Full load is the sustained workload with eight contexts and both
-load pipes and the store pipe busy. IR drop is the static drop of sign-off at
-full-load power, with the bumps at the alignment that gives the highest drop.
-The results are from the routed design at the RTL freeze (run record "Whole
-sign-off run at the RTL freeze"). Macro figures rest on the macros'
+Power is taken from gate-level activity of the testbench runs named in the
+table, on the routed netlist with extracted parasitics, at the
+specification's slow corner (SS, 0.63 V, 100 C) and at typical. The ratios
+are judged at SS. Full load is the sustained workload with eight contexts and
+both load pipes and the store pipe busy. Macro figures rest on the macros'
 typical-only Liberty view and are estimates.
 
-================================  ===========  ====================================  ===================
-Figure                            Run          Limit                                 Result
-================================  ===========  ====================================  ===================
-Full-load standard-cell power     workload                                           15.07 mW
-Macro power at full load          workload     at least 1.5 mW a macro at one        21.9 mW (2.7 mW a
-                                               access a cycle                        macro)
-Idle standard-cell power          idle         15% of full load                      0.47 mW (3.1%)
-Partial-load standard-cell power  partial      40% of full load (one context, load   3.84 mW (25.5%)
-                                               pipe 1 disabled)
-Static IR drop, VDD and VSS       sign-off ir  2.4% at full load (3% at 1.25 times   1.54% and 1.68%
-                                               full load)
-================================  ===========  ====================================  ===================
+================================  ========  ==========================  ==========  ==========
+Figure                            Run       Limit                       SS          Typical
+================================  ========  ==========================  ==========  ==========
+Full-load standard-cell power     workload                              11.81 mW    14.76 mW
+Idle standard-cell power          idle      15% of full load at SS      0.51 mW     0.42 mW
+                                                                        (4.4%)      (2.9%)
+Partial-load standard-cell power  partial   40% of full load at SS      3.10 mW     3.71 mW
+                                            (one context, load pipe 1   (26.2%)     (25.1%)
+                                            disabled)
+Macro power at full load          workload  at least 1.5 mW a macro at  21.93 mW    21.93 mW
+                                            one access a cycle
+Static IR drop, VDD and VSS       sign-off  15.1 mV (2.4% of 0.63 V)    --          11.4 and
+                                  ir                                                11.3 mV
+================================  ========  ==========================  ==========  ==========
 
-The full-load IR map is the sign-off run's voltage at every grid node of each rail, which ``make ir-map`` copies into the views after ``make signoff``. The 3% limit is the
-block's share from the bumps to the cells. Drop in the package and bumps
-comes on top of it.
+The figures are from run record "Release 1.0": the own power check and sign-off's ir check on the
+release build. The macros' power is the same at both corners, because
+their only view is typical.
+
+The grid is fed from bumps on M9 at a 50 µm pitch, with ``VDD`` and ``VSS``
+alternating in a checkerboard, so each rail has one bump per 5,000
+µm\ :sup:`2`. The LEF gives both rails as pins on every M8 and M9 strap, and
+the chip's bumps must land on the M9 straps. The IR figure is sign-off's
+static drop at full-load power, taken at the typical corner against its
+0.70 V supply, with the bump array at the alignment that gives the highest
+drop (three bumps per rail, array origin at x = 40 µm and y = 30 µm from the
+core's corner). The typical corner draws more current than SS, so its drop
+in millivolts is compared with the limit of 2.4% of 0.63 V, which is
+15.1 mV. The 3% limit at 1.25 times full load is the block's share from the
+bumps to the cells. Drop in the package and bumps comes on top of it.
+
+What rests on estimates
+-----------------------
+
+- The macros have only a typical timing and power view. The flow and
+  sign-off use it at every corner with a 10% derate, so paths through the
+  macros, macro power and the IR figures that include it are estimates.
+- The kit has no LVS deck and no antenna rules. Sign-off's LVS traces the
+  GDS's metal to the cells' pins, and no antenna check was made.
+- Sign-off's DRC ran the kit's deck on a sample of the die's windows
+  (44 of 216 windows), leaving out the rules that stock blocks also break.
+- Both SPEF files rest on the kit's single set of extraction rules.
