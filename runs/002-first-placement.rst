@@ -24,15 +24,15 @@ cells, taps and macros at 52.0% of the core. The worst setup slack rose to
 repair after the tree. The placed design passed the floorplan check, both
 equivalence proofs and the scan-chain trace (17 chains, 11,399 scan flops).
 
-=================  ==========  ==========
-Figure             Depth 32    Depth 16
-=================  ==========  ==========
-Cells (synthesis)  56,698      47,266
-Core (µm)          179.8x119.9 169.9x112.9
-Worst setup (ps)   +48.2       +72.9
-TNS (ps)           0           0
-Worst hold (ps)    -5.8        -5.8
-=================  ==========  ==========
+=================  ============  ============
+Figure             Depth 32      Depth 16
+=================  ============  ============
+Cells (synthesis)  56,698        47,266
+Core (µm)          179.8x119.9   169.9x112.9
+Worst setup (ps)   +48.2         +72.9
+TNS (ps)           0             0
+Worst hold (ps)    -5.8          -5.8
+=================  ============  ============
 
 The trial-netlist target (placed WNS no worse than -62 ps) is met with 73 ps
 to spare. Ideal clocks hide the clock-gate and macro-clock skew, which the
