@@ -161,3 +161,13 @@ figure.
      - 0
      - 47,392
      - 6,944
+   * - 014
+     - 44e269c
+     - release run from a fresh clone, make handoff
+     - 0 (+56.6)
+     - 0
+     - +0.5
+     - --
+     - 0
+     - 47,392
+     - --

@@ -13,71 +13,89 @@ APB on its own clock gives the enables, fault status and event counters.
 
 ![Routed layout: address banks in the west half and data banks in the east half of the macro band](runs/layout.png)
 
-One whole sign-off run on commit 2d952d6 gave SIGNOFF PASS, and the project's own checks passed on the same build. See [Status](#status).
+Release 1.0 (tag `v1.0`) is signed off: `make signoff SIGNOFF_FLAGS=--release` on a fresh clone of commit 44e269c ended in SIGNOFF PASS, and the own checks passed on the same build. See [Release 1.0](#release-10) and [Status](#status).
 
 ## Targets and results
 
-Figures come from the routed design of commit 2d952d6 (run 008) unless the
-row says otherwise. The run records are in runs/ (table: runs/index.rst).
+Figures come from the release build of commit 44e269c (run record 014,
+"Release 1.0") unless the row says otherwise. Power and timing
+targets are the specification's at SS (0.63 V, 100 C, 5% OCV); hold is
+judged at every corner. The run records are in runs/ (table: runs/index.rst).
 
 | Target | Limit | Measured | Where |
 | --- | --- | --- | --- |
-| Clock, setup at SS (0.63 V, 100 C, 5% OCV, 40 ps uncertainty) | core_clk 1.25 ns, apb_clk 10 ns | met, worst setup slack +54.8 ps | sign-off slack, run 008 |
-| Hold at SS and FF (8 ps uncertainty) | slack at least 0 | met, worst hold slack +6.2 ps | sign-off slack, run 008 |
-| Port budgets from the mean clock arrival | 500 ps north, 560 ps south, 5 ns APB | met in func and shift | sign-off sdc and slack, run 008 |
-| Clock insertion delay, every mode | 350 ps | core_clk 302 ps in func and shift, apb_clk 63 ps | own check, run 008 |
-| SLVT share | 32% of cells | 0.0% | own check, run 008 |
-| Idle standard-cell power, typical corner | 15% of full load | 3.1% (0.466 of 15.074 mW) | own check on the routed netlist's activity, run 008 |
-| One context on one load pipe, typical corner | 40% of full load | 25.5% (3.837 mW) | own check, run 008 |
-| No SRAM enabled in an idle cycle | none | none at 400 edges; no macro clock toggles | own check, run 008 |
-| Static IR drop per rail at full-load power | 2.4% (3% at 1.25 times) | VDD 1.54%, VSS 1.68% | sign-off ir at the worst bump alignment, run 008; sweep in run 005 |
-| Start utilization and outline | 52%, 3:2, north and south long | 52.0%, core 169.4 x 113.4 µm (1.494) | floorplan check, runs 002 and 008 |
+| Clock, setup at SS (5% OCV, 40 ps uncertainty) | core_clk 1.25 ns, apb_clk 10 ns | met, worst setup slack +56.6 ps | sign-off slack |
+| Hold at SS, TT and FF (8 ps uncertainty) | slack at least 0 | met, worst +0.5 ps at FF (an `ld1_rsp_data` input) | sign-off slack |
+| Port budgets from the mean clock arrival | 500 ps north, 560 ps south, 5 ns APB | met in func and shift | sign-off sdc and slack |
+| Clock insertion delay, every mode, SS | 350 ps | core_clk 303 ps, apb_clk 63 ps, in func and shift | own check |
+| SLVT share | 32% of cells | 0.0% | own check |
+| Idle standard-cell power | 15% of full load at SS | SS 4.4% (0.514 of 11.811 mW); typical 2.9% (0.422 of 14.757 mW) | own check on the routed netlist's activity |
+| One context on one load pipe | 40% of full load at SS | SS 26.2% (3.097 mW); typical 25.1% (3.708 mW) | own check |
+| No SRAM enabled in an idle cycle | none | none at 400 edges; no macro clock toggles | own check |
+| Static IR drop per rail at full-load power | 2.4% of 0.63 V = 15.1 mV (3% at 1.25 times) | VDD 11.4 mV, VSS 11.3 mV (1.62% of the typical corner's 0.70 V, at typical power) | sign-off ir at the worst bump alignment; sweep in run 005 |
+| Outline, fixed at RTL freeze | die at most 20,451 µm² | 20,450.1 µm² (core 169.398 x 113.400 µm, 52.0% start utilization) | sign-off goals; floorplan check |
 | Gather throughput | 32 elements in 16 cycles with L1 hits | 16 cycles | testbench figure gather_issue_cycles |
+| Gather throughput under misses | none (figure at REPLAY_DEPTH 16) | 18.5 cycles a 32-element gather with 10% of lines missing and fills 40 cycles after the request | testbench figure miss_gather_cycles, run 011 |
 | Last return to first writeback beat | 6 cycles | 4 cycles | testbench figure wb_latency_cycles |
-| Size | about 48,000 cells (plan) | 47,384 cells with REPLAY_DEPTH = 16 | synthesis, runs 001 and 008 |
-| Routing | signal M1 to M7, power on M8 and M9 | signal on M2 to M7, 0 router violations | sign-off routing, run 008 |
-| DRC and LVS | no class beyond a stock block's | pass | sign-off drc and lvs, run 008 |
-| Testbench, coverage, mutants | every run passes; 90% of lines and branches; 26 of 30 and 14 of 20 | 12 runs pass; 99.8% of lines and 99.4% of branches; 28 of 30 and 15 of 20 | sign-off, run 008 |
-| Gate-level simulation | every run from three random starts and all ones | 24 of 24 (both netlists) | sign-off gatesim, run 008 |
-| Scan | 17 chains, shift at 100 MHz | 17 chains, 11,420 scan flops, every chain flushed | own check, run 008 |
+| Size | about 48,000 cells (plan) | 47,384 cells with REPLAY_DEPTH = 16 | synthesis, runs 001 and 014 |
+| Routing | signal M1 to M7, power on M8 and M9 | signal on M2 to M7, 471,659 µm, 0 router violations | sign-off routing |
+| DRC and LVS | no class beyond a stock block's | pass | sign-off drc and lvs |
+| Testbench, coverage, mutants | every run passes; 90% of lines and branches; 26 of 30 and 14 of 20 | 12 runs pass; 99.8% of lines and 99.4% of branches; 29 of 30 and 19 of 20 | sign-off |
+| Gate-level simulation | every run from three random starts and all ones | 24 of 24 (both netlists) | sign-off gatesim |
+| Scan | 17 chains, shift at 100 MHz | 17 chains, 11,420 scan flops, every chain flushed; scan_en tree of 263 buffers in 4 levels | own check; run 013 |
+| Hand-off views | LEF and Liberty agree with the block | pins on their edges; every port within 0.86 ps once the clock credit is taken off | own view check |
+
+## Release 1.0
+
+The release run was made on commit 44e269c. The tag `v1.0` is on the commit
+that adds the release records to runs/ and this README; its design, flow,
+tests, configuration and runs/signoff.csv are those of 44e269c. `make signoff SIGNOFF_FLAGS=--release` ran on a fresh clone of
+44e269c with an empty build/, from synthesis to GDS, then the whole sign-off
+run with the release bars, then `make own-checks`; `make handoff` followed on
+the same clone. Run record 014 has the verdict, the report lines and the
+times. runs/signoff.csv was written by a recording run of the checks that
+give figures on the same layout (commit 0d9fc35, whose design files equal
+44e269c's), because the sign-off command does not record during a release.
 
 ## Status
 
-The block meets every target of the specification on the routed design of
-commit 2d952d6: the whole sign-off run (`signoff run
-signoff/celestite_gsu.toml`) ended in SIGNOFF PASS with 28 checks passed and
-six not applicable (no frozen start, no committed views, no antenna rules in
-the kit, no hardened level, no planted faults, and the record written rather
-than compared), and `make own-checks` passed on the same build. Record 008
-in runs/ has the report lines, the figures and the list of what was not
-checked.
+Closed:
 
-**RTL freeze** is declared at commit aa11bcf. The outline was fixed from that
-netlist (core 169.398 x 113.400 µm, 420 rows, 52.0% start utilization), and
-from here on an RTL change needs a reason from a report, a review or a
-failing test. Later commits changed only the macro simulation models, the
-outline setting and documents.
+- Every check of the whole sign-off run with the release bars, every own
+  check, and the outline goal.
+- The power ratios at SS, with typical beside them (run 009 for the method).
+- Input-port hold by the kit's delay cells: hold buffers from 6,303 to
+  3,889 (run 012), and 4,048 once the scan-enable tree moved the placement
+  (run 013).
+- The scan-enable tree: 263 buffers in four levels, latest SE arrival 373 ps
+  at SS (run 013).
+- The hand-off views and their check against the block (`make handoff`,
+  `make check-views`, run 010).
 
-What stays open or rests on estimates:
+Open or resting on estimates:
 
-- The macros have a typical-only timing view with a 10% derate, so paths
-  through them, the macro power and the IR figures that include it are
-  estimates.
+- Worst hold slack is +0.5 ps at FF, on an `ld1_rsp_data` input. The
+  flow's own extraction reads it at +5.9 ps. A flow hold margin of 15 ps
+  gave +7.8 ps but 1,426 more hold buffers, and was not taken (run 014).
+- The macros have a typical-only timing and power view with a 10% derate,
+  so paths through them, the macro power and the IR figures that include it
+  are estimates.
 - The kit has no LVS deck and no antenna rules. Sign-off's LVS traced the
   GDS's metal to the cells' pins, and its DRC ran on a sample of 44 of the
   die's 216 windows, leaving out the rules that stock blocks also break.
-- Seven mutants survived the run of record 008 within the bars (28 of 30 and
-  15 of 20). The testbench commit after it catches two more, the `apb_clk`
-  reset bypass in test mode and the APB event gate (29 of 30 and 16 of 20 in
-  a function-only sign-off run on that commit). The other five change
-  nothing that the specification lets a test see, or only hold a clock gate
-  open.
-- Hold repair after the clock tree added about 6,000 buffers for the input
-  ports, whose minimum delay of 0 counts from the mean clock arrival.
-- The `scan_en` buffer tree was built by repair and is not balanced (669
-  buffers in 19 levels); shift timing passes in sign-off.
+- Two mutants survive in sign-off's count (29 of 30 and 19 of 20): each
+  holds a clock gate open under a closed unit gate, which no test at the
+  ports can see. `make check-gates` catches both with a watcher bound to the
+  gate cells, which sign-off's bench may not contain (run 011).
+- The ASAP7 platform has one set of extraction rules, so the slow and fast
+  SPEF files differ only in rounding.
 - The equivalence and RTL checks compare the functional mode only; the scan
   path rests on the scan-shift simulation through every chain.
+
+**RTL freeze** is at commit aa11bcf. The outline was fixed from that
+netlist (core 169.398 x 113.400 µm, 420 rows, 52.0% start utilization).
+Later commits changed the testbench, the flow (hold cells, the scan-enable
+tree), the checks and the documents, not the RTL.
 
 ## Layout of the repository
 
@@ -108,7 +126,7 @@ contain. `build/` may be a link to a folder with room for about 3 GB.
 | `make ci` | The test command: testbench, coverage and mutants; the flow through placement; equivalence of the synthesized and placed netlists; the early sign-off on the placed design; the floorplan check. Its last line counts the steps that passed and failed. `.ci/run` calls it. |
 | `make final` | Synthesis, floorplan, power grid, scan, placement, clock tree, routing, fill and GDS (about 4 minutes on 8 threads) |
 | `make views` | LEF abstract, SS and FF Liberty, netlist, SPEF of the slow and fast corners and both modes' SDC in build/celestite_gsu/views/ |
-| `make signoff` | Every stage, the whole sign-off run, then the own checks (`make own-checks`) |
+| `make signoff` | Every stage, the whole sign-off run, then the own checks (`make own-checks`); `SIGNOFF_FLAGS=--release` applies the release bars |
 | `make check-views` | The LEF and both Liberty views in an integration top, against the routed block's own timing |
 | `make handoff` | Database, GDS, views, power reports and IR map in build/handoff/; needs a sign-off run of the same layout |
 | `make model` | Both protocol models (outside CI) |
