@@ -10,6 +10,7 @@
     "rtl/gsu_addr_lane.sv",
     "rtl/gsu_addr_gen.sv",
     "rtl/gsu_apb_slave.sv",
+    "rtl/gsu_revision_tie.sv",
     "rtl/gsu_apb_regs.sv",
     "rtl/gsu_apb.sv",
     "rtl/gsu_intake.sv",

@@ -377,3 +377,26 @@ and the same table records them.
      - high
      - M7, M8 and M9 straps of each rail at 6.25 µm.
      - own IR sweep, sign-off ir
+
+Release 1.0 review
+------------------
+
+The release 1.0 review of the block raised one case, which release 1.1 fixes.
+It is the only change to the RTL after the RTL freeze.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 29 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - Release 1.0 has no revision register. After a metal-only change,
+       software cannot tell which revision of the block it runs on.
+     - medium
+     - ``ID`` at 0x00C. Each minor revision bit comes from a separate tie
+       cell, with a spare tie of the other value placed beside it.
+     - registers, spare ties of the layout flow

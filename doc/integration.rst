@@ -139,6 +139,7 @@ Offset   Register        Access   Use
 0x000    ``CTRL``        RW       Block and pipe enables, 0x0000000F at reset
 0x004    ``STATUS``      RO       Activity and the pipe enables in effect
 0x008    ``FAULT``       RO, W1C  First faulting completion report
+0x00C    ``ID``          RO       Block identifier and revision, 0x47530101 (1.1)
 0x010    ``CNT_OPS``     RC       Completion reports taken
 0x014    ``CNT_LD0``     RC       Requests taken on load pipe 0
 0x018    ``CNT_LD1``     RC       Requests taken on load pipe 1

@@ -540,6 +540,12 @@ APB (``apb_p*``)
      - [0] valid, [3:1] context, [9:4] element, [13:10] code of the first
        faulting completion report taken since the register was cleared. A
        write with bit 0 set clears it.
+   * - 0x00C
+     - ``ID``
+     - RO
+     - 0x47530101
+     - [7:0] minor revision, [15:8] major revision, [31:16] block identifier
+       0x4753. This release reads 1.1.
    * - 0x010
      - ``CNT_OPS``
      - RC
@@ -586,5 +592,11 @@ write of any value clears it. Events are counted one cycle after they happen,
 and an event at the edge of a clearing write is kept. ``CNT_MISS`` counts
 every miss response, also one that is dropped or handled as a retry.
 ``CNT_FAULT`` counts every fault response and the address faults of active
-elements. A write to ``STATUS`` is ignored. Any other
-offset ends with ``apb_pslverr`` high, and a read there returns 0.
+elements. A write to ``STATUS`` or ``ID`` is ignored and ends with
+``apb_pslverr`` low. Any other offset ends with ``apb_pslverr`` high, and a
+read there returns 0.
+
+Each bit of the minor revision in ``ID`` is driven by a tie cell of its own,
+with a spare tie cell of the other value placed beside it. A metal-only change
+can then set the minor revision without new base layers. The major revision
+and the block identifier are fixed in the logic.

@@ -10,8 +10,8 @@ filled, merges the returns into the vector and writes the gathered vector
 back to the register file in eight 256-bit beats. Eight contexts can be in
 progress at once. The block is flat, runs at 800 MHz on ``core_clk`` in
 ASAP7, and holds about 48,000 standard cells and eight 1R1W SRAM macros.
-APB on its own clock gives access to the enables, the fault status and the
-event counters.
+APB on its own clock gives access to the enables, the fault status, the
+event counters and the revision of the block.
 
 What is seen at the ports and registers is defined in the Interface
 specification, which this document follows and does not repeat. Here the
@@ -41,14 +41,14 @@ Unit                Function                                                    
 ``gsu_writeback``   Completion detect, data-bank reads, beats and byte          3,000
                     enables, completion reports
 ``gsu_apb``         APB slave, bridge to ``core_clk``, configuration, fault     3,000
-                    register and counters
+                    register, counters and revision register
 Wrappers            ``gsu_sram_addr``, ``gsu_sram_data``, ``gsu_clock_gate``,   2,000
-                    ``gsu_sync``, ``gsu_reset_sync``
+                    ``gsu_sync``, ``gsu_reset_sync``, ``gsu_revision_tie``
 ==================  ==========================================================  ======
 
 The cell counts are the plan's estimates. Every unit uses the synchronous
-domain reset from ``gsu_reset_sync``. SRAMs, clock gates and synchronizers
-are reached only through the wrappers.
+domain reset from ``gsu_reset_sync``. SRAMs, clock gates, synchronizers and
+the tie cells of the revision are reached only through the wrappers.
 
 Element pipeline
 ----------------

@@ -39,7 +39,11 @@ module gsu_apb_regs (
   localparam logic [9:0] CtrlWord = 10'h000;
   localparam logic [9:0] StatusWord = 10'h001;
   localparam logic [9:0] FaultWord = 10'h002;
+  localparam logic [9:0] IdWord = 10'h003;
   localparam logic [9:0] CounterBase = 10'h004;
+  localparam logic [15:0] BlockId = 16'h4753;
+  localparam logic [7:0] MajorRevision = 8'd1;
+  localparam logic [7:0] MinorRevision = 8'd1;
 
   state_t      state;
   logic        request_sync;
@@ -54,6 +58,7 @@ module gsu_apb_regs (
   logic [2:0]  counter_index;
   logic [31:0] read_value;
   logic        read_error;
+  logic [7:0]  minor_revision;
 
   logic [3:0]  ctrl;
   logic [2:0]  in_effect;
@@ -135,6 +140,15 @@ module gsu_apb_regs (
     end
   end
 
+  // minor revision, one tie cell a bit
+  for (genvar index = 0; index < 8; index++) begin : g_minor
+    gsu_revision_tie #(
+      .VALUE (MinorRevision[index])
+    ) u_revision (
+      .value (minor_revision[index])
+    );
+  end
+
   // decode
   assign access = (state == Accessing);
   assign counter_hit = (access_addr >= CounterBase) && (access_addr < CounterBase + 10'(CounterCount));
@@ -157,6 +171,8 @@ module gsu_apb_regs (
       read_value = {16'd0, active_contexts, 4'd0, in_effect, any_active};
     end else if (access_addr == FaultWord) begin
       read_value = {18'd0, fault_status};
+    end else if (access_addr == IdWord) begin
+      read_value = {BlockId, MajorRevision, minor_revision};
     end else if (counter_hit) begin
       read_value = counter[counter_index];
     end else begin
