@@ -29,10 +29,10 @@ equivalence_cmd = $(TOOLS_DIR)/eqcheck.sh $(1) $(2)
 lyt_cmd = python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
           --output $(RESULTS_DIR)/klayout.lyt --lef-files $(LEF_FILES) --reference-dir $(RESULTS_DIR)
 gds_cmd = GDS_ALLOW_EMPTY='fakeregfile_.*' $(LAYOUT_VIEWER) -zz -rd design_name=$(DESIGN) \
-          -rd in_def=$(RESULTS_DIR)/6_final.def -rd in_files="$(GDS_FILES)" -rd seal_file= \
-          -rd out_file=$(RESULTS_DIR)/6_final.gds -rd tech_file=$(RESULTS_DIR)/klayout.lyt -rd layer_map= \
+          -rd in_def=$(RESULTS_DIR)/$(LAYOUT).def -rd in_files="$(GDS_FILES)" -rd seal_file= \
+          -rd out_file=$(RESULTS_DIR)/$(LAYOUT).gds -rd tech_file=$(RESULTS_DIR)/klayout.lyt -rd layer_map= \
           -r $(FLOW_HOME)/util/def2stream.py
 
 # static drop over the bump array's alignments: shard $(1) of $(2), or the summary with $(1) = summary
-ir_cmd = IR_WORK=$(IR_DIR) IR_DEF=$(RESULTS_DIR)/6_final.def IR_SUPPLY=0.7 IR_CELL_MW=$(IR_CELL_MW) IR_MACRO_MW=$(IR_MACRO_MW) \
+ir_cmd = IR_WORK=$(IR_DIR) IR_DEF=$(RESULTS_DIR)/$(LAYOUT).def IR_SUPPLY=0.7 IR_CELL_MW=$(IR_CELL_MW) IR_MACRO_MW=$(IR_MACRO_MW) \
   $(if $(filter summary,$(1)),IR_SUMMARY=1,IR_SHARD=$(1) IR_SHARDS=$(2)) $(IMAGE_TOOL) -no_init -no_splash -threads 1 -exit scripts/ir_alignment.tcl
