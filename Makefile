@@ -25,14 +25,22 @@ FLOW_DIR := flow
 BLOCK_DIR := flow/$(DESIGN)
 TOOLS_DIR := tools
 
+# the layout that views, sign-off and the checks read: the routed database after the block's engineering change,
+# where it has one
+ECO_SCRIPT := $(wildcard $(BLOCK_DIR)/eco.tcl)
+LAYOUT := $(if $(ECO_SCRIPT),7_eco,6_final)
+
 include $(TOOLS_DIR)/tools.mk
 
 export DESIGN PLATFORM_DIR THREADS RESULTS_DIR REPORTS_DIR LOGS_DIR VIEWS_DIR RTL_FILES SDC_FILE SHIFT_SDC_FILE SDC_INCLUDE_DIR MACROS
-export FLOW_DIR BLOCK_DIR SYNTH_VT SYNTH_EFFORT DONT_USE_CELLS
+export FLOW_DIR BLOCK_DIR SYNTH_VT SYNTH_EFFORT DONT_USE_CELLS LAYOUT
+
+ROUTED_SIGNOFF_DIR := $(abspath $(BUILD_DIR))/signoff_routed
+ROUTED_PARASITICS := $(ROUTED_SIGNOFF_DIR)/parasitics/SS.spef $(ROUTED_SIGNOFF_DIR)/parasitics/FF.spef
 
 FLOW_COMMON := $(FLOW_DIR)/setup.tcl $(wildcard $(BLOCK_DIR)/*.tcl) $(SDC_FILE) $(TOOLS_DIR)/tools.mk
 
-.PHONY: all synth floorplan place image cts grt route finish gds final equivalence equivalence-final check-floorplan early model clean FORCE
+.PHONY: all synth floorplan place image cts grt route finish eco gds final equivalence equivalence-final check-floorplan early model clean FORCE
 all: final
 
 synth: $(RESULTS_DIR)/1_synth.v
@@ -43,8 +51,9 @@ cts: $(RESULTS_DIR)/4_cts.odb
 grt: $(RESULTS_DIR)/5_grt.odb
 route: $(RESULTS_DIR)/5_route.odb
 finish: $(RESULTS_DIR)/6_final.odb
-gds: $(RESULTS_DIR)/6_final.gds
-final: $(RESULTS_DIR)/6_final.odb $(RESULTS_DIR)/6_final.def $(RESULTS_DIR)/6_final.v $(RESULTS_DIR)/6_final.gds $(RESULTS_DIR)/6_final.png
+eco: $(RESULTS_DIR)/7_eco.odb
+gds: $(RESULTS_DIR)/$(LAYOUT).gds
+final: $(addprefix $(RESULTS_DIR)/$(LAYOUT),.odb .def .v .gds .png)
 
 # stage inputs by content: a stamp is rewritten only when the sums of its inputs change
 $(STAMPS_DIR)/synth.sha: $(RTL_FILES) $(SDC_FILE) $(TOOLS_DIR)/synth.tcl $(TOOLS_DIR)/tools.mk FORCE
@@ -57,8 +66,10 @@ $(STAMPS_DIR)/cts.sha: $(RESULTS_DIR)/3_place.odb $(FLOW_DIR)/cts.tcl $(FLOW_COM
 $(STAMPS_DIR)/grt.sha: $(RESULTS_DIR)/4_cts.odb $(FLOW_DIR)/grt.tcl $(FLOW_COMMON) FORCE
 $(STAMPS_DIR)/route.sha: $(RESULTS_DIR)/5_grt.odb $(FLOW_DIR)/route.tcl $(FLOW_COMMON) FORCE
 $(STAMPS_DIR)/finish.sha: $(RESULTS_DIR)/5_route.odb $(FLOW_DIR)/finish.tcl $(SHIFT_SDC_FILE) $(FLOW_COMMON) FORCE
-$(STAMPS_DIR)/gds.sha: $(RESULTS_DIR)/6_final.def $(TOOLS_DIR)/tools.mk FORCE
-$(STAMPS_DIR)/final_image.sha: $(RESULTS_DIR)/6_final.def $(FLOW_DIR)/image.tcl $(FLOW_COMMON) FORCE
+$(STAMPS_DIR)/routed_parasitics.sha: $(RESULTS_DIR)/6_final.def $(wildcard signoff/$(DESIGN)*.toml) FORCE
+$(STAMPS_DIR)/eco.sha: $(RESULTS_DIR)/6_final.odb $(ROUTED_PARASITICS) $(FLOW_DIR)/eco.tcl $(FLOW_COMMON) FORCE
+$(STAMPS_DIR)/gds.sha: $(RESULTS_DIR)/$(LAYOUT).def $(TOOLS_DIR)/tools.mk FORCE
+$(STAMPS_DIR)/final_image.sha: $(RESULTS_DIR)/$(LAYOUT).def $(FLOW_DIR)/image.tcl $(FLOW_COMMON) FORCE
 
 $(STAMPS_DIR)/%.sha:
 	@mkdir -p $(@D) $(REPORTS_DIR) $(LOGS_DIR)
@@ -99,13 +110,30 @@ $(RESULTS_DIR)/5_route.odb: $(STAMPS_DIR)/route.sha
 $(RESULTS_DIR)/6_final.odb $(RESULTS_DIR)/6_final.def $(RESULTS_DIR)/6_final.v &: $(STAMPS_DIR)/finish.sha
 	$(call pnr_cmd,finish) > /dev/null || (tail -20 $(LOGS_DIR)/finish.log; exit 1)
 
+# sign-off's extraction of the routed layout, which the engineering change times against
+$(ROUTED_PARASITICS) &: $(STAMPS_DIR)/routed_parasitics.sha
+	signoff run signoff/$(DESIGN).toml -D layout=6_final --only parasitics --out $(ROUTED_SIGNOFF_DIR) > $(LOGS_DIR)/routed_parasitics.log 2>&1 || \
+	  (tail -20 $(LOGS_DIR)/routed_parasitics.log; exit 1)
+	grep -h "^PASS *parasitics" $(LOGS_DIR)/routed_parasitics.log
+
+$(RESULTS_DIR)/7_eco.odb $(RESULTS_DIR)/7_eco.def $(RESULTS_DIR)/7_eco.v $(RESULTS_DIR)/7_eco.sdc &: $(STAMPS_DIR)/eco.sha
+	ECO_PARASITICS=$(ROUTED_SIGNOFF_DIR)/parasitics $(call pnr_cmd,eco,$(ROUTE_THREADS)) > /dev/null || (tail -20 $(LOGS_DIR)/eco.log; exit 1)
+	cat $(REPORTS_DIR)/eco_figures.rpt
+	python3 scripts/compare_hold.py $(REPORTS_DIR)/eco_start_hold_ends.rpt $(ROUTED_SIGNOFF_DIR)/timing 50 1
+	mkdir -p $(RESULTS_DIR)/cases
+	python3 tests/cases/bad_hold_report.py $(REPORTS_DIR)/eco_start_hold_ends.rpt $(RESULTS_DIR)/cases/hold_shifted.rpt
+	@if python3 scripts/compare_hold.py $(RESULTS_DIR)/cases/hold_shifted.rpt $(ROUTED_SIGNOFF_DIR)/timing 50 1 > $(RESULTS_DIR)/cases/hold_shifted.log; then \
+	  echo "hold_shifted: passed, but must fail"; exit 1; \
+	fi
+	@sed "s/^/hold_shifted: /" $(RESULTS_DIR)/cases/hold_shifted.log
+
 # the macros have no layout of their own, so their cells stay empty in the merged gds
-$(RESULTS_DIR)/6_final.gds: $(STAMPS_DIR)/gds.sha
+$(RESULTS_DIR)/$(LAYOUT).gds: $(STAMPS_DIR)/gds.sha
 	$(lyt_cmd) > $(LOGS_DIR)/gds.log 2>&1 || (tail -20 $(LOGS_DIR)/gds.log; exit 1)
 	$(gds_cmd) >> $(LOGS_DIR)/gds.log 2>&1 || (tail -20 $(LOGS_DIR)/gds.log; exit 1)
 
-$(RESULTS_DIR)/6_final.png: $(STAMPS_DIR)/final_image.sha
-	$(call image_cmd,6_final) > /dev/null || (tail -20 $(LOGS_DIR)/image_6_final.log; exit 1)
+$(RESULTS_DIR)/$(LAYOUT).png: $(STAMPS_DIR)/final_image.sha
+	$(call image_cmd,$(LAYOUT)) > /dev/null || (tail -20 $(LOGS_DIR)/image_$(LAYOUT).log; exit 1)
 
 # hand-off views
 .PHONY: views lef lib netlist spef sdc
@@ -125,10 +153,10 @@ $(MODEL_SDC_FILE): $(SDC_FILE)
 	grep -v '^set_driving_cell' $< > $@
 	! grep -q 'set_driving_cell' $@
 
-$(STAMPS_DIR)/views_slow.sha: $(RESULTS_DIR)/6_final.odb $(FLOW_DIR)/views.tcl $(MODEL_SDC_FILE) $(FLOW_COMMON) FORCE
-$(STAMPS_DIR)/views_fast.sha: $(RESULTS_DIR)/6_final.odb $(FLOW_DIR)/views.tcl $(MODEL_SDC_FILE) $(FLOW_COMMON) FORCE
-$(STAMPS_DIR)/views_func.sha: $(RESULTS_DIR)/6_final.odb $(FLOW_DIR)/views.tcl $(FLOW_COMMON) FORCE
-$(STAMPS_DIR)/views_shift.sha: $(RESULTS_DIR)/6_final.odb $(FLOW_DIR)/views.tcl $(SHIFT_SDC_FILE) $(FLOW_COMMON) FORCE
+$(STAMPS_DIR)/views_slow.sha: $(RESULTS_DIR)/$(LAYOUT).odb $(FLOW_DIR)/views.tcl $(MODEL_SDC_FILE) $(FLOW_COMMON) FORCE
+$(STAMPS_DIR)/views_fast.sha: $(RESULTS_DIR)/$(LAYOUT).odb $(FLOW_DIR)/views.tcl $(MODEL_SDC_FILE) $(FLOW_COMMON) FORCE
+$(STAMPS_DIR)/views_func.sha: $(RESULTS_DIR)/$(LAYOUT).odb $(FLOW_DIR)/views.tcl $(FLOW_COMMON) FORCE
+$(STAMPS_DIR)/views_shift.sha: $(RESULTS_DIR)/$(LAYOUT).odb $(FLOW_DIR)/views.tcl $(SHIFT_SDC_FILE) $(FLOW_COMMON) FORCE
 
 # one corner a session, since with both loaded the fast model takes the slow clock-to-output
 $(VIEWS_DIR)/$(DESIGN)_slow.spef $(VIEWS_DIR)/$(DESIGN)_ss.lib $(VIEWS_DIR)/$(DESIGN).lef $(VIEWS_DIR)/$(DESIGN).v &: $(STAMPS_DIR)/views_slow.sha
@@ -152,8 +180,8 @@ equivalence: $(RESULTS_DIR)/1_synth.v $(RESULTS_DIR)/3_place.odb
 	$(call equivalence_cmd,synth,$(RESULTS_DIR)/1_synth.v)
 	$(call equivalence_cmd,place,$(RESULTS_DIR)/3_place.v)
 
-equivalence-final: $(RESULTS_DIR)/6_final.v
-	$(call equivalence_cmd,final,$(RESULTS_DIR)/6_final.v)
+equivalence-final: $(RESULTS_DIR)/$(LAYOUT).v
+	$(call equivalence_cmd,final,$(RESULTS_DIR)/$(LAYOUT).v)
 
 # the placed design must pass, and each faulty copy of it must fail
 check-floorplan: $(RESULTS_DIR)/3_place.def
@@ -183,8 +211,8 @@ include $(TOOLS_DIR)/checks.mk
 INSERTION_LIMIT_PS := 350
 SLVT_LIMIT_PCT := 32
 
-CHECK_NETLIST ?= $(RESULTS_DIR)/6_final.v
-CHECK_DB ?= $(RESULTS_DIR)/6_final.odb
+CHECK_NETLIST ?= $(RESULTS_DIR)/$(LAYOUT).v
+CHECK_DB ?= $(RESULTS_DIR)/$(LAYOUT).odb
 CASES_DIR := $(CHECKS_DIR)/cases
 
 .PHONY: checks check-scan check-four-state check-insertion check-vt-share check-gates
@@ -306,7 +334,7 @@ BENCH_FILES := $(shell python3 -c 'import json; print(*json.load(open("design.js
 bench_plusargs = $(shell grep -o '"+test=$(1)[ "][^"]*' design.json | tr -d '"') +period_ns=1.25
 window_of = sed -n -E 's/^FIGURE $(1)_(start|end)_ns ([0-9.]+)$$/\2/p' $(2) | paste -sd ' '
 
-POWER_STAGE := $(if $(wildcard $(RESULTS_DIR)/6_final.odb),6_final,3_place)
+POWER_STAGE := $(if $(wildcard $(RESULTS_DIR)/$(LAYOUT).odb),$(LAYOUT),3_place)
 POWER_NETLIST := $(RESULTS_DIR)/$(POWER_STAGE).v
 POWER_DB := $(RESULTS_DIR)/$(POWER_STAGE).odb
 POWER_SPEF ?= $(wildcard $(RESULTS_DIR)/$(POWER_STAGE).spef)
@@ -372,7 +400,7 @@ ci-function:
 ci-early: early
 
 # the small layout picture that the README shows, made from the routed design's picture
-picture: $(RESULTS_DIR)/6_final.png
+picture: $(RESULTS_DIR)/$(LAYOUT).png
 	convert $< -resize 560x -colors 96 PNG8:runs/layout.png
 
 # the bump alignment with the highest static drop, from four parallel shards of the sweep
@@ -380,7 +408,7 @@ IR_DIR ?= $(abspath $(BUILD_DIR))/ir
 IR_CELL_MW := 14.15
 IR_MACRO_MW := 1.66
 
-ir-alignment: $(RESULTS_DIR)/6_final.def
+ir-alignment: $(RESULTS_DIR)/$(LAYOUT).def
 	mkdir -p $(IR_DIR)
 	for shard in 0 1 2 3; do $(call ir_cmd,$$shard,4) > $(IR_DIR)/shard_$$shard.log 2>&1 & done; wait
 	$(call ir_cmd,summary) | tee $(IR_DIR)/summary.log
@@ -390,9 +418,9 @@ ir-alignment: $(RESULTS_DIR)/6_final.def
 SIGNOFF_DIR := $(abspath $(BUILD_DIR))/signoff/$(DESIGN)
 IR_MAP_FILES := $(VIEWS_DIR)/$(DESIGN)_ir.rpt $(VIEWS_DIR)/$(DESIGN)_ir_VDD.png $(VIEWS_DIR)/$(DESIGN)_ir_VSS.png
 
-ir-map: $(RESULTS_DIR)/6_final.def
+ir-map: $(RESULTS_DIR)/$(LAYOUT).def
 	mkdir -p $(VIEWS_DIR)
-	python3 scripts/ir_map.py $(SIGNOFF_DIR)/ir signoff/$(DESIGN).toml $(RESULTS_DIR)/6_final.def $(VIEWS_DIR) $(DESIGN)
+	python3 scripts/ir_map.py $(SIGNOFF_DIR)/ir signoff/$(DESIGN).toml $(RESULTS_DIR)/$(LAYOUT).def $(VIEWS_DIR) $(DESIGN)
 	for rail in VDD VSS; do cp $(SIGNOFF_DIR)/ir/$$rail.voltage.csv $(VIEWS_DIR)/$(DESIGN)_ir_$$rail.csv; done
 
 # what the chip receives, in one folder; the IR map comes first, so that a missing sign-off run stops it early
@@ -402,11 +430,11 @@ HANDOFF_DIR := $(abspath $(BUILD_DIR))/handoff
 handoff: final views
 	$(MAKE) --no-print-directory ir-map
 	$(MAKE) --no-print-directory check-views
-	$(MAKE) --no-print-directory POWER_STAGE=6_final check-power
-	python3 scripts/gds_cells.py $(RESULTS_DIR)/6_final.gds $(DESIGN) 8
+	$(MAKE) --no-print-directory POWER_STAGE=$(LAYOUT) check-power
+	python3 scripts/gds_cells.py $(RESULTS_DIR)/$(LAYOUT).gds $(DESIGN) 8
 	rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)
-	cp $(RESULTS_DIR)/6_final.odb $(HANDOFF_DIR)/$(DESIGN).odb
-	cp $(RESULTS_DIR)/6_final.gds $(HANDOFF_DIR)/$(DESIGN).gds
+	cp $(RESULTS_DIR)/$(LAYOUT).odb $(HANDOFF_DIR)/$(DESIGN).odb
+	cp $(RESULTS_DIR)/$(LAYOUT).gds $(HANDOFF_DIR)/$(DESIGN).gds
 	cp $(VIEW_LEF) $(VIEW_LIBS) $(VIEW_SPEFS) $(VIEWS_DIR)/$(DESIGN).v $(VIEWS_DIR)/$(DESIGN)_func.sdc $(VIEWS_DIR)/$(DESIGN)_shift.sdc $(HANDOFF_DIR)/
 	cp $(REPORTS_DIR)/check_power.rpt $(HANDOFF_DIR)/$(DESIGN)_power.rpt
 	cp $(REPORTS_DIR)/check_views.rpt $(HANDOFF_DIR)/$(DESIGN)_views_check.rpt

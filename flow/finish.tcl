@@ -14,6 +14,9 @@ write_def $results/6_final.def
 write_verilog -remove_cells $fill_cells $results/6_final.v
 
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+
+# port budgets again, since their reference registers are chosen from clock arrivals that now include the wires
+read_sdc $::env(SDC_FILE)
 report_stage final
 
 # insertion delay in shift mode

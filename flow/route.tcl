@@ -11,4 +11,7 @@ check_antennas -report_file $reports/route_antennas.rpt
 write_db $results/5_route.odb
 
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+
+# port budgets again, since their reference registers are chosen from clock arrivals that now include the wires
+read_sdc $::env(SDC_FILE)
 report_stage route

@@ -1,4 +1,4 @@
-set stage_input 6_final.odb
+set stage_input $::env(LAYOUT).odb
 set corner $::env(VIEW_CORNER)
 set stage_corners [list $corner]
 set ::clock_tree_built 1

@@ -171,3 +171,13 @@ figure.
      - 0
      - 47,392
      - --
+   * - 015
+     - 44e269c
+     - ECO stage on the routed layout of 014
+     - 0 (+56.6)
+     - 0
+     - +10.1
+     - --
+     - 0
+     - 47,392 + 74
+     - --

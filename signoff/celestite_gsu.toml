@@ -2,10 +2,20 @@ include = "signoff/celestite_gsu.limits.toml"
 design = "design.json"
 patience = 3
 
+# the layout judged: the routed database after the block's engineering change, or the routed one for the run
+# whose parasitics the change reads (-D layout=6_final)
+[vars]
+layout = "7_eco"
+
 [files]
 synth = "build/celestite_gsu/1_synth.v"
-def = "build/celestite_gsu/6_final.def"
-gds = "build/celestite_gsu/6_final.gds"
+def = "build/celestite_gsu/$layout.def"
+gds = "build/celestite_gsu/$layout.gds"
+
+# the change adds hold buffers, which logic allows, and moves no cell of the start, so nothing is excepted
+[frozen]
+start = "build/celestite_gsu/6_final.def"
+keep = ["logic", "placement", "clock_tree", "pins", "pin_order", "outline"]
 
 [[mode]]
 name = "func"
