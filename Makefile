@@ -215,8 +215,8 @@ CHECK_NETLIST ?= $(RESULTS_DIR)/$(LAYOUT).v
 CHECK_DB ?= $(RESULTS_DIR)/$(LAYOUT).odb
 CASES_DIR := $(CHECKS_DIR)/cases
 
-.PHONY: checks check-scan check-four-state check-insertion check-vt-share check-gates
-checks: check-scan check-four-state check-insertion check-vt-share check-gates
+.PHONY: checks check-scan check-four-state check-insertion check-vt-share check-gates check-revision-ties
+checks: check-scan check-four-state check-insertion check-vt-share check-gates check-revision-ties
 
 $(CELL_MODELS): $(TOOLS_DIR)/checks.mk
 	$(cell_models_cmd)
@@ -289,6 +289,16 @@ check-vt-share: $(CHECK_NETLIST)
 	  echo "half_slvt: passed, but must fail"; exit 1; \
 	fi
 	@grep -h "FAIL$$" $(CASES_DIR)/half_slvt.log | sed "s/^/half_slvt: /"
+
+# each minor revision bit read from its own tie cell alone, so that a metal-only change can flip it
+check-revision-ties: $(CHECK_NETLIST)
+	mkdir -p $(CASES_DIR)
+	python3 scripts/check_revision_ties.py $(CHECK_NETLIST) $(PLATFORM_DIR)
+	python3 tests/cases/bad_revision_ties.py $(CHECK_NETLIST) $(CASES_DIR)/revision_retied.v
+	@if python3 scripts/check_revision_ties.py $(CASES_DIR)/revision_retied.v $(PLATFORM_DIR) > $(CASES_DIR)/revision_retied.log; then \
+	  echo "revision_retied: passed, but must fail"; exit 1; \
+	fi
+	@grep -h "FAIL$$" $(CASES_DIR)/revision_retied.log | sed "s/^/revision_retied: /"
 
 # the views in an integration top, against the routed block at the same corner: pins on their edges, supply
 # pins and obstructions, and the slack of every port of the interfaces through the models

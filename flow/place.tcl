@@ -13,6 +13,23 @@ write_def $results/3_2_stitch.def
 # a buffer at every port, which sign-off asks of each port that switches
 buffer_ports -inputs -outputs
 
+# the revision ties keep their readers, since design repair would give some of them a tie cell of their own and a
+# metal-only change to the spare beside the tie would then leave those readers at the old value
+set revision_nets 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match $revision_tie_pattern [$inst getName]]} {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal]} {
+        [$iterm getNet] setDoNotTouch 1
+        incr revision_nets
+      }
+    }
+  }
+}
+if {$revision_nets != $revision_bits} {
+  error "place: $revision_nets revision tie nets, expected $revision_bits"
+}
+
 estimate_parasitics -placement
 repair_design
 write_db $results/3_3_repair.odb

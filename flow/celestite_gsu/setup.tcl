@@ -73,6 +73,10 @@ set macro_halo_x 1.08
 set macro_halo_y 1.08
 set macro_channel 10.0
 
+# tie cells of the minor revision bits
+set revision_tie_pattern {u_apb.u_regs.g_minor*.u_revision.*u_tie}
+set revision_bits 8
+
 # fillers after routing
 set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
 
