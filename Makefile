@@ -40,7 +40,7 @@ ROUTED_PARASITICS := $(ROUTED_SIGNOFF_DIR)/parasitics/SS.spef $(ROUTED_SIGNOFF_D
 
 FLOW_COMMON := $(FLOW_DIR)/setup.tcl $(wildcard $(BLOCK_DIR)/*.tcl) $(SDC_FILE) $(TOOLS_DIR)/tools.mk
 
-.PHONY: all synth floorplan place image cts grt route finish eco gds final equivalence equivalence-final check-floorplan early model clean FORCE
+.PHONY: all synth floorplan place image cts grt route finish eco gds final equivalence equivalence-final check-floorplan check-spares early model clean FORCE
 all: final
 
 synth: $(RESULTS_DIR)/1_synth.v
@@ -60,7 +60,7 @@ $(STAMPS_DIR)/synth.sha: $(RTL_FILES) $(SDC_FILE) $(TOOLS_DIR)/synth.tcl $(TOOLS
 $(STAMPS_DIR)/floorplan.sha: $(RESULTS_DIR)/1_synth.v $(FLOW_DIR)/floorplan.tcl $(FLOW_COMMON) FORCE
 $(STAMPS_DIR)/pdn.sha: $(RESULTS_DIR)/2_1_floorplan.odb $(FLOW_DIR)/pdn.tcl $(FLOW_COMMON) FORCE
 $(STAMPS_DIR)/scan.sha: $(RESULTS_DIR)/2_2_pdn.odb $(FLOW_DIR)/scan.tcl $(FLOW_COMMON) FORCE
-$(STAMPS_DIR)/place.sha: $(RESULTS_DIR)/2_3_scan.odb $(FLOW_DIR)/place.tcl $(FLOW_DIR)/stitch.tcl $(FLOW_COMMON) FORCE
+$(STAMPS_DIR)/place.sha: $(RESULTS_DIR)/2_3_scan.odb $(FLOW_DIR)/place.tcl $(FLOW_DIR)/stitch.tcl $(FLOW_DIR)/spares.tcl $(FLOW_COMMON) FORCE
 $(STAMPS_DIR)/image.sha: $(RESULTS_DIR)/3_place.def $(FLOW_DIR)/image.tcl $(FLOW_COMMON) FORCE
 $(STAMPS_DIR)/cts.sha: $(RESULTS_DIR)/3_place.odb $(FLOW_DIR)/cts.tcl $(FLOW_COMMON) FORCE
 $(STAMPS_DIR)/grt.sha: $(RESULTS_DIR)/4_cts.odb $(FLOW_DIR)/grt.tcl $(FLOW_COMMON) FORCE
@@ -189,12 +189,24 @@ check-floorplan: $(RESULTS_DIR)/3_place.def
 	grep -h "check_floorplan:" $(REPORTS_DIR)/check_floorplan.rpt
 	mkdir -p $(RESULTS_DIR)/cases
 	python3 tests/cases/bad_floorplan.py $(RESULTS_DIR)/3_place.def $(RESULTS_DIR)/cases
-	@for case in macro_moved pin_on_south; do \
+	@for case in macro_moved pin_on_south spares_removed spare_moved; do \
 	  if $(call check_cmd,$(RESULTS_DIR)/cases/$$case.def) > $(REPORTS_DIR)/check_$$case.rpt 2>&1; then \
 	    echo "$$case: passed, but must fail"; exit 1; \
 	  fi; \
 	  grep -h "FAIL\|check_floorplan:" $(REPORTS_DIR)/check_$$case.rpt | sed "s/^/$$case: /"; \
 	done
+
+# the spares in the final layout: each where placement fixed it, same cell, tied and open; a copy with one
+# spare a few sites off must fail
+check-spares: $(RESULTS_DIR)/$(LAYOUT).def $(RESULTS_DIR)/3_place.def
+	CHECK_PLACED_DEF=$(RESULTS_DIR)/3_place.def $(call check_cmd,$(RESULTS_DIR)/$(LAYOUT).def) > $(REPORTS_DIR)/check_spares.rpt 2>&1 || (cat $(REPORTS_DIR)/check_spares.rpt; exit 1)
+	grep -h "spare\|check_floorplan:" $(REPORTS_DIR)/check_spares.rpt
+	mkdir -p $(RESULTS_DIR)/cases/final
+	python3 tests/cases/bad_floorplan.py $(RESULTS_DIR)/$(LAYOUT).def $(RESULTS_DIR)/cases/final
+	@if CHECK_PLACED_DEF=$(RESULTS_DIR)/3_place.def $(call check_cmd,$(RESULTS_DIR)/cases/final/spare_shifted.def) > $(REPORTS_DIR)/check_spare_shifted.rpt 2>&1; then \
+	  echo "spare_shifted: passed, but must fail"; exit 1; \
+	fi
+	@grep -h "FAIL\|check_floorplan:" $(REPORTS_DIR)/check_spare_shifted.rpt | sed "s/^/spare_shifted: /"
 
 early: $(RESULTS_DIR)/3_place.def
 	signoff run signoff/$(DESIGN).toml --early $(RESULTS_DIR)/3_place.def --out $(abspath $(BUILD_DIR))/signoff_early
@@ -223,7 +235,7 @@ $(CELL_MODELS): $(TOOLS_DIR)/checks.mk
 
 # each check must pass on the design and fail on each faulty copy
 check-scan: $(CHECK_NETLIST) $(CELL_MODELS)
-	mkdir -p $(CHECKS_DIR)/scan $(CASES_DIR)/broken_chain $(CASES_DIR)/se_tied
+	mkdir -p $(CHECKS_DIR)/scan $(CASES_DIR)/broken_chain $(CASES_DIR)/se_tied $(CASES_DIR)/spare_enabled
 	tclsh scripts/check_scan_shift.tcl $(CHECK_NETLIST) $(CHECKS_DIR)/scan/chains.svh
 	$(call scan_shift_cmd,$(CHECKS_DIR)/scan,$(CHECK_NETLIST)) > $(CHECKS_DIR)/scan/shift.log 2>&1 || (tail -20 $(CHECKS_DIR)/scan/shift.log; exit 1)
 	grep -h "^scan_shift: .* PASS$$" $(CHECKS_DIR)/scan/shift.log
@@ -232,6 +244,10 @@ check-scan: $(CHECK_NETLIST) $(CELL_MODELS)
 	  echo "broken_chain: passed, but must fail"; exit 1; \
 	fi
 	@grep -h "FAIL\|broken" $(CASES_DIR)/broken_chain.log | sed "s/^/broken_chain: /"
+	@if tclsh scripts/check_scan_shift.tcl $(CASES_DIR)/spare_enabled.v $(CASES_DIR)/spare_enabled/chains.svh > $(CASES_DIR)/spare_enabled.log; then \
+	  echo "spare_enabled: passed, but must fail"; exit 1; \
+	fi
+	@grep -h "FAIL\|spare" $(CASES_DIR)/spare_enabled.log | sed "s/^/spare_enabled: /"
 	tclsh scripts/check_scan_shift.tcl $(CASES_DIR)/se_tied.v $(CASES_DIR)/se_tied/chains.svh > $(CASES_DIR)/se_tied.log
 	@if $(call scan_shift_cmd,$(CASES_DIR)/se_tied,$(CASES_DIR)/se_tied.v) >> $(CASES_DIR)/se_tied.log 2>&1; then \
 	  echo "se_tied: passed, but must fail"; exit 1; \
@@ -390,7 +406,7 @@ signoff: final views
 	signoff run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS) --out $(abspath $(BUILD_DIR))/signoff/$(DESIGN)
 	$(MAKE) own-checks ir-map
 
-own-checks: check-floorplan checks check-power check-idle-macros check-views equivalence-final
+own-checks: check-floorplan check-spares checks check-power check-idle-macros check-views equivalence-final
 
 # continuous integration: every step runs, and the last line counts them
 CI_STEPS := ci-function place equivalence ci-early check-floorplan

@@ -484,7 +484,9 @@ is the shift enable and the test enable of every register clock gate, so
 those gates pass the clock during shift. The reset synchronizers are bypassed by
 ``test_mode``, which gives the tester direct control of both domain resets.
 The asynchronous stages of the reset synchronizers are not scan flops and
-are left off the chains.
+are left off the chains. The spare flops (see `Spare cells`_) are left off
+the chains too, with data, shift input and shift enable held low by their
+island's tie cell.
 
 ``scan_en`` has a buffer tree of its own, built when the chains are
 stitched: a buffer beside the pin, a root amid the chain buffers, a buffer
@@ -568,6 +570,65 @@ M7 tracks over the pair's width, so the M5 straps over the band are kept to
 the pitch that the IR budget needs. An address-bank pair carries about 230.
 
 Signal routing uses M1 to M7. M8 and M9 carry power only.
+
+Spare cells
+~~~~~~~~~~~
+
+Spare cells in islands of one mix let a metal-only change fix small logic
+faults. They are added by placement after the scan chains are stitched,
+legalized with the other cells, and then fixed and kept from repair, so the
+clock tree, repair and routing leave them where and as they are. Every input
+of an island is tied to the island's TIELOx1 and every output is left open,
+except the clock of the spare flop, which is on ``core_clk``. Sign-off takes
+a register without a clock as an unconstrained end, so a flop with its clock
+held would fail the constraint check. A spare flop on the tree also needs no
+clock wiring when a change takes it.
+The cells are named ``spare_<island>_<kind><n>`` and the tie net
+``spare_<island>_low``.
+
+=========  ===================  =====  ===================
+Kind       Cell                 Count  Area (µm\ :sup:`2`)
+=========  ===================  =====  ===================
+``inv``    INVx1_ASAP7_75t_R    2      0.087
+``nand``   NAND2x1_ASAP7_75t_R  2      0.175
+``nor``    NOR2x1_ASAP7_75t_R   2      0.175
+``aoi``    AOI21x1_ASAP7_75t_R  2      0.233
+``oai``    OAI21x1_ASAP7_75t_R  2      0.233
+``xor``    XOR2x1_ASAP7_75t_R   1      0.175
+``buf``    BUFx2_ASAP7_75t_R    1      0.073
+``flop``   SDFHx1_ASAP7_75t_R   1      0.365
+``tiehi``  TIEHIx1_ASAP7_75t_R  1      0.044
+``tielo``  TIELOx1_ASAP7_75t_R  1      0.044
+Island                          15     1.604
+=========  ===================  =====  ===================
+
+One island is placed at the mean location of the port registers of each
+interface (``disp_``, ``idx_``, ``sdat_``, ``wb_``, ``cmp_``, ``ld0_``,
+``fill_``, ``ld1_``, ``st_`` and APB), one amid the ``apb_clk`` registers
+and one at the south mouth of each macro channel. A target less than 2.5 µm
+from an earlier one shares its island, which is the case for the APB ports
+and the ``apb_clk`` registers. The core is then cut into 6 x 4 bins. Each
+bin is given one island per 1,800 placed cells, rounded, less the islands
+already in it, and these go to the middle of equal slices of the bin's cells
+by x. Every island is kept clear of the macros and their halos. Beside each
+of the eight tie cells of the minor revision in ``ID``, a tie cell of the
+other value (``spare_revision_<N>``) is placed, so that a metal-only change
+can flip the bit.
+
+===============================  ==============================================
+Spare cells                      Figure
+===============================  ==============================================
+Islands                          32 (14 at targets, 18 on the grid)
+Cells                            480 in islands and 8 revision ties, 488 in all
+Area                             51.7 µm\ :sup:`2`
+Share of the placed cells        0.92% of 53,211
+===============================  ==============================================
+
+The floorplan check requires the spare cells to be 0.8% to 1.2% of the
+placed cells, every island to hold the whole mix within 3 µm of its middle,
+an island within 5 µm of each target, and each revision spare within 2 µm of
+its tie. In the final layout every spare must stand where placement fixed
+it, as the same cell, tied and open.
 
 Power grid
 ----------

@@ -10,6 +10,9 @@ source $::env(FLOW_DIR)/stitch.tcl
 write_db $results/3_2_stitch.odb
 write_def $results/3_2_stitch.def
 
+# spare cells come after stitching, so that no chain takes their flops
+source $::env(FLOW_DIR)/spares.tcl
+
 # a buffer at every port, which sign-off asks of each port that switches
 buffer_ports -inputs -outputs
 
@@ -37,6 +40,11 @@ write_def $results/3_3_repair.def
 
 detailed_placement
 check_placement -verbose
+
+# spares and the revision ties stay where legalization put them, through the tree, repair and routing
+foreach inst [concat $spare_cells $revision_ties] {
+  $inst setPlacementStatus FIRM
+}
 
 # placed design against its supplies and constraints
 foreach net {VDD VSS} {

@@ -12,6 +12,7 @@ if {![file readable $netlist]} {
 
 set core_chains 16
 set apb_chains 1
+set spare_prefix spare_
 set faults 0
 
 proc fault {text} {
@@ -112,10 +113,16 @@ proc input_of {inst pin} {
   resolve [dict get $pins($inst) $pin]
 }
 
-set scan_flops [lsort [lmap inst [array names master] {
+set scan_flops {}
+set spare_flops {}
+foreach inst [lsort [array names master]] {
   if {![string match {SDF*} $master($inst)]} continue
-  set inst
-}]]
+  if {[string match $spare_prefix* $inst]} {
+    lappend spare_flops $inst
+  } else {
+    lappend scan_flops $inst
+  }
+}
 array set on_chain {}
 set lengths {}
 set inversions {}
@@ -190,6 +197,20 @@ if {[llength $off_chain]} {
   fault "[llength $off_chain] of [llength $scan_flops] scan flops on no chain, first [lindex $off_chain 0]"
 }
 
+# spare flops stay off the chains, each with its data, shift input and shift enable on one tie net, clocked by core_clk
+foreach inst $spare_flops {
+  if {[info exists on_chain($inst)]} {
+    fault "spare flop $inst on chain $on_chain($inst)"
+  }
+  set ties [lsort -unique [lmap pin {D SI SE} { input_of $inst $pin }]]
+  if {[llength $ties] != 1 || ![string match $spare_prefix* [lindex $ties 0]]} {
+    fault "spare flop $inst not held by its tie net: [lmap pin {D SI SE} { list $pin [input_of $inst $pin] }]"
+  }
+  if {[clock_root [dict get $pins($inst) CLK]] ne "core_clk"} {
+    fault "spare flop $inst not clocked by core_clk"
+  }
+}
+
 set handle [open $header w]
 puts $handle "localparam int CHAINS = [llength $lengths];"
 puts $handle "localparam int CHAIN_LENGTH \[CHAINS\] = '{[join $lengths {, }]};"
@@ -202,4 +223,5 @@ if {$faults} {
   puts "scan_chains: $faults faults in [llength $lengths] chains of $total flops FAIL"
   exit 1
 }
+puts "scan_chains: [llength $spare_flops] spare flops off the chains, on their tie nets and core_clk"
 puts "scan_chains: [llength $lengths] chains, $total of [llength $scan_flops] scan flops, lengths [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths] PASS"

@@ -84,3 +84,35 @@ set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILL
 set signal_layers M2-M7
 set clock_layers M4-M7
 set place_density 0.62
+
+# spare cells for metal-only changes, all named from the prefix: an island's mix as kind, cell and count,
+# with every input on the island's tie-low and every output left open; the flop is clocked by core_clk, because
+# sign-off takes an unclocked register as an unconstrained end
+set spare_prefix spare_
+set spare_clock_port core_clk
+set spare_mix {
+  inv   INVx1_ASAP7_75t_R   2
+  nand  NAND2x1_ASAP7_75t_R 2
+  nor   NOR2x1_ASAP7_75t_R  2
+  aoi   AOI21x1_ASAP7_75t_R 2
+  oai   OAI21x1_ASAP7_75t_R 2
+  xor   XOR2x1_ASAP7_75t_R  1
+  buf   BUFx2_ASAP7_75t_R   1
+  flop  SDFHx1_ASAP7_75t_R  1
+  tiehi TIEHIx1_ASAP7_75t_R 1
+  tielo TIELOx1_ASAP7_75t_R 1
+}
+
+# islands: one beside the port registers of each interface, one amid the apb_clk registers and one in the
+# south mouth of each macro channel, then more on a grid of bins, one for each so many placed cells in a bin
+set spare_interfaces {
+  disp {disp_*} idx {idx_*} sdat {sdat_*} wb {wb_*} cmp {cmp_*}
+  ld0 {ld0_*} fill {fill_*} ld1 {ld1_*} st {st_*} apb {apb_p*}
+}
+set spare_grid {6 4}
+set spare_cells_per_island 1800
+set spare_island_width 3.0
+set spare_reach 5.0
+
+# a tie of the other value beside each minor revision bit's tie
+set spare_revision_reach 2.0

@@ -24,3 +24,12 @@ foreach {name pin} {broken_chain SI se_tied SE} {
   write_case $out_dir/$name.v [string replace $text $first $last "1'b0"]
   puts "bad_scan_chains: $name.v has $pin of net [string range $text $first $last] tied low"
 }
+
+# a spare flop's shift enable taken off its tie net
+if {![regexp -indices {SDF\w+\s+spare_\w+\s*\([^;]*?\.SE\(([^()]+)\)} $text -> net]} {
+  puts "bad_scan_chains: no spare flop found in $netlist"
+  exit 1
+}
+lassign $net first last
+write_case $out_dir/spare_enabled.v [string replace $text $first $last "scan_en"]
+puts "bad_scan_chains: spare_enabled.v has SE of net [string range $text $first $last] on scan_en"
