@@ -159,8 +159,7 @@ dict for {island members} $islands {
 verdict [expr {![llength $short_mix]}] "[dict size $islands] islands of the whole mix, [llength $short_mix] not: [lrange $short_mix 0 4]"
 verdict [expr {![llength $spread]}] "every spare within $spare_island_width um of its island's middle, [llength $spread] not: [lrange $spread 0 2]"
 
-# fixed, tied and open, and the flops on the core clock
-set clock_net [[$block findBTerm $spare_clock_port] getNet]
+# fixed, tied and open, and the flops on the core clock through its tree
 set loose {}
 set untied {}
 set loaded {}
@@ -175,9 +174,14 @@ dict for {island members} $islands {
       if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
       set net [$iterm getNet]
       set pin "[$inst getName]/[[$iterm getMTerm] getName]"
+      if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK"} {
+        if {$net eq "NULL" || [driver_of $net 0] ne $spare_clock_port} {
+          lappend untied $pin
+        }
+        continue
+      }
       if {[$iterm isInputSignal]} {
-        set wanted [expr {[[$iterm getMTerm] getName] eq "CLK" ? $clock_net : $tie_net}]
-        if {$net eq "NULL" || $net ne $wanted} {
+        if {$net eq "NULL" || $net ne $tie_net} {
           lappend untied $pin
         }
         continue
