@@ -128,7 +128,7 @@ west pin (run record "Scan enable tree"), and reaches the last SE pin about
 
 The chains invert (SDFHx1 has only QN), and the netlist in the views gives
 each chain's order. The asynchronous stages of the reset synchronizers are
-not scan flops.
+not scan flops, and the 32 spare flops are off the chains.
 
 APB registers
 -------------
@@ -217,7 +217,8 @@ also has its own target.
 =================================  ======================  =====================================================
 File                               Target                  Contents
 =================================  ======================  =====================================================
-``celestite_gsu.odb``              ``make finish``         Placed, routed and filled design
+``celestite_gsu.odb``              ``make eco``            Placed, routed and filled design after the engineering
+                                                           change
 ``celestite_gsu.gds``              ``make gds``            Merged layout, with every standard cell, fill cell
                                                            and macro kept as an instance of its master. The
                                                            macro cells are empty, since the kit has no layout
@@ -345,6 +346,61 @@ outputs that much later. The difference is on the safe side. On input paths
 the block's timing gives no such credit. The results are from the release
 build (run record "Release 1.0"), and the method from run record "Hand-off
 views and the integration check".
+
+Spare cells and engineering changes
+-----------------------------------
+
+The layout carries 488 spare cells for metal-only changes: 32 islands of 15
+cells (two each of INVx1, NAND2x1, NOR2x1, AOI21x1 and OAI21x1, and one each
+of XOR2x1, BUFx2, SDFHx1, TIEHIx1 and TIELOx1), and a tie cell of the other
+value beside each of the eight tie cells of the minor revision. They take
+51.7 µm\ :sup:`2`, 0.92% of the cells at placement. An island stands beside
+the port registers of each interface, amid the ``apb_clk`` registers and at
+the south mouth of each macro channel, and the rest are spread over the core
+by cell density. The Specification, section Spare cells, gives the rule and
+the checks that hold it.
+
+Every spare is named ``spare_<island>_<kind><n>`` (``spare_revision_<N>``
+beside the revision ties). Its inputs are tied to the island's TIELOx1 and
+its outputs are open. The spare flops are off the scan chains and hang on
+the ``core_clk`` tree, since sign-off takes a register without a clock as
+an unconstrained end. Spares and revision ties are fixed where placement put
+them, so the clock tree, repair and routing never move or resize them. A metal-only change takes a spare by cutting its inputs
+from the tie net and wiring it in on the routing layers alone.
+
+The minor revision in ``ID`` (0x00C) reads 1.1 in this release. Each of its
+eight bits is driven by a tie cell of its own, whose net reaches nothing but
+that bit's read logic (``make check-revision-ties`` checks it on the final
+netlist). Moving a bit's readers to the spare tie beside it changes the bit
+without new base layers.
+
+The block's engineering changes run as a stage of the flow on the routed
+database. ``flow/eco.tcl`` is the stage and ``flow/celestite_gsu/eco.tcl``
+holds this block's change. ``make eco`` runs it:
+
+#. A run of sign-off's parasitics check extracts the routed layout
+   (``6_final``). The stage reads its SPEF of each corner, reads the
+   constraints again so that the port budgets count from the register that
+   sign-off uses, and stops unless its hold slack at FF is within 1 ps of
+   sign-off's on the 50 worst endpoints.
+#. Fill is removed, every placed cell is locked, and the block's change is
+   applied. Only new and resized cells are legalized, and the nets whose pins
+   changed lose their wires and are routed again, first globally and then in
+   detail.
+#. Fill goes back, the supplies are connected, and ``7_eco`` is written as
+   a database, DEF, netlist and SDC. ``reports/eco_figures.rpt`` counts the
+   cells added and resized, the nets rerouted and the stage's run time.
+
+Views, sign-off, the own checks and ``make handoff`` read ``7_eco`` when the
+block has a change file. Sign-off's ``[frozen]`` table compares it with
+``6_final`` and checks that logic (apart from sizes and buffers), placement
+of every start cell, the clock tree, pins, pin order and the outline are
+unchanged. It counts the cells added, removed, resized and moved and the
+nets rerouted. The first change of release 1.1 adds hold buffers where the
+fast corner had less than the flow's 10 ps margin on sign-off's parasitics
+(run record "Hold ECO on the release 1.0 layout"). On the release 1.1 layout
+it added 19 buffers and rerouted 38 nets, and hold at FF went from +7.5 to
++10.1 ps with setup unchanged.
 
 Power and IR
 ------------
