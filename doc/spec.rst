@@ -579,9 +579,9 @@ faults. They are added by placement after the scan chains are stitched,
 legalized with the other cells, and then fixed and kept from repair, so the
 clock tree, repair and routing leave them where and as they are. Every input
 of an island is tied to the island's TIELOx1 and every output is left open,
-except the clock of the spare flop, which is on ``core_clk``. Sign-off takes
-a register without a clock as an unconstrained end, so a flop with its clock
-held would fail the constraint check. A spare flop on the tree also needs no
+except the clock of the spare flop, which is on ``core_clk``. The timer
+reports a flop whose clock is held by a tie as an unclocked register, which
+the flow's constraint check stops on. A spare flop on the tree also needs no
 clock wiring when a change takes it.
 The cells are named ``spare_<island>_<kind><n>`` and the tie net
 ``spare_<island>_low``.
@@ -621,7 +621,7 @@ Spare cells                      Figure
 Islands                          32 (14 at targets, 18 on the grid)
 Cells                            480 in islands and 8 revision ties, 488 in all
 Area                             51.7 µm\ :sup:`2`
-Share of the placed cells        0.92% of 53,211
+Share of the placed cells        0.92% of 53,211 at placement
 ===============================  ==============================================
 
 The floorplan check requires the spare cells to be 0.8% to 1.2% of the

@@ -86,8 +86,8 @@ set clock_layers M4-M7
 set place_density 0.62
 
 # spare cells for metal-only changes, all named from the prefix: an island's mix as kind, cell and count,
-# with every input on the island's tie-low and every output left open; the flop is clocked by core_clk, because
-# sign-off takes an unclocked register as an unconstrained end
+# with every input on the island's tie-low and every output left open; the flop is clocked by core_clk, so that a
+# change that takes it needs no clock wiring and the constraint check sees no unclocked register
 set spare_prefix spare_
 set spare_clock_port core_clk
 set spare_mix {
