@@ -53,7 +53,7 @@ The chip's tree must deliver ``core_clk`` to the neighbours' registers at the
 block's mean arrival, which is given for each corner under `Hand-off
 views`_ together with the insertion delay in the Liberty views. Shift mode
 uses the same tree, so the figures hold in both modes. The latest register
-or macro clock pin is reached 303 ps after ``core_clk`` and 63 ps after
+or macro clock pin is reached 296 ps after ``core_clk`` and 65 ps after
 ``apb_clk`` at SS in both modes, against the specification's 350 ps.
 
 The macro clock pins hang on the register tree about 75 ps ahead of the mean
@@ -262,10 +262,10 @@ earliest sinks are the macro clock pins.
 ======  ============  ================================  ==================
 Corner  Clock         Reference arrival, early to late  Liberty insertion
 ======  ============  ================================  ==================
-SS      ``core_clk``  243 to 290 ps                     147 to 272 ps
-SS      ``apb_clk``   51 to 62 ps                       39 to 43 ps
-FF      ``core_clk``  150 to 177 ps                     92 to 170 ps
-FF      ``apb_clk``   30 to 36 ps                       25 to 27 ps
+SS      ``core_clk``  234 to 281 ps                     149 to 265 ps
+SS      ``apb_clk``   52 to 64 ps                       40 to 44 ps
+FF      ``core_clk``  145 to 173 ps                     93 to 165 ps
+FF      ``apb_clk``   31 to 37 ps                       25 to 28 ps
 ======  ============  ================================  ==================
 
 The arrivals include the BUFx2_ASAP7_75t_R driver at the clock port and the
@@ -313,30 +313,30 @@ reconvergence credit in the block's path.
 Interface      Direction  SS setup,   SS credit     SS setup,   FF hold,    FF credit     FF hold,
                           block (ps)                model (ps)  block (ps)                model (ps)
 =============  =========  ==========  ============  ==========  ==========  ============  ==========
-dispatch       input      260.2       0             260.1       5.7         0             5.6
-dispatch       output     149.3       17.9          130.5       102.6       10.4          92.0
-index          input      286.0       0             285.9       9.2         0             9.1
-index          output     132.9       17.9          114.7       74.5        10.4          63.8
-store data     input      307.6       0             307.5       8.1         0             8.0
-store data     output     141.9       17.9          123.7       84.0        14.7          69.0
-writeback      input      76.5        0             76.5        17.2        0             17.1
-writeback      output     399.6       17.9          381.4       46.8        10.4          36.5
-completion     input      130.3       0             130.3       49.8        0             49.7
-completion     output     277.0       17.9          258.8       96.8        10.4          86.3
-load pipe 0    input      110.3       0             110.2       8.1         0             8.0
-load pipe 0    output     398.0       13.6          384.1       45.3        8.2           37.0
-load pipe 1    input      81.5        0             81.5        3.2         0             3.1
-load pipe 1    output     303.6       13.6          289.8       52.7        8.2           44.5
-store pipe     input      76.3        0             76.3        11.2        0             11.1
-store pipe     output     300.4       13.6          286.1       41.0        8.2           32.9
-fill           input      433.4       0             433.3       11.9        0             11.8
-APB            input      4,609.7     0             4,609.7     10.4        0             10.3
-APB            output     3,810.1     0             3,809.8     53.0        3.5           49.5
+dispatch       input      190.4       0             190.3       28.1        0             28.0
+dispatch       output     115.8       15.5          99.5        113.5       9.0           104.2
+index          input      204.9       0             204.9       28.6        0             28.5
+index          output     120.6       15.5          104.3       71.2        9.0           61.9
+store data     input      284.7       0             284.7       17.0        0             16.9
+store data     output     115.9       15.5          99.6        93.1        9.0           83.8
+writeback      input      52.4        0             52.4        20.2        0             20.1
+writeback      output     406.8       15.5          391.0       40.0        9.1           31.1
+completion     input      141.2       0             141.1       39.9        0             39.9
+completion     output     275.5       15.5          259.6       89.8        9.0           80.7
+load pipe 0    input      74.6        0             74.5        11.8        0             11.8
+load pipe 0    output     374.3       15.5          358.5       50.4        9.0           41.3
+load pipe 1    input      89.4        0             89.3        16.2        0             16.1
+load pipe 1    output     271.7       15.5          255.9       60.5        9.0           51.3
+store pipe     input      54.0        0             53.9        12.3        0             12.2
+store pipe     output     313.1       15.5          296.9       39.1        9.1           30.2
+fill           input      403.6       0             403.6       17.6        0             17.5
+APB            input      4,614.4     0             4,614.3     18.1        0             18.0
+APB            output     3,844.3     0             3,844.0     58.3        3.6           54.8
 =============  =========  ==========  ============  ==========  ==========  ============  ==========
 
-Inputs agree within 0.2 ps. Outputs read up to 19 ps worse through the
-models than in the block at SS, and 3 to 15 ps worse at FF. Once the credit
-is taken off the block's figure, every port agrees within 0.86 ps. The
+Inputs agree within 0.2 ps. Outputs read up to 16 ps worse through the
+models than in the block at SS, and 3 to 9 ps worse at FF. Once the credit
+is taken off the block's figure, every port agrees within 0.84 ps. The
 credit arises because the budgets count from a register inside the block,
 whose clock shares the tree's trunk with the registers that drive the
 outputs, and the block's own timing gives back the derate on that shared
@@ -344,7 +344,7 @@ part of the tree. A neighbour on the chip's tree shares only the path up to
 the clock pin, so the model cannot give that credit, and the chip sees the
 outputs that much later. The difference is on the safe side. On input paths
 the block's timing gives no such credit. The results are from the release
-build (run record "Release 1.0"), and the method from run record "Hand-off
+build (run record "Release 1.1"), and the method from run record "Hand-off
 views and the integration check".
 
 Spare cells and engineering changes
@@ -363,8 +363,9 @@ the checks that hold it.
 Every spare is named ``spare_<island>_<kind><n>`` (``spare_revision_<N>``
 beside the revision ties). Its inputs are tied to the island's TIELOx1 and
 its outputs are open. The spare flops are off the scan chains and hang on
-the ``core_clk`` tree, since sign-off takes a register without a clock as
-an unconstrained end. Spares and revision ties are fixed where placement put
+the ``core_clk`` tree, so a change that takes one needs no clock wiring, and
+the flow's constraint check, which reports a flop with a tied clock as
+unclocked, needs no exception. Spares and revision ties are fixed where placement put
 them, so the clock tree, repair and routing never move or resize them. A metal-only change takes a spare by cutting its inputs
 from the tie net and wiring it in on the routing layers alone.
 
@@ -415,19 +416,19 @@ typical-only Liberty view and are estimates.
 ================================  ========  ==========================  ==========  ==========
 Figure                            Run       Limit                       SS          Typical
 ================================  ========  ==========================  ==========  ==========
-Full-load standard-cell power     workload                              11.81 mW    14.76 mW
-Idle standard-cell power          idle      15% of full load at SS      0.51 mW     0.42 mW
-                                                                        (4.4%)      (2.9%)
-Partial-load standard-cell power  partial   40% of full load at SS      3.10 mW     3.71 mW
-                                            (one context, load pipe 1   (26.2%)     (25.1%)
+Full-load standard-cell power     workload                              11.93 mW    14.89 mW
+Idle standard-cell power          idle      15% of full load at SS      0.61 mW     0.52 mW
+                                                                        (5.1%)      (3.5%)
+Partial-load standard-cell power  partial   40% of full load at SS      3.18 mW     3.80 mW
+                                            (one context, load pipe 1   (26.7%)     (25.5%)
                                             disabled)
-Macro power at full load          workload  at least 1.5 mW a macro at  21.93 mW    21.93 mW
+Macro power at full load          workload  at least 1.5 mW a macro at  21.95 mW    21.95 mW
                                             one access a cycle
-Static IR drop, VDD and VSS       sign-off  15.1 mV (2.4% of 0.63 V)    --          11.4 and
-                                  ir                                                11.3 mV
+Static IR drop, VDD and VSS       sign-off  15.1 mV (2.4% of 0.63 V)    --          10.6 and
+                                  ir                                                9.8 mV
 ================================  ========  ==========================  ==========  ==========
 
-The figures are from run record "Release 1.0": the own power check and sign-off's ir check on the
+The figures are from run record "Release 1.1": the own power check and sign-off's ir check on the
 release build. The macros' power is the same at both corners, because
 their only view is typical.
 
