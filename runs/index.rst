@@ -181,3 +181,13 @@ figure.
      - 0
      - 47,392 + 74
      - --
+   * - 016
+     - 362865c
+     - release 1.1 from a fresh clone: flow, ECO, sign-off, make handoff
+     - 0 (+53.9)
+     - 0
+     - +10.1
+     - --
+     - 0
+     - 47,373
+     - --

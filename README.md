@@ -9,93 +9,157 @@ out-of-order returns into its data banks and writes each gathered vector back
 to the register file as eight 256-bit beats. Eight contexts run at once. The
 block is flat, in ASAP7, clocked at 800 MHz, with about 47,400 standard cells
 and eight SRAM macros (four 128x64 address banks and four 64x64 data banks).
-APB on its own clock gives the enables, fault status and event counters.
+APB on its own clock gives the enables, fault status, event counters and the
+block's revision (release 1.1 reads 1.1).
 
-![Routed layout: address banks in the west half and data banks in the east half of the macro band](runs/layout.png)
+![Routed layout of release 1.1: address banks in the west half and data banks in the east half of the macro band](runs/layout.png)
 
-Release 1.0 (tag `v1.0`) is signed off: `make signoff SIGNOFF_FLAGS=--release` on a fresh clone of commit 44e269c ended in SIGNOFF PASS, and the own checks passed on the same build. See [Release 1.0](#release-10) and [Status](#status).
+Release 1.1 (commit 362865c) is signed off: `make signoff SIGNOFF_FLAGS=--release` on a fresh clone of that commit ended in SIGNOFF PASS, with [frozen] passing, and every own check passed on the same build. Release 1.0 (commit 44e269c) stays buildable. See [Releases](#releases) and [Status](#status).
 
 ## Targets and results
 
-Figures come from the release build of commit 44e269c (run record 014,
-"Release 1.0") unless the row says otherwise. Power and timing
-targets are the specification's at SS (0.63 V, 100 C, 5% OCV); hold is
-judged at every corner. The run records are in runs/ (table: runs/index.rst).
+Figures come from the release 1.1 build of commit 362865c (run record 016,
+"Release 1.1") unless the row says otherwise. Power and timing targets are
+the specification's at SS (0.63 V, 100 C, 5% OCV); hold is judged at every
+corner. The run records are in runs/ (table: runs/index.rst).
 
 | Target | Limit | Measured | Where |
 | --- | --- | --- | --- |
-| Clock, setup at SS (5% OCV, 40 ps uncertainty) | core_clk 1.25 ns, apb_clk 10 ns | met, worst setup slack +56.6 ps | sign-off slack |
-| Hold at SS, TT and FF (8 ps uncertainty) | slack at least 0 | met, worst +0.5 ps at FF (an `ld1_rsp_data` input) | sign-off slack |
+| Clock, setup at SS (5% OCV, 40 ps uncertainty) | core_clk 1.25 ns, apb_clk 10 ns | met, worst setup slack +53.9 ps | sign-off slack |
+| Hold at SS, TT and FF (8 ps uncertainty) | slack at least 0 | met, worst +23.5, +17.0 and +10.1 ps in both modes | sign-off slack |
 | Port budgets from the mean clock arrival | 500 ps north, 560 ps south, 5 ns APB | met in func and shift | sign-off sdc and slack |
-| Clock insertion delay, every mode, SS | 350 ps | core_clk 303 ps, apb_clk 63 ps, in func and shift | own check |
+| Clock insertion delay, every mode, SS | 350 ps | core_clk 296 ps, apb_clk 65 ps, in func and shift | own check |
 | SLVT share | 32% of cells | 0.0% | own check |
-| Idle standard-cell power | 15% of full load at SS | SS 4.4% (0.514 of 11.811 mW); typical 2.9% (0.422 of 14.757 mW) | own check on the routed netlist's activity |
-| One context on one load pipe | 40% of full load at SS | SS 26.2% (3.097 mW); typical 25.1% (3.708 mW) | own check |
+| Idle standard-cell power | 15% of full load at SS | SS 5.1% (0.605 of 11.928 mW); typical 3.5% (0.523 of 14.890 mW) | own check on the routed netlist's activity |
+| One context on one load pipe | 40% of full load at SS | SS 26.7% (3.182 mW); typical 25.5% (3.803 mW) | own check |
 | No SRAM enabled in an idle cycle | none | none at 400 edges; no macro clock toggles | own check |
-| Static IR drop per rail at full-load power | 2.4% of 0.63 V = 15.1 mV (3% at 1.25 times) | VDD 11.4 mV, VSS 11.3 mV (1.62% of the typical corner's 0.70 V, at typical power) | sign-off ir at the worst bump alignment; sweep in run 005 |
+| Static IR drop per rail at full-load power | 2.4% of 0.63 V = 15.1 mV (3% at 1.25 times) | VDD 10.6 mV, VSS 9.8 mV (1.51% and 1.40% of the typical corner's 0.70 V, at typical power) | sign-off ir at the worst bump alignment; sweep in run 005 |
 | Outline, fixed at RTL freeze | die at most 20,451 µm² | 20,450.1 µm² (core 169.398 x 113.400 µm, 52.0% start utilization) | sign-off goals; floorplan check |
 | Gather throughput | 32 elements in 16 cycles with L1 hits | 16 cycles | testbench figure gather_issue_cycles |
 | Gather throughput under misses | none (figure at REPLAY_DEPTH 16) | 18.5 cycles a 32-element gather with 10% of lines missing and fills 40 cycles after the request | testbench figure miss_gather_cycles, run 011 |
 | Last return to first writeback beat | 6 cycles | 4 cycles | testbench figure wb_latency_cycles |
-| Size | about 48,000 cells (plan) | 47,384 cells with REPLAY_DEPTH = 16 | synthesis, runs 001 and 014 |
-| Routing | signal M1 to M7, power on M8 and M9 | signal on M2 to M7, 471,659 µm, 0 router violations | sign-off routing |
+| Size | about 48,000 cells (plan) | 47,373 cells with REPLAY_DEPTH = 16 | sign-off size, runs 001 and 016 |
+| Routing | signal M1 to M7, power on M8 and M9 | signal on M2 to M7, 478,778 µm, 0 router violations | sign-off routing |
 | DRC and LVS | no class beyond a stock block's | pass | sign-off drc and lvs |
 | Testbench, coverage, mutants | every run passes; 90% of lines and branches; 26 of 30 and 14 of 20 | 12 runs pass; 99.8% of lines and 99.4% of branches; 29 of 30 and 19 of 20 | sign-off |
 | Gate-level simulation | every run from three random starts and all ones | 24 of 24 (both netlists) | sign-off gatesim |
-| Scan | 17 chains, shift at 100 MHz | 17 chains, 11,420 scan flops, every chain flushed; scan_en tree of 263 buffers in 4 levels | own check; run 013 |
-| Hand-off views | LEF and Liberty agree with the block | pins on their edges; every port within 0.86 ps once the clock credit is taken off | own view check |
+| Scan | 17 chains, shift at 100 MHz | 17 chains, 11,420 scan flops, every chain flushed; spare flops off the chains | own check; run 013 |
+| Spare cells for metal-only changes | about 1% of the placed cells, an island at each interface, the APB domain and each macro pair | 488 cells in 32 islands and 8 revision spares, 51.7 µm², 0.92% of the cells at placement | floorplan and spare checks |
+| Revision register | ID at 0x00C reads 1.1, minor bits settable by metal | 0x47530101; each minor bit read from its own tie cell alone | testbench; own revision-tie check |
+| Engineering change on the routed database | [frozen] logic, placement, clock tree, pins, pin order, outline | frozen passes: 19 cells added, 0 resized or moved, 38 nets rerouted | sign-off frozen; run 016 |
+| Hand-off views | LEF and Liberty agree with the block | pins on their edges; every port within 0.84 ps once the clock credit is taken off | own view check |
 
-## Release 1.0
+## Releases
 
-The release run was made on commit 44e269c. The tag `v1.0` is on the commit
-that adds the release records to runs/ and this README; its design, flow,
-tests, configuration and runs/signoff.csv are those of 44e269c. `make signoff SIGNOFF_FLAGS=--release` ran on a fresh clone of
-44e269c with an empty build/, from synthesis to GDS, then the whole sign-off
-run with the release bars, then `make own-checks`; `make handoff` followed on
-the same clone. Run record 014 has the verdict, the report lines and the
-times. runs/signoff.csv was written by a recording run of the checks that
-give figures on the same layout (commit 0d9fc35, whose design files equal
-44e269c's), because the sign-off command does not record during a release.
+Each release is named by the commit that its release run was made on. A
+release's run record in runs/ gives the verdict, the report lines and the
+times.
+
+### Release 1.1, commit 362865c
+
+Spare-cell islands, the ID register (the one RTL change after RTL freeze,
+from the release 1.0 review) and the flow's ECO stage, first used to restore
+hold margin at the fast corner. `make signoff SIGNOFF_FLAGS=--release` ran on
+a fresh clone of 362865c with an empty build/: synthesis, layout, the
+sign-off parasitics run that the ECO reads, the ECO, the views, the whole
+sign-off run with the release bars, then `make own-checks`. The first
+invocation lost the sign-off command to the kernel's out-of-memory killer
+while other runs shared the machine; on the same clone, with nothing to
+rebuild, the sign-off command and `make own-checks` were then started by hand
+(run record 016). It ended in SIGNOFF PASS (30 passed; N/A: antenna, rebuilt, levels,
+faults), [frozen] among the passes, and every own check passed. `make handoff` and `make check-views`
+followed on the same clone.
+runs/signoff.csv was recorded from the same layout before the release run,
+since the sign-off command does not record during a release. The target
+table above is this release's. What is open is under [Status](#status).
+
+Run record 015 gives the cause of release 1.0's hold gap: the
+port budgets' reference register was chosen before the flow had wires, and
+the flow's extraction gives short nets more capacitance than sign-off's. The
+stage now times against sign-off's parasitics, and its first change added
+19 hold buffers on this layout (hold at FF +7.5 to +10.1 ps).
+
+### Release 1.0, commit 44e269c
+
+Verdict: SIGNOFF PASS (29 passed; N/A: frozen, antenna, rebuilt, levels,
+faults), every own check passed (run record 014). Its records were added in
+commit 0a9b6e5, whose design, flow, tests and configuration are those of
+44e269c.
+
+| Target | Limit | Release 1.0 |
+| --- | --- | --- |
+| Setup at SS | slack at least 0 | +56.6 ps |
+| Hold at SS, TT and FF | slack at least 0 | +19.5, +8.8 and +0.5 ps |
+| Clock insertion delay at SS | 350 ps | core_clk 303 ps, apb_clk 63 ps |
+| Idle and partial standard-cell power at SS | 15% and 40% of full load | 4.4% and 26.2% (11.811 mW full load) |
+| Static IR drop per rail | 15.1 mV | VDD 11.4 mV, VSS 11.3 mV |
+| Outline | die at most 20,451 µm² | 20,450.1 µm² |
+| Size | about 48,000 cells | 47,384 cells |
+| Mutants | 26 of 30 and 14 of 20 | 29 of 30 and 19 of 20 |
+
+Open at 1.0: hold at FF was +0.5 ps (the cause and fix are release 1.1's
+ECO). The typical-only macro views, the kit's missing LVS deck and antenna
+rules, the two gate mutants, the single set of extraction rules and the
+functional-mode equivalence, listed under [Status](#status), stood then too. Release
+1.0 had no spare cells, no ID register (0x00C ended with `apb_pslverr`) and
+no ECO stage, and its layout is 6_final.
+
+To build release 1.0 again, clone the repository, check out commit 44e269c,
+make build/ a link to an empty folder, and run `make signoff
+SIGNOFF_FLAGS=--release` (or `make final views` for the layout and views
+alone), with the sign-off command installed. Its Makefile and flow are those
+of that commit, so nothing of release 1.1 enters the build.
 
 ## Status
 
 Closed:
 
-- Every check of the whole sign-off run with the release bars, every own
-  check, and the outline goal.
+- Every check of the whole sign-off run with the release bars, [frozen]
+  among them, every own check, and the outline goal.
+- Hold at FF: +10.1 ps in both modes, after the ECO stage on sign-off's
+  parasitics (runs 015 and 016).
 - The power ratios at SS, with typical beside them (run 009 for the method).
-- Input-port hold by the kit's delay cells: hold buffers from 6,303 to
-  3,889 (run 012), and 4,048 once the scan-enable tree moved the placement
-  (run 013).
-- The scan-enable tree: 263 buffers in four levels, latest SE arrival 373 ps
-  at SS (run 013).
+- Spare cells, the ID register and the ECO stage with its [frozen] table.
+- The scan-enable tree (run 013) and input-port hold by the kit's delay
+  cells (run 012).
 - The hand-off views and their check against the block (`make handoff`,
   `make check-views`, run 010).
 
 Open or resting on estimates:
 
-- Worst hold slack is +0.5 ps at FF, on an `ld1_rsp_data` input. The
-  flow's own extraction reads it at +5.9 ps. A flow hold margin of 15 ps
-  gave +7.8 ps but 1,426 more hold buffers, and was not taken (run 014).
 - The macros have a typical-only timing and power view with a 10% derate,
   so paths through them, the macro power and the IR figures that include it
   are estimates.
 - The kit has no LVS deck and no antenna rules. Sign-off's LVS traced the
-  GDS's metal to the cells' pins, and its DRC ran on a sample of 44 of the
-  die's 216 windows, leaving out the rules that stock blocks also break.
+  GDS's metal to the cells' pins, and its DRC ran on a sample of the die's
+  windows, leaving out the rules that stock blocks also break.
 - Two mutants survive in sign-off's count (29 of 30 and 19 of 20): each
   holds a clock gate open under a closed unit gate, which no test at the
   ports can see. `make check-gates` catches both with a watcher bound to the
   gate cells, which sign-off's bench may not contain (run 011).
 - The ASAP7 platform has one set of extraction rules, so the slow and fast
-  SPEF files differ only in rounding.
+  SPEF files differ only in rounding. The hand-off SPEF comes from the
+  flow's own extraction, which gives short nets more capacitance than
+  sign-off's (run 015).
 - The equivalence and RTL checks compare the functional mode only; the scan
   path rests on the scan-shift simulation through every chain.
+- The spare flops hang on the core_clk tree and add clock power in idle
+  (idle ratio 5.1% at SS against 4.4% in release 1.0).
+- The view check passes on the release layout but failed on three trial
+  layouts, each on the `st_req_ready` input at SS (+4.9 to +15.5 ps
+  against 2 ps); the cause is not known (run 016).
+- The worst setup path (an APB counter increment) moved from +35 to +54 ps
+  between trial layouts. The release has +53.9 ps; a flow setup margin of
+  35 ps gave +72.4 ps on a trial and was not taken (run 016).
+- No metal-only change has been made with the spares yet. The revision-tie
+  check and the floorplan checks hold what such a change needs, and the
+  equivalence checker proved a netlist with the eight revision ties swapped
+  equal to RTL with minor revision 0xFE only on a trial copy.
 
 **RTL freeze** is at commit aa11bcf. The outline was fixed from that
 netlist (core 169.398 x 113.400 µm, 420 rows, 52.0% start utilization).
-Later commits changed the testbench, the flow (hold cells, the scan-enable
-tree), the checks and the documents, not the RTL.
+The one RTL change since is the ID register of release 1.1 (commit
+53fe35c), from the release 1.0 review (design review, row R1).
 
 ## Layout of the repository
 
@@ -106,7 +170,7 @@ tree), the checks and the documents, not the RTL.
 | model/ | Murphi models of the replay and completion protocol (`make model`) |
 | constraints/ | SDC of the functional and the shift mode |
 | flow/ | Layout flow, a Tcl file per stage, block settings in flow/celestite_gsu/ |
-| scripts/ | The project's own checks (floorplan, scan shift, insertion delay, SLVT share, power ratios, idle macros, IR alignment) |
+| scripts/ | The project's own checks (floorplan and spare cells, scan shift, insertion delay, SLVT share, power ratios, idle macros, revision ties, the ECO's hold against sign-off's, IR alignment) |
 | tests/ | Test inputs the project writes (tests/cases/) and the small benches of the own checks |
 | signoff/ | Sign-off configuration, the locked limits and the pending list |
 | doc/ | Specification, interface, integration notes, design review, protocol models |
@@ -124,7 +188,8 @@ contain. `build/` may be a link to a folder with room for about 3 GB.
 | Command | Result |
 | --- | --- |
 | `make ci` | The test command: testbench, coverage and mutants; the flow through placement; equivalence of the synthesized and placed netlists; the early sign-off on the placed design; the floorplan check. Its last line counts the steps that passed and failed. `.ci/run` calls it. |
-| `make final` | Synthesis, floorplan, power grid, scan, placement, clock tree, routing, fill and GDS (about 4 minutes on 8 threads) |
+| `make final` | Synthesis, floorplan, power grid, scan with the spare cells, placement, clock tree, routing, fill, the ECO and GDS (about 4 minutes on 8 threads for the flow, and about 8 for the sign-off parasitics run that the ECO reads) |
+| `make eco` | The engineering-change stage on the routed database: sign-off's parasitics of 6_final, the block's change in flow/celestite_gsu/eco.tcl, and 7_eco with its figures in reports/eco_figures.rpt |
 | `make views` | LEF abstract, SS and FF Liberty, netlist, SPEF of the slow and fast corners and both modes' SDC in build/celestite_gsu/views/ |
 | `make signoff` | Every stage, the whole sign-off run, then the own checks (`make own-checks`); `SIGNOFF_FLAGS=--release` applies the release bars |
 | `make check-views` | The LEF and both Liberty views in an integration top, against the routed block's own timing |
