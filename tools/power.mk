@@ -11,3 +11,7 @@ power_sim_cmd = timeout $(POWER_TIMEOUT) $(SIM_TOOL) sim --threads $(POWER_THREA
 power_ratio_cmd = POWER_DB=$(1) POWER_SPEF=$(POWER_SPEF) POWER_ACTIVITY=$(2) POWER_WORK=$(POWER_DIR)/work \
   IDLE_LIMIT_PCT=$(3) PARTIAL_LIMIT_PCT=$(4) \
   timeout $(POWER_TIMEOUT) $(PNR_TOOL) -no_init -no_splash -threads $(POWER_THREADS) -exit scripts/check_power_ratio.tcl
+
+# hold cells by origin and power by group at the slow corner: database $(1), parasitics $(2), activity folder $(3), report $(4)
+census_cmd = CENSUS_DB=$(1) CENSUS_SPEF=$(2) CENSUS_ACTIVITY=$(3) CENSUS_REPORT=$(4) \
+  timeout $(POWER_TIMEOUT) $(PNR_TOOL) -no_init -no_splash -threads $(POWER_THREADS) -exit scripts/census.tcl
