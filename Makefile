@@ -397,6 +397,22 @@ check-idle-macros: $(POWER_DIR)/idle.vcd
 	  ! tclsh scripts/check_idle_macros.tcl $(POWER_NETLIST) $(POWER_DIR)/cases/idle_$$case.vcd $(POWER_DIR)/idle.window "$(MACROS)" || exit 1; \
 	done
 
+# hold cells by origin and power by group at SS, on the layout and activity of an existing build, with sign-off's
+# parasitics; nothing is rebuilt, so a build made elsewhere (BUILD_DIR) is read as it is
+CENSUS_DB ?= $(RESULTS_DIR)/$(LAYOUT).odb
+CENSUS_SPEF ?= $(abspath $(BUILD_DIR))/signoff/$(DESIGN)/parasitics/SS.spef
+CENSUS_REPORT ?= $(REPORTS_DIR)/census.rpt
+
+.PHONY: census
+census:
+	mkdir -p $(dir $(CENSUS_REPORT))
+	$(call census_cmd,$(CENSUS_DB),$(CENSUS_SPEF),$(POWER_DIR),$(CENSUS_REPORT)) > $(CENSUS_REPORT).log 2>&1 || (tail -20 $(CENSUS_REPORT).log; exit 1)
+	cat $(CENSUS_REPORT)
+	@if $(call census_cmd,$(CENSUS_DB),$(CENSUS_REPORT).missing.spef,$(POWER_DIR),$(CENSUS_REPORT).no_spef) > $(CENSUS_REPORT).no_spef.log 2>&1; then \
+	  echo "no_spef: passed, but must fail"; exit 1; \
+	fi
+	@grep -h "FAIL$$" $(CENSUS_REPORT).no_spef.log | sed "s/^/no_spef: /"
+
 # the whole sign-off: every stage to gds, the sign-off command, then the project's own checks
 .PHONY: signoff own-checks ci ci-function ci-early picture ir-alignment ir-map
 # SIGNOFF_FLAGS takes the sign-off command's --release and --record

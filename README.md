@@ -195,3 +195,4 @@ contain. `build/` may be a link to a folder with room for about 3 GB.
 | `make check-views` | The LEF and both Liberty views in an integration top, against the routed block's own timing |
 | `make handoff` | Database, GDS, views, power reports and IR map in build/handoff/; needs a sign-off run of the same layout |
 | `make model` | Both protocol models (outside CI) |
+| `make census` | Hold cells by origin and cell power by group at SS in reports/census.rpt, from a finished build's layout, the sign-off run's SS parasitics and the activity of `make check-power`; nothing is rebuilt, so `BUILD_DIR` can name another build |
