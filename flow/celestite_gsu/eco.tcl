@@ -1,7 +1,8 @@
 set eco_prefix eco1_
 
-# hold at the fast corner, on sign-off's parasitics: the flow's own extraction read the worst paths up to 5 ps
-# better, so hold repair after routing is done again with the flow's margin
+# hold at the fast corner, on sign-off's parasitics: every end gets 5 ps, and 1 ps more for the difference from
+# sign-off that the stage accepts before it changes anything
+set eco_hold_margin 6
 unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -hold_missed_only -skip_cell_moves
+repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $setup_margin -hold_missed_only -skip_cell_moves
 set_dont_use $hold_cells
