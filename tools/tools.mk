@@ -36,3 +36,7 @@ gds_cmd = GDS_ALLOW_EMPTY='fakeregfile_.*' $(LAYOUT_VIEWER) -zz -rd design_name=
 # static drop over the bump array's alignments: shard $(1) of $(2), or the summary with $(1) = summary
 ir_cmd = IR_WORK=$(IR_DIR) IR_DEF=$(RESULTS_DIR)/$(LAYOUT).def IR_SUPPLY=0.7 IR_CELL_MW=$(IR_CELL_MW) IR_MACRO_MW=$(IR_MACRO_MW) \
   $(if $(filter summary,$(1)),IR_SUMMARY=1,IR_SHARD=$(1) IR_SHARDS=$(2)) $(IMAGE_TOOL) -no_init -no_splash -threads 1 -exit scripts/ir_alignment.tcl
+
+# worst slack to every end of a layout stage, as its repair saw it ($(1) = cts or grt) or on sign-off's extraction ($(1) = signoff)
+slacks_cmd = SLACK_STAGE=$(1) SLACK_DIR=$(2) SLACK_PARASITICS=$(ROUTED_SIGNOFF_DIR)/parasitics \
+  $(PNR_TOOL) -no_init -no_splash -threads 2 -exit -log $(LOGS_DIR)/slacks_$(1).log scripts/stage_slacks.tcl
