@@ -127,6 +127,26 @@ $(RESULTS_DIR)/7_eco.odb $(RESULTS_DIR)/7_eco.def $(RESULTS_DIR)/7_eco.v $(RESUL
 	fi
 	@sed "s/^/hold_shifted: /" $(RESULTS_DIR)/cases/hold_shifted.log
 
+# the flow's stage estimates against sign-off's extraction of the routed layout, end by end, which the repair
+# margins are set from; a copy with a line it cannot read must fail
+CORRELATION_DIR := $(RESULTS_DIR)/correlation
+
+.PHONY: correlation
+correlation: $(RESULTS_DIR)/4_cts.odb $(RESULTS_DIR)/5_grt.odb $(RESULTS_DIR)/6_final.odb $(ROUTED_PARASITICS)
+	rm -rf $(CORRELATION_DIR)
+	mkdir -p $(CORRELATION_DIR)/cases
+	for stage in cts grt signoff; do \
+	  $(call slacks_cmd,$$stage,$(CORRELATION_DIR)) > /dev/null & \
+	done; wait
+	python3 scripts/correlation.py $(CORRELATION_DIR) > $(REPORTS_DIR)/correlation.rpt || (cat $(REPORTS_DIR)/correlation.rpt; exit 1)
+	cat $(REPORTS_DIR)/correlation.rpt
+	cp $(CORRELATION_DIR)/*.rpt $(CORRELATION_DIR)/cases/
+	echo "unknown ends follow" >> $(CORRELATION_DIR)/cases/grt_hold.rpt
+	@if python3 scripts/correlation.py $(CORRELATION_DIR)/cases > $(CORRELATION_DIR)/cases/unparsed.log 2>&1; then \
+	  echo "unparsed: passed, but must fail"; exit 1; \
+	fi
+	@sed "s/^/unparsed: /" $(CORRELATION_DIR)/cases/unparsed.log
+
 # the macros have no layout of their own, so their cells stay empty in the merged gds
 $(RESULTS_DIR)/$(LAYOUT).gds: $(STAMPS_DIR)/gds.sha
 	$(lyt_cmd) > $(LOGS_DIR)/gds.log 2>&1 || (tail -20 $(LOGS_DIR)/gds.log; exit 1)
