@@ -13,7 +13,8 @@ set macro_clock_lead 75
 set macro_spine_buffer BUFx16f_ASAP7_75t_L
 set macro_pin_buffer BUFx6f_ASAP7_75t_L
 
-# repair targets after the tree, in ps; the hold margin is the engineering change's target of 5 ps plus the 2 ps by which
-# the global-route estimate read hold better than sign-off's extraction on the ends it had repaired
-set setup_margin 10
+# repair targets after the tree, in ps, from make correlation on the routed layout. Setup: the 40 ps that sign-off
+# must show, less the 6 ps by which the global-route estimate read the worst ends slower at least. Hold: the
+# engineering change's 5 ps, plus the 2 ps by which that estimate read the ends it had repaired faster at most
+set setup_margin 34
 set hold_margin 7
