@@ -29,7 +29,7 @@ insertion_cmd = SIGNOFF_MODE=$(1) CHECK_MODE=$(1) CHECK_SDC=$(2) CHECK_DB=$(3) I
 
 # views in an integration top: role $(1) (block or top), corner $(2), work folder $(3), abstract $(4), timing model $(5)
 views_check_cmd = CHECK_ROLE=$(1) CHECK_CORNER=$(2) CHECK_WORK=$(3) CHECK_LEF=$(4) CHECK_LIB=$(5) \
-  CHECK_DB=$(RESULTS_DIR)/$(LAYOUT).odb CHECK_SPEF=$(VIEWS_DIR)/$(DESIGN)_$(2).spef TOP_SDC_FILE=tests/views/integration_top.sdc \
+  CHECK_DB=$(RESULTS_DIR)/$(LAYOUT).odb CHECK_SPEF=$(VIEWS_DIR)/$(DESIGN)_$(if $(filter slow,$(2)),ss,ff).spef TOP_SDC_FILE=tests/views/integration_top.sdc \
   timeout $(CHECK_TIMEOUT) $(PNR_TOOL) -no_init -no_splash -threads $(CHECK_THREADS) -exit scripts/check_views.tcl
 
 # testbench run with every clock gate watched: rtl files $(1), plusargs $(2)
