@@ -37,6 +37,8 @@ export FLOW_DIR BLOCK_DIR SYNTH_VT SYNTH_EFFORT DONT_USE_CELLS LAYOUT
 
 ROUTED_SIGNOFF_DIR := $(abspath $(BUILD_DIR))/signoff_routed
 ROUTED_PARASITICS := $(ROUTED_SIGNOFF_DIR)/parasitics/SS.spef $(ROUTED_SIGNOFF_DIR)/parasitics/FF.spef
+SIGNOFF_DIR := $(abspath $(BUILD_DIR))/signoff/$(DESIGN)
+LAYOUT_SIGNOFF_DIR := $(abspath $(BUILD_DIR))/signoff_layout
 
 FLOW_COMMON := $(FLOW_DIR)/setup.tcl $(wildcard $(BLOCK_DIR)/*.tcl) $(SDC_FILE) $(TOOLS_DIR)/tools.mk
 
@@ -157,11 +159,12 @@ $(RESULTS_DIR)/$(LAYOUT).png: $(STAMPS_DIR)/final_image.sha
 
 # hand-off views
 .PHONY: views lef lib netlist spef sdc
+VIEW_SPEFS := $(VIEWS_DIR)/$(DESIGN)_ss.spef $(VIEWS_DIR)/$(DESIGN)_tt.spef $(VIEWS_DIR)/$(DESIGN)_ff.spef
 views: gds lef lib netlist spef sdc
 lef: $(VIEWS_DIR)/$(DESIGN).lef
 lib: $(VIEWS_DIR)/$(DESIGN)_ss.lib $(VIEWS_DIR)/$(DESIGN)_ff.lib
 netlist: $(VIEWS_DIR)/$(DESIGN).v
-spef: $(VIEWS_DIR)/$(DESIGN)_slow.spef $(VIEWS_DIR)/$(DESIGN)_fast.spef
+spef: $(VIEW_SPEFS)
 sdc: $(VIEWS_DIR)/$(DESIGN)_func.sdc $(VIEWS_DIR)/$(DESIGN)_shift.sdc
 
 # the timing models come from a copy of the constraints without the input drivers, because the
@@ -173,17 +176,28 @@ $(MODEL_SDC_FILE): $(SDC_FILE)
 	grep -v '^set_driving_cell' $< > $@
 	! grep -q 'set_driving_cell' $@
 
-$(STAMPS_DIR)/views_slow.sha: $(RESULTS_DIR)/$(LAYOUT).odb $(FLOW_DIR)/views.tcl $(MODEL_SDC_FILE) $(FLOW_COMMON) FORCE
-$(STAMPS_DIR)/views_fast.sha: $(RESULTS_DIR)/$(LAYOUT).odb $(FLOW_DIR)/views.tcl $(MODEL_SDC_FILE) $(FLOW_COMMON) FORCE
+$(STAMPS_DIR)/layout_parasitics.sha: $(RESULTS_DIR)/$(LAYOUT).def $(wildcard signoff/$(DESIGN)*.toml) FORCE
+$(STAMPS_DIR)/views_slow.sha: $(RESULTS_DIR)/$(LAYOUT).odb $(VIEWS_DIR)/$(DESIGN)_ss.spef $(FLOW_DIR)/views.tcl $(MODEL_SDC_FILE) $(FLOW_COMMON) FORCE
+$(STAMPS_DIR)/views_fast.sha: $(RESULTS_DIR)/$(LAYOUT).odb $(VIEWS_DIR)/$(DESIGN)_ff.spef $(FLOW_DIR)/views.tcl $(MODEL_SDC_FILE) $(FLOW_COMMON) FORCE
 $(STAMPS_DIR)/views_func.sha: $(RESULTS_DIR)/$(LAYOUT).odb $(FLOW_DIR)/views.tcl $(FLOW_COMMON) FORCE
 $(STAMPS_DIR)/views_shift.sha: $(RESULTS_DIR)/$(LAYOUT).odb $(FLOW_DIR)/views.tcl $(SHIFT_SDC_FILE) $(FLOW_COMMON) FORCE
 
+# sign-off's extraction of the delivered layout at SS, TT and FF: the release run's where it judged this layout,
+# else a parasitics run of its own
+$(VIEW_SPEFS) &: $(STAMPS_DIR)/layout_parasitics.sha
+	mkdir -p $(VIEWS_DIR)
+	if ! python3 scripts/signoff_parasitics.py $(SIGNOFF_DIR) $(RESULTS_DIR)/$(LAYOUT).def $(VIEWS_DIR) $(DESIGN); then \
+	  signoff run signoff/$(DESIGN).toml -D layout=$(LAYOUT) --only parasitics --out $(LAYOUT_SIGNOFF_DIR) > $(LOGS_DIR)/layout_parasitics.log 2>&1 || \
+	    { tail -20 $(LOGS_DIR)/layout_parasitics.log; exit 1; }; \
+	  python3 scripts/signoff_parasitics.py $(LAYOUT_SIGNOFF_DIR) $(RESULTS_DIR)/$(LAYOUT).def $(VIEWS_DIR) $(DESIGN); \
+	fi
+
 # one corner a session, since with both loaded the fast model takes the slow clock-to-output
-$(VIEWS_DIR)/$(DESIGN)_slow.spef $(VIEWS_DIR)/$(DESIGN)_ss.lib $(VIEWS_DIR)/$(DESIGN).lef $(VIEWS_DIR)/$(DESIGN).v &: $(STAMPS_DIR)/views_slow.sha
+$(VIEWS_DIR)/$(DESIGN)_ss.lib $(VIEWS_DIR)/$(DESIGN).lef $(VIEWS_DIR)/$(DESIGN).v &: $(STAMPS_DIR)/views_slow.sha
 	mkdir -p $(VIEWS_DIR)
 	VIEW_CORNER=slow SDC_FILE=$(MODEL_SDC_FILE) $(call views_cmd,slow) > /dev/null || (tail -20 $(LOGS_DIR)/views_slow.log; exit 1)
 
-$(VIEWS_DIR)/$(DESIGN)_fast.spef $(VIEWS_DIR)/$(DESIGN)_ff.lib &: $(STAMPS_DIR)/views_fast.sha
+$(VIEWS_DIR)/$(DESIGN)_ff.lib: $(STAMPS_DIR)/views_fast.sha
 	mkdir -p $(VIEWS_DIR)
 	VIEW_CORNER=fast SDC_FILE=$(MODEL_SDC_FILE) $(call views_cmd,fast) > /dev/null || (tail -20 $(LOGS_DIR)/views_fast.log; exit 1)
 
@@ -342,15 +356,14 @@ VIEWS_CHECK_DIR := $(CHECKS_DIR)/views
 VIEWS_LIMIT_PS := 2
 VIEW_LEF := $(VIEWS_DIR)/$(DESIGN).lef
 VIEW_LIBS := $(VIEWS_DIR)/$(DESIGN)_ss.lib $(VIEWS_DIR)/$(DESIGN)_ff.lib
-VIEW_SPEFS := $(VIEWS_DIR)/$(DESIGN)_slow.spef $(VIEWS_DIR)/$(DESIGN)_fast.spef
 
 .PHONY: check-views
-check-views: $(VIEW_LEF) $(VIEW_LIBS) $(VIEW_SPEFS)
+check-views: $(VIEW_LEF) $(VIEW_LIBS) $(VIEWS_DIR)/$(DESIGN)_ss.spef $(VIEWS_DIR)/$(DESIGN)_ff.spef
 	rm -rf $(VIEWS_CHECK_DIR) && mkdir -p $(VIEWS_CHECK_DIR)/cases
-	for corner in slow fast; do \
-	  $(call views_check_cmd,block,$$corner,$(VIEWS_CHECK_DIR)) > $(VIEWS_CHECK_DIR)/block_$$corner.log 2>&1 || \
-	    { tail -20 $(VIEWS_CHECK_DIR)/block_$$corner.log; exit 1; }; \
-	done
+	$(call views_check_cmd,block,slow,$(VIEWS_CHECK_DIR)) > $(VIEWS_CHECK_DIR)/block_slow.log 2>&1 || \
+	  (tail -20 $(VIEWS_CHECK_DIR)/block_slow.log; exit 1)
+	$(call views_check_cmd,block,fast,$(VIEWS_CHECK_DIR)) > $(VIEWS_CHECK_DIR)/block_fast.log 2>&1 || \
+	  (tail -20 $(VIEWS_CHECK_DIR)/block_fast.log; exit 1)
 	$(call views_check_cmd,top,slow,$(VIEWS_CHECK_DIR),$(VIEW_LEF),$(VIEWS_DIR)/$(DESIGN)_ss.lib) > $(VIEWS_CHECK_DIR)/top_slow.log 2>&1 || \
 	  (grep -h "check_views\|Error" $(VIEWS_CHECK_DIR)/top_slow.log; exit 1)
 	$(call views_check_cmd,top,fast,$(VIEWS_CHECK_DIR),$(VIEW_LEF),$(VIEWS_DIR)/$(DESIGN)_ff.lib) > $(VIEWS_CHECK_DIR)/top_fast.log 2>&1 || \
@@ -438,9 +451,10 @@ census:
 # SIGNOFF_FLAGS takes the sign-off command's --release and --record
 SIGNOFF_FLAGS ?=
 
-signoff: final views
-	signoff run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS) --out $(abspath $(BUILD_DIR))/signoff/$(DESIGN)
-	$(MAKE) own-checks ir-map
+# the views follow the sign-off run, so that their parasitics are the run's own
+signoff: final
+	signoff run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)
+	$(MAKE) views own-checks ir-map
 
 own-checks: check-floorplan check-spares checks check-power check-idle-macros check-views equivalence-final
 
@@ -477,7 +491,6 @@ ir-alignment: $(RESULTS_DIR)/$(LAYOUT).def
 
 # the full-load IR map of each rail, as a picture and a report, from the voltage at every supply pin in the
 # sign-off run's ir output; the run must have judged this very layout
-SIGNOFF_DIR := $(abspath $(BUILD_DIR))/signoff/$(DESIGN)
 IR_MAP_FILES := $(VIEWS_DIR)/$(DESIGN)_ir.rpt $(VIEWS_DIR)/$(DESIGN)_ir_VDD.png $(VIEWS_DIR)/$(DESIGN)_ir_VSS.png
 
 ir-map: $(RESULTS_DIR)/$(LAYOUT).def
@@ -489,11 +502,15 @@ ir-map: $(RESULTS_DIR)/$(LAYOUT).def
 HANDOFF_DIR := $(abspath $(BUILD_DIR))/handoff
 
 .PHONY: handoff
-handoff: final views
+handoff: final
 	$(MAKE) --no-print-directory ir-map
+	$(MAKE) --no-print-directory views
 	$(MAKE) --no-print-directory check-views
 	$(MAKE) --no-print-directory POWER_STAGE=$(LAYOUT) check-power
 	python3 scripts/gds_cells.py $(RESULTS_DIR)/$(LAYOUT).gds $(DESIGN) 8
+	@for spef in $(VIEW_SPEFS); do \
+	  test -s $$spef || { echo "handoff: no sign-off parasitics $$spef FAIL"; exit 1; }; \
+	done
 	rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)
 	cp $(RESULTS_DIR)/$(LAYOUT).odb $(HANDOFF_DIR)/$(DESIGN).odb
 	cp $(RESULTS_DIR)/$(LAYOUT).gds $(HANDOFF_DIR)/$(DESIGN).gds

@@ -214,6 +214,14 @@ layout. That run is made by ``make signoff``, or by the sign-off command with
 ``make handoff`` stops at the IR map with a message that says so. Each view
 also has its own target.
 
+The parasitics are sign-off's extraction of the delivered layout. ``make
+spef`` copies them from the run of ``make signoff`` when that run passed its
+parasitics check on the same DEF. Otherwise it runs the sign-off command with
+``--only parasitics -D layout=7_eco`` into ``build/signoff_layout/`` (about
+8 minutes) and copies them from there. ``make handoff`` stops if a SPEF file is
+missing or empty. ``make signoff`` writes the views after its sign-off run,
+so that the release's views carry that run's parasitics.
+
 =================================  ======================  =====================================================
 File                               Target                  Contents
 =================================  ======================  =====================================================
@@ -228,12 +236,13 @@ File                               Target                  Contents
                                                            M8 and M9 strap, obstructions over the whole outline
                                                            on M1 to M7
 ``celestite_gsu_ss.lib``,          ``make lib``            Timing model of the ports at SS (0.63 V, 100 C) and
-``celestite_gsu_ff.lib``                                   FF, each written in a session of its own: setup,
-                                                           hold and clock-to-output arcs, and the insertion
-                                                           delay of each clock pin
+``celestite_gsu_ff.lib``                                   FF, each written in a session of its own on that
+                                                           corner's SPEF: setup, hold and clock-to-output arcs,
+                                                           and the insertion delay of each clock pin
 ``celestite_gsu.v``                ``make netlist``        Routed netlist with the scan chains, without fill
-``celestite_gsu_slow.spef``,       ``make spef``           Parasitics for the slow and the fast corner
-``celestite_gsu_fast.spef``
+``celestite_gsu_ss.spef``,         ``make spef``           Sign-off's parasitics of the layout at SS, TT and FF
+``celestite_gsu_tt.spef``,
+``celestite_gsu_ff.spef``
 ``celestite_gsu_func.sdc``,        ``make sdc``            Constraints of the functional and shift modes, with
 ``celestite_gsu_shift.sdc``                                the reference registers of the port budgets resolved
 ``celestite_gsu_power.rpt``        ``make check-power``    Standard-cell and macro power of the full-load, idle
@@ -244,14 +253,16 @@ File                               Target                  Contents
 ``celestite_gsu_views_check.rpt``  ``make check-views``    Results of the view check
 =================================  ======================  =====================================================
 
-Sign-off times the slow corner with maximum RC and the fast corner with
-minimum RC. The ASAP7 platform gives a single set of OpenRCX rules
+The SPEF files are the ones that sign-off timed the layout with, one for each
+of its corners. The ASAP7 platform gives a single set of OpenRCX rules
 (``rcx_patterns.rules``, one model with no maximum or minimum variant), and
-the kit has no other extraction deck. Both SPEF files are therefore extracted
-from those nominal rules, the slow one in the SS session and the fast one in
-the FF session, and they differ only in the last digit of a few coupling
-capacitances. Sign-off extracts in the same way. A chip with corner rules of
-its own must extract the block again instead of scaling these files.
+the kit has no other extraction deck, so the three files hold the same
+values. Sign-off's extraction gives short nets less capacitance than the
+flow's own, which the views no longer use (run record "Hold ECO on the
+release 1.0 layout"). The Liberty views are written from the SS and FF files,
+so that the models and the parasitics describe the same wires. A chip with
+corner rules of its own must extract the block again instead of scaling
+these files.
 
 The port budgets count from the clock arrival at a register near the mean of
 the block's registers. The chip must clock the neighbouring registers at that
@@ -297,6 +308,16 @@ Of these, 30 unread APB inputs and the four constant store byte enables have
 no timed path, and they must have none through the model either. Every other
 port must agree within 2 ps with the block's slack taken without the credit
 described below.
+
+The timing model writer leaves out Liberty arcs that start at an output
+pin. The kit's full and half adders (FAx1 and HAxp5) have such arcs, from
+CON to SN, and the block's own timing and sign-off follow them. The session
+that writes each model therefore times every input once with these arcs and
+once without, and moves each setup or hold check of an input by the slack
+that the arcs take from it. It stops if an output's slack depends on them.
+Without this step, an input whose worst path runs from an adder's carry to
+its sum reads too good through the model (run record "Adder arcs in the
+timing models").
 
 The same check reads the abstract. All 1,473 north, 482 south and 121 west
 pins lie on their edges, on M4 to M7, ``VDD`` and ``VSS`` each have 45 strap

@@ -12,14 +12,89 @@ if {[info exists ::env(VIEW_MODE)]} {
   exit
 }
 
-# parasitics of the corner; the kit has one set of extraction rules, so both corners' files hold the same values
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $views/${design}_$corner.spef
-read_spef $views/${design}_$corner.spef
-
-# timing model of the corner
+# timing model of the corner, on sign-off's extraction that the hand-off carries beside it
 set suffix [dict get {slow ss fast ff} $corner]
+read_spef $views/${design}_$suffix.spef
 write_timing_model -corner $corner -library_name ${design}_$suffix $views/${design}_$suffix.lib
+
+# the model writer leaves out Liberty arcs that start at an output pin (the adders' CON to SN), which the block's
+# own timing and sign-off follow, so an input whose worst path runs through one reads too good through the model;
+# each such check is moved by what the port's slack loses to those arcs
+proc port_slacks {ports} {
+  set slacks {}
+  foreach port $ports {
+    foreach side {max min} {
+      foreach edge {rise fall} {
+        set slack [get_property $port slack_${side}_$edge]
+        if {[string is double -strict $slack] && abs($slack) < 1e6} {
+          dict set slacks [get_full_name $port] $side $edge $slack
+        }
+      }
+    }
+  }
+  return $slacks
+}
+
+set timed_inputs [port_slacks [all_inputs]]
+set timed_outputs [port_slacks [all_outputs]]
+set_disable_timing -from CON -to SN [get_lib_cells -quiet {*/FAx1_* */HAxp5_*}]
+set shifts {}
+set expected 0
+dict for {port sides} [port_slacks [all_inputs]] {
+  dict for {side edges} $sides {
+    dict for {edge slack} $edges {
+      set lost [expr {$slack - [dict get $timed_inputs $port $side $edge]}]
+      if {$lost > 0.005} {
+        dict set shifts $port [dict get {max setup min hold} $side] $edge $lost
+        incr expected
+      }
+    }
+  }
+}
+dict for {port sides} [port_slacks [all_outputs]] {
+  dict for {side edges} $sides {
+    dict for {edge slack} $edges {
+      if {abs($slack - [dict get $timed_outputs $port $side $edge]) > 0.005} {
+        error "output $port passes an arc that the timing model leaves out"
+      }
+    }
+  }
+}
+unset_disable_timing -from CON -to SN [get_lib_cells -quiet {*/FAx1_* */HAxp5_*}]
+
+set model $views/${design}_$suffix.lib
+set source [open $model]
+set lines [split [read $source] "\n"]
+close $source
+set pin ""
+set check ""
+set edge ""
+set moved {}
+set patched {}
+foreach line $lines {
+  if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
+    set check ""
+  } elseif {[regexp {^\s*timing\(\)} $line]} {
+    set check ""
+  } elseif {[regexp {timing_type : (setup|hold)_rising;} $line -> check]} {
+  } elseif {[regexp {^\s*(rise|fall)_constraint\(} $line -> edge]} {
+  } elseif {$check ne "" && [dict exists $shifts $pin $check $edge] &&
+            [regexp {^(\s*(?:values\()?")([-0-9.,eE]+)(".*)$} $line -> head numbers tail]} {
+    set lost [dict get $shifts $pin $check $edge]
+    set line "$head[join [lmap value [split $numbers ,] { format %.2f [expr {$value + $lost}] }] ,]$tail"
+    dict set moved "$pin $check $edge" [format %.2f $lost]
+  }
+  lappend patched $line
+}
+if {[dict size $moved] != $expected} {
+  error "timing model: not every check to move was found in $model"
+}
+set target [open $model w]
+puts -nonewline $target [join $patched "\n"]
+close $target
+dict for {arc lost} $moved {
+  puts "views: $arc moved by $lost ps for the arcs from output pins"
+}
 
 if {$corner ne "slow"} {
   exit

@@ -191,3 +191,13 @@ figure.
      - 0
      - 47,373
      - --
+   * - 017
+     - 7eb579e
+     - view check on a trial ECO layout and on release 1.1
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --

@@ -123,7 +123,12 @@ Closed:
 - The scan-enable tree (run 013) and input-port hold by the kit's delay
   cells (run 012).
 - The hand-off views and their check against the block (`make handoff`,
-  `make check-views`, run 010).
+  `make check-views`, run 010). The hand-off SPEF is sign-off's extraction
+  of the delivered layout, and the Liberty views are written from it.
+- The view check's misses on `st_req_ready` at SS in trial layouts: the
+  timing model writer leaves out the adders' arcs from CON to SN, which the
+  block's timing follows, and `make lib` now moves the affected checks by
+  what those arcs cost (run 017).
 
 Open or resting on estimates:
 
@@ -137,17 +142,12 @@ Open or resting on estimates:
   holds a clock gate open under a closed unit gate, which no test at the
   ports can see. `make check-gates` catches both with a watcher bound to the
   gate cells, which sign-off's bench may not contain (run 011).
-- The ASAP7 platform has one set of extraction rules, so the slow and fast
-  SPEF files differ only in rounding. The hand-off SPEF comes from the
-  flow's own extraction, which gives short nets more capacitance than
-  sign-off's (run 015).
+- The ASAP7 platform has one set of extraction rules, so the SS, TT and FF
+  SPEF files of the hand-off hold the same values.
 - The equivalence and RTL checks compare the functional mode only; the scan
   path rests on the scan-shift simulation through every chain.
 - The spare flops hang on the core_clk tree and add clock power in idle
   (idle ratio 5.1% at SS against 4.4% in release 1.0).
-- The view check passes on the release layout but failed on three trial
-  layouts, each on the `st_req_ready` input at SS (+4.9 to +15.5 ps
-  against 2 ps); the cause is not known (run 016).
 - The worst setup path (an APB counter increment) moved from +35 to +54 ps
   between trial layouts. The release has +53.9 ps; a flow setup margin of
   35 ps gave +72.4 ps on a trial and was not taken (run 016).
@@ -190,9 +190,9 @@ contain. `build/` may be a link to a folder with room for about 3 GB.
 | `make ci` | The test command: testbench, coverage and mutants; the flow through placement; equivalence of the synthesized and placed netlists; the early sign-off on the placed design; the floorplan check. Its last line counts the steps that passed and failed. `.ci/run` calls it. |
 | `make final` | Synthesis, floorplan, power grid, scan with the spare cells, placement, clock tree, routing, fill, the ECO and GDS (about 4 minutes on 8 threads for the flow, and about 8 for the sign-off parasitics run that the ECO reads) |
 | `make eco` | The engineering-change stage on the routed database: sign-off's parasitics of 6_final, the block's change in flow/celestite_gsu/eco.tcl, and 7_eco with its figures in reports/eco_figures.rpt |
-| `make views` | LEF abstract, SS and FF Liberty, netlist, SPEF of the slow and fast corners and both modes' SDC in build/celestite_gsu/views/ |
-| `make signoff` | Every stage, the whole sign-off run, then the own checks (`make own-checks`); `SIGNOFF_FLAGS=--release` applies the release bars |
+| `make views` | LEF abstract, SS and FF Liberty, netlist, sign-off's SPEF at SS, TT and FF, and both modes' SDC in build/celestite_gsu/views/ |
+| `make signoff` | Every stage, the whole sign-off run, then the views and the own checks (`make own-checks`); `SIGNOFF_FLAGS=--release` applies the release bars |
 | `make check-views` | The LEF and both Liberty views in an integration top, against the routed block's own timing |
-| `make handoff` | Database, GDS, views, power reports and IR map in build/handoff/; needs a sign-off run of the same layout |
+| `make handoff` | Database, GDS, views, power reports and IR map in build/handoff/; needs a sign-off run of the same layout for the IR map, and takes its parasitics from that run or from a parasitics run of its own |
 | `make model` | Both protocol models (outside CI) |
 | `make census` | Hold cells by origin and cell power by group at SS in reports/census.rpt, from a finished build's layout, the sign-off run's SS parasitics and the activity of `make check-power`; nothing is rebuilt, so `BUILD_DIR` can name another build |
