@@ -791,6 +791,33 @@ Insertion delay
 The stack of `Clocking`_ sums to 335 ps against 350 ps, which leaves 15 ps.
 The macro clock pins arrive about 75 ps earlier than the registers.
 
+Repair margins
+~~~~~~~~~~~~~~
+
+The clock-tree and global-route stages repair timing on their own wire
+estimates, and the engineering change repairs hold on sign-off's extraction
+of the routed layout. The margins of the first two come from the difference
+between their estimates and sign-off's extraction, end by end, which
+``make correlation`` measures on a routed build. On the release 1.1 layout
+the global-route estimate read the hold ends that it had repaired at most
+2 ps better than sign-off did (99% within 1.75 ps) and the setup ends within
+60 ps of the worst at least 6 ps worse.
+
+=======  ======  ======================================================
+Check    Margin  Derivation
+=======  ======  ======================================================
+Setup    34 ps   The 40 ps that sign-off must show at SS, less the 6 ps
+                 by which the estimate reads near-critical ends slower
+Hold     7 ps    The engineering change's 5 ps at FF, plus the 2 ps by
+                 which the estimate reads repaired ends faster
+ECO      6 ps    5 ps, plus the 1 ps that the change accepts between its
+hold             own timing and sign-off's before it starts
+=======  ======  ======================================================
+
+The placement estimate of the tree stage scatters more widely than the
+global-route one, so the tree stage takes the same margins and the
+global-route stage repairs what it leaves.
+
 Replay depth
 ~~~~~~~~~~~~
 
