@@ -62,9 +62,9 @@ $(STAMPS_DIR)/synth.sha: $(RTL_FILES) $(SDC_FILE) $(TOOLS_DIR)/synth.tcl $(TOOLS
 $(STAMPS_DIR)/floorplan.sha: $(RESULTS_DIR)/1_synth.v $(FLOW_DIR)/floorplan.tcl $(FLOW_COMMON) FORCE
 $(STAMPS_DIR)/pdn.sha: $(RESULTS_DIR)/2_1_floorplan.odb $(FLOW_DIR)/pdn.tcl $(FLOW_COMMON) FORCE
 $(STAMPS_DIR)/scan.sha: $(RESULTS_DIR)/2_2_pdn.odb $(FLOW_DIR)/scan.tcl $(FLOW_COMMON) FORCE
-$(STAMPS_DIR)/place.sha: $(RESULTS_DIR)/2_3_scan.odb $(FLOW_DIR)/place.tcl $(FLOW_DIR)/stitch.tcl $(FLOW_DIR)/spares.tcl $(FLOW_COMMON) FORCE
+$(STAMPS_DIR)/place.sha: $(RESULTS_DIR)/2_3_scan.odb $(FLOW_DIR)/place.tcl $(FLOW_DIR)/stitch.tcl $(FLOW_DIR)/scan_chains.tcl $(FLOW_DIR)/spares.tcl $(FLOW_COMMON) FORCE
 $(STAMPS_DIR)/image.sha: $(RESULTS_DIR)/3_place.def $(FLOW_DIR)/image.tcl $(FLOW_COMMON) FORCE
-$(STAMPS_DIR)/cts.sha: $(RESULTS_DIR)/3_place.odb $(FLOW_DIR)/cts.tcl $(FLOW_COMMON) FORCE
+$(STAMPS_DIR)/cts.sha: $(RESULTS_DIR)/3_place.odb $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/scan_chains.tcl $(FLOW_COMMON) FORCE
 $(STAMPS_DIR)/grt.sha: $(RESULTS_DIR)/4_cts.odb $(FLOW_DIR)/grt.tcl $(FLOW_COMMON) FORCE
 $(STAMPS_DIR)/route.sha: $(RESULTS_DIR)/5_grt.odb $(FLOW_DIR)/route.tcl $(FLOW_COMMON) FORCE
 $(STAMPS_DIR)/finish.sha: $(RESULTS_DIR)/5_route.odb $(FLOW_DIR)/finish.tcl $(SHIFT_SDC_FILE) $(FLOW_COMMON) FORCE

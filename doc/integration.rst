@@ -126,9 +126,14 @@ flops and chain 16 holds 60, so a shift load takes 710 cycles, or 7.1 µs at
 west pin (run record "Scan enable tree"), and reaches the last SE pin about
 370 ps after the pin at SS.
 
-The chains invert (SDFHx1 has only QN), and the netlist in the views gives
-each chain's order. The asynchronous stages of the reset synchronizers are
-not scan flops, and the 32 spare flops are off the chains.
+The chains follow the clock trees rather than the floorplan. The scan flops
+of each clock are listed depth first from its clock port, with the flops of
+one leaf net of the tree together, and chains 0 to 15 take the ``core_clk``
+list in sixteen consecutive parts and chain 16 the ``apb_clk`` list. A chain
+can therefore cross the die, and the order changes with every layout. The
+chains invert (SDFHx1 has only QN). Test patterns must be generated from
+the chain order in the netlist of the views. The asynchronous stages of the
+reset synchronizers are not scan flops, and the 32 spare flops are off the chains.
 
 APB registers
 -------------

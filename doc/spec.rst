@@ -477,9 +477,9 @@ Test
 ----
 
 The block has full scan with SDFH flops, in sixteen chains on ``core_clk``
-and one on ``apb_clk``, stitched by placement after the first global placement.
-With about 12,100 flops on ``core_clk`` (estimate, see below), a chain holds
-about 760 flops and a shift load takes about 7.6 µs at 100 MHz. ``scan_en``
+and one on ``apb_clk``. With about 12,100 flops on ``core_clk`` (estimate,
+see below), a chain holds about 760 flops and a shift load takes about
+7.6 µs at 100 MHz. ``scan_en``
 is the shift enable and the test enable of every register clock gate, so
 those gates pass the clock during shift. The reset synchronizers are bypassed by
 ``test_mode``, which gives the tester direct control of both domain resets.
@@ -488,8 +488,35 @@ are left off the chains. The spare flops (see `Spare cells`_) are left off
 the chains too, with data, shift input and shift enable held low by their
 island's tie cell.
 
-``scan_en`` has a buffer tree of its own, built when the chains are
-stitched: a buffer beside the pin, a root amid the chain buffers, a buffer
+The chains follow the clock trees, so that the two flops of a shift path share
+as much of their clock path as possible. A shift path from QN to the next SI
+has no logic, and its hold is met by the flop's clock to output alone where
+both flops hang on one leaf net. Where they hang on different branches, the 5%
+derate on the part of the tree that they do not share, their skew, the 8 ps
+uncertainty and the flow's hold margin (see `Repair margins`_) add up to more,
+and each such path takes a hold buffer. Chains stitched by location alone,
+through horizontal bands, put 2,602 hold buffers on shift paths for this
+reason.
+
+Placement stitches the chains through bands after the first global
+placement, because the placement checks read the placed design and need
+chains. The clock-tree stage stitches them again right after the tree and
+the macro clock spine are built, before the port budgets are read and
+before repair. The scan flops of a clock are listed depth first from its
+port through buffers and clock gates, so the flops below one branch stay
+together. The flops on one net of the tree follow a walk to the nearest
+flop, starting from the flop listed before them, and the branches below
+that net come next, the branch whose flops lie nearest on average first.
+The list is then cut into the clock's chains in turn, with lengths that
+differ by one at most. Consecutive flops therefore share their leaf net
+except where the list passes from one leaf net to the next, and there they
+share the tree from the port down to the branch that both leaves hang on.
+Taking the later-arriving branch first, so that the capture clock is no
+later than the launch clock, was tried and made no difference to the hold
+buffers, while the order by location keeps the shift wiring shorter.
+
+``scan_en`` has a buffer tree of its own, built again each time the chains
+are stitched: a buffer beside the pin, a root amid the chain buffers, a buffer
 for each chain and a leaf for each run of 48 flops along a chain, all
 BUFx12f and each at the middle of its loads. Every SE pin is therefore four
 buffers from the pin, at most about 375 ps at the slow corner. The clock
@@ -576,6 +603,7 @@ Spare cells
 
 Spare cells in islands of one mix let a metal-only change fix small logic
 faults. They are added by placement after the scan chains are stitched,
+left off the chains when the clock-tree stage stitches them again,
 legalized with the other cells, and then fixed and kept from repair, so the
 clock tree, repair and routing leave them where and as they are. Every input
 of an island is tied to the island's TIELOx1 and every output is left open,

@@ -125,6 +125,59 @@ foreach pin $pins {
   puts [format "cts: %s at %.1f ps, %.1f ps ahead of the mean %.1f" [get_full_name $pin] $arrival [expr {$mean - $arrival}] $mean]
 }
 
+# scan chains again in the order of the tree, so that neighbours on a chain share most of their clock path
+source $::env(FLOW_DIR)/scan_chains.tcl
+set members [dict create]
+set flops [dict create]
+foreach inst [$block getInsts] {
+  if {[string match {SDFH*} [[$inst getMaster] getName]] && ![string match $spare_prefix* [$inst getName]]} {
+    dict set members $inst 1
+    dict lappend flops [clock_of $inst] $inst
+  }
+}
+set heads {}
+set tails {}
+for {set chain 0} {$chain < $core_chains + $apb_chains} {incr chain} {
+  lappend heads [chain_head $block $chain]
+  lappend tails [chain_tail $block $chain]
+}
+set shift_buffers {}
+dict for {inst -} $members {
+  foreach iterm [[[$inst findITerm SI] getNet] getITerms] {
+    if {[$iterm isOutputSignal] && [string match {BUF*} [[[$iterm getInst] getMaster] getName]]} {
+      lappend shift_buffers [$iterm getInst]
+    }
+  }
+}
+
+# each clock's flops cut into its chains in turn, of lengths that differ by one at most
+set shift_pin [[lindex [[$block findBTerm "scan_in\[0\]"] getBPins] 0] getBBox]
+set start [list [$shift_pin xMin] [$shift_pin yMin]]
+set chain 0
+set chain_flops [dict create]
+foreach {clock count} [list core_clk $core_chains apb_clk $apb_chains] {
+  set here $start
+  set order [walk_branch [clock_branch [[$block findBTerm $clock] getNet] $members] here]
+  if {[llength $order] != [llength [dict get $flops $clock]]} {
+    error "cts: [llength $order] of [llength [dict get $flops $clock]] scan flops on $clock found below its port"
+  }
+  set total [llength $order]
+  for {set part 0} {$part < $count} {incr part} {
+    set piece [lrange $order [expr {$part * $total / $count}] [expr {($part + 1) * $total / $count - 1}]]
+    connect_chain [lindex $heads $chain] $piece [lindex $tails $chain]
+    dict set chain_flops $chain $piece
+    puts "cts: chain $chain on $clock, [llength $piece] flops"
+    incr chain
+  }
+}
+puts "cts: [sweep_buffers $shift_buffers] buffers of the old chains removed"
+
+# the scan enable tree follows the new chains
+set scan_enable [remove_scan_enable $block]
+gather_scan_enable $scan_enable
+build_scan_enable $block $scan_enable $chain_flops
+estimate_parasitics -placement
+
 write_db $results/4_1_tree.odb
 
 # port budgets against the built tree

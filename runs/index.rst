@@ -201,3 +201,13 @@ figure.
      - --
      - --
      - --
+   * - 018
+     - 3f942e6 and this change
+     - scan chains in clock-tree order, flow to the change stage
+     - 0 (+53.9)
+     - 0
+     - +12.2
+     - --
+     - 0
+     - --
+     - --
