@@ -34,16 +34,17 @@ port budgets are read and before repair:
 - the scan-enable tree is taken down and built again on the new chains.
 
 The chain and scan-enable procedures are shared by both stages and live in
-``flow/scan_chains.tcl``. The placed design is unchanged: 3_place.def of
-this change is byte for byte that of commit 3f942e6.
+``flow/scan_chains.tcl``. The placed design is unchanged: 3_place.def with
+the new stitch is byte for byte that of commit 3f942e6.
 
 Results
 -------
 
 Both layouts were built from synthesis in their own clone with 4 threads
 (``make final THREADS=4 ROUTE_THREADS=4``): before is commit 3f942e6,
-after is the same commit with this change. Flow figures are from the stage
-reports, with the flow's own extraction.
+after is the same commit with the chain order of commit 30edef1, which
+keeps release 1.1's repair margins (10 ps setup and hold). Flow figures are
+from the stage reports, with the flow's own extraction.
 
 ===================================  ==============  ==============
 Figure                               Before          After

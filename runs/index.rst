@@ -202,7 +202,7 @@ figure.
      - --
      - --
    * - 018
-     - 3f942e6 and this change
+     - 30edef1 (1.1 margins)
      - scan chains in clock-tree order, flow to the change stage
      - 0 (+53.9)
      - 0
