@@ -600,3 +600,8 @@ Each bit of the minor revision in ``ID`` is driven by a tie cell of its own,
 with a spare tie cell of the other value placed beside it. A metal-only change
 can then set the minor revision without new base layers. The major revision
 and the block identifier are fixed in the logic.
+
+The revision identifies the logic, not the layout. A release that lays out
+the same logic again keeps the revision of the release whose logic it
+carries, so release 1.2 reads 1.1 (0x47530101). The minor revision changes
+with the logic only, by an RTL change or a metal-only change to the ties.
