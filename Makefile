@@ -106,7 +106,7 @@ $(RESULTS_DIR)/4_cts.odb $(RESULTS_DIR)/4_cts.def &: $(STAMPS_DIR)/cts.sha
 $(RESULTS_DIR)/5_grt.odb: $(STAMPS_DIR)/grt.sha
 	$(call pnr_cmd,grt) > /dev/null || (tail -20 $(LOGS_DIR)/grt.log; exit 1)
 
-$(RESULTS_DIR)/5_route.odb: $(STAMPS_DIR)/route.sha
+$(RESULTS_DIR)/5_route.odb $(RESULTS_DIR)/5_route.def &: $(STAMPS_DIR)/route.sha
 	$(call pnr_cmd,route,$(ROUTE_THREADS)) > /dev/null || (tail -20 $(LOGS_DIR)/route.log; exit 1)
 
 $(RESULTS_DIR)/6_final.odb $(RESULTS_DIR)/6_final.def $(RESULTS_DIR)/6_final.v &: $(STAMPS_DIR)/finish.sha

@@ -419,15 +419,21 @@ holds this block's change. ``make eco`` runs it:
    cells added and resized, the nets rerouted and the stage's run time.
 
 Views, sign-off, the own checks and ``make handoff`` read ``7_eco`` when the
-block has a change file. Sign-off's ``[frozen]`` table compares it with
-``6_final`` and checks that logic (apart from sizes and buffers), placement
-of every start cell, the clock tree, pins, pin order and the outline are
-unchanged. It counts the cells added, removed, resized and moved and the
-nets rerouted. The first change of release 1.1 adds hold buffers where the
-fast corner had less than the flow's 10 ps margin on sign-off's parasitics
-(run record "Hold ECO on the release 1.0 layout"). On the release 1.1 layout
-it added 19 buffers and rerouted 38 nets, and hold at FF went from +7.5 to
-+10.1 ps with setup unchanged.
+block has a change file. Sign-off's ``[frozen]`` table compares it with the
+routed layout before fill (``5_route``) and checks that logic (apart from
+sizes and buffers), placement of every start cell, the clock tree, pins, pin
+order and the outline are unchanged. Fill is not counted, so the check
+covers the fill and the change, and it still has a start to compare with
+when the change has nothing to do; sign-off refuses a start that is the
+final layout itself. It counts the cells added, removed, resized and moved
+and the nets rerouted.
+
+The change lifts every end at FF to +6 ps on sign-off's parasitics (+5 ps,
+and the 1 ps that the stage accepts against sign-off). On the release 1.1
+layout, whose stages repaired hold with a 10 ps margin, it added 19 buffers
+and rerouted 38 nets, and hold at FF went from +7.5 to +10.1 ps with setup
+unchanged. On the release 1.2 layout every end already had +7.4 ps or more,
+and the change added nothing.
 
 Power and IR
 ------------

@@ -12,9 +12,11 @@ synth = "build/celestite_gsu/1_synth.v"
 def = "build/celestite_gsu/$layout.def"
 gds = "build/celestite_gsu/$layout.gds"
 
-# the change adds hold buffers, which logic allows, and moves no cell of the start, so nothing is excepted
+# the start is the routed layout before fill, so the check covers the fill and the engineering change, and still
+# has a start to compare with when the change finds nothing to do; the change adds hold buffers, which logic
+# allows, and moves no cell of the start, so nothing is excepted
 [frozen]
-start = "build/celestite_gsu/6_final.def"
+start = "build/celestite_gsu/5_route.def"
 keep = ["logic", "placement", "clock_tree", "pins", "pin_order", "outline"]
 
 [[mode]]
