@@ -123,8 +123,10 @@ Signal              Use
 The routed design has 11,420 scan flops. Each ``core_clk`` chain holds 710
 flops and chain 16 holds 60, so a shift load takes 710 cycles, or 7.1 µs at
 100 MHz. ``scan_en`` is distributed by a buffer tree of four levels from the
-west pin (run record "Scan enable tree"), and reaches the last SE pin about
-370 ps after the pin at SS.
+west pin (run record "Scan enable tree"), and reached the last SE pin about
+370 ps after the pin at SS on the release 1.1 layout. The tree is built
+again on the chains of the clock-tree stage, and its arrival was not
+measured on the release 1.2 layout.
 
 The chains follow the clock trees rather than the floorplan. The scan flops
 of each clock are listed depth first from its clock port, with the flops of
@@ -285,7 +287,10 @@ FF      ``apb_clk``   31 to 37 ps                       25 to 28 ps
 ======  ============  ================================  ==================
 
 The arrivals include the BUFx2_ASAP7_75t_R driver at the clock port and the
-5% derates. The Liberty figures are the clock rise at the smallest input slew of the table.
+5% derates. They were measured on the release 1.1 build. Sign-off's mean
+register arrival of ``core_clk`` at SS is 255.7 ps on release 1.2 against
+254.7 ps on release 1.1, and the Liberty views of release 1.2 carry their
+own insertion. The Liberty figures are the clock rise at the smallest input slew of the table.
 
 The delay arcs of the Liberty views (clock to output) are written without
 the block's 5% derate, whereas the setup and hold arcs include it. The chip
@@ -339,30 +344,30 @@ reconvergence credit in the block's path.
 Interface      Direction  SS setup,   SS credit     SS setup,   FF hold,    FF credit     FF hold,
                           block (ps)                model (ps)  block (ps)                model (ps)
 =============  =========  ==========  ============  ==========  ==========  ============  ==========
-dispatch       input      190.4       0             190.3       28.1        0             28.0
-dispatch       output     115.8       15.5          99.5        113.5       9.0           104.2
-index          input      204.9       0             204.9       28.6        0             28.5
-index          output     120.6       15.5          104.3       71.2        9.0           61.9
-store data     input      284.7       0             284.7       17.0        0             16.9
-store data     output     115.9       15.5          99.6        93.1        9.0           83.8
-writeback      input      52.4        0             52.4        20.2        0             20.1
-writeback      output     406.8       15.5          391.0       40.0        9.1           31.1
-completion     input      141.2       0             141.1       39.9        0             39.9
-completion     output     275.5       15.5          259.6       89.8        9.0           80.7
-load pipe 0    input      74.6        0             74.5        11.8        0             11.8
-load pipe 0    output     374.3       15.5          358.5       50.4        9.0           41.3
-load pipe 1    input      89.4        0             89.3        16.2        0             16.1
-load pipe 1    output     271.7       15.5          255.9       60.5        9.0           51.3
-store pipe     input      54.0        0             53.9        12.3        0             12.2
-store pipe     output     313.1       15.5          296.9       39.1        9.1           30.2
-fill           input      403.6       0             403.6       17.6        0             17.5
-APB            input      4,614.4     0             4,614.3     18.1        0             18.0
-APB            output     3,844.3     0             3,844.0     58.3        3.6           54.8
+dispatch       input      191.7       0             191.6       45.8        0             45.7
+dispatch       output     212.1       15.5          195.6       110.9       9.1           101.5
+index          input      215.3       0             215.2       37.5        0             37.4
+index          output     225.1       15.5          208.9       79.2        9.1           69.8
+store data     input      259.5       0             259.4       12.6        0             12.5
+store data     output     199.3       15.5          183.1       89.2        9.1           79.8
+writeback      input      66.0        0             66.0        29.4        0             29.3
+writeback      output     407.1       15.5          391.3       38.6        9.1           29.6
+completion     input      152.4       0             152.3       42.9        0             42.8
+completion     output     283.3       15.5          267.4       87.2        9.1           78.0
+load pipe 0    input      61.2        0             61.2        20.0        0             19.9
+load pipe 0    output     376.6       15.5          360.7       47.8        9.1           38.8
+load pipe 1    input      89.3        0             89.2        16.5        0             16.4
+load pipe 1    output     285.5       15.5          269.7       59.3        9.1           50.1
+store pipe     input      72.9        0             72.8        12.7        0             12.6
+store pipe     output     285.9       15.5          269.7       39.9        9.1           30.9
+fill           input      380.9       0             380.9       27.1        0             27.0
+APB            input      4,617.1     0             4,617.1     7.4         0             7.2
+APB            output     3,848.5     0             3,848.0     56.2        3.6           52.8
 =============  =========  ==========  ============  ==========  ==========  ============  ==========
 
 Inputs agree within 0.2 ps. Outputs read up to 16 ps worse through the
 models than in the block at SS, and 3 to 9 ps worse at FF. Once the credit
-is taken off the block's figure, every port agrees within 0.84 ps. The
+is taken off the block's figure, every port agrees within 0.90 ps. The
 credit arises because the budgets count from a register inside the block,
 whose clock shares the tree's trunk with the registers that drive the
 outputs, and the block's own timing gives back the derate on that shared
@@ -370,7 +375,7 @@ part of the tree. A neighbour on the chip's tree shares only the path up to
 the clock pin, so the model cannot give that credit, and the chip sees the
 outputs that much later. The difference is on the safe side. On input paths
 the block's timing gives no such credit. The results are from the release
-build (run record "Release 1.1"), and the method from run record "Hand-off
+build (run record "Release 1.2"), and the method from run record "Hand-off
 views and the integration check".
 
 Spare cells and engineering changes
@@ -448,20 +453,20 @@ typical-only Liberty view and are estimates.
 ================================  ========  ==========================  ==========  ==========
 Figure                            Run       Limit                       SS          Typical
 ================================  ========  ==========================  ==========  ==========
-Full-load standard-cell power     workload                              11.93 mW    14.89 mW
-Idle standard-cell power          idle      15% of full load at SS      0.61 mW     0.52 mW
-                                                                        (5.1%)      (3.5%)
-Partial-load standard-cell power  partial   40% of full load at SS      3.18 mW     3.80 mW
-                                            (one context, load pipe 1   (26.7%)     (25.5%)
+Full-load standard-cell power     workload                              11.93 mW    14.91 mW
+Idle standard-cell power          idle      15% of full load at SS      0.60 mW     0.53 mW
+                                                                        (5.0%)      (3.5%)
+Partial-load standard-cell power  partial   40% of full load at SS      3.18 mW     3.81 mW
+                                            (one context, load pipe 1   (26.7%)     (25.6%)
                                             disabled)
-Macro power at full load          workload  at least 1.5 mW a macro at  21.95 mW    21.95 mW
+Macro power at full load          workload  at least 1.5 mW a macro at  21.94 mW    21.95 mW
                                             one access a cycle
-Static IR drop, VDD and VSS       sign-off  15.1 mV (2.4% of 0.63 V)    --          10.6 and
+Static IR drop, VDD and VSS       sign-off  15.1 mV (2.4% of 0.63 V)    --          10.5 and
                                   ir                                                9.8 mV
 ================================  ========  ==========================  ==========  ==========
 
-The figures are from run record "Release 1.1": the own power check and sign-off's ir check on the
-release build. The macros' power is the same at both corners, because
+The figures are from run record "Release 1.2": the own power check and
+sign-off's ir check on the release build. The macros' power is the same at both corners, because
 their only view is typical.
 
 The grid is fed from bumps on M9 at a 50 µm pitch, with ``VDD`` and ``VSS``

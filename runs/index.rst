@@ -211,3 +211,13 @@ figure.
      - 0
      - --
      - --
+   * - 019
+     - a95bcac
+     - release 1.2 from a fresh clone: flow, ECO (no change), sign-off, make handoff
+     - 0 (+61.2)
+     - 0
+     - +7.5
+     - --
+     - 0
+     - 47,373
+     - --

@@ -10,44 +10,45 @@ to the register file as eight 256-bit beats. Eight contexts run at once. The
 block is flat, in ASAP7, clocked at 800 MHz, with about 47,400 standard cells
 and eight SRAM macros (four 128x64 address banks and four 64x64 data banks).
 APB on its own clock gives the enables, fault status, event counters and the
-block's revision (release 1.1 reads 1.1).
+block's revision, which identifies the logic (releases 1.1 and 1.2 read 1.1).
 
-![Routed layout of release 1.1: address banks in the west half and data banks in the east half of the macro band](runs/layout.png)
+![Routed layout of release 1.2: address banks in the west half and data banks in the east half of the macro band](runs/layout.png)
 
-Release 1.1 (commit 362865c) is signed off: `make signoff SIGNOFF_FLAGS=--release` on a fresh clone of that commit ended in SIGNOFF PASS, with [frozen] passing, and every own check passed on the same build. Release 1.0 (commit 44e269c) stays buildable. See [Releases](#releases) and [Status](#status).
+Release 1.2 (commit a95bcac) is signed off: `make signoff SIGNOFF_FLAGS=--release` on a fresh clone of that commit, alone on the machine, ended in SIGNOFF PASS, with [frozen] and lock passing, and every own check passed on the same build. Releases 1.1 (commit 362865c) and 1.0 (commit 44e269c) stay buildable. See [Releases](#releases) and [Status](#status).
 
 ## Targets and results
 
-Figures come from the release 1.1 build of commit 362865c (run record 016,
-"Release 1.1") unless the row says otherwise. Power and timing targets are
+Figures come from the release 1.2 build of commit a95bcac (run record 019,
+"Release 1.2") unless the row says otherwise. Power and timing targets are
 the specification's at SS (0.63 V, 100 C, 5% OCV); hold is judged at every
 corner. The run records are in runs/ (table: runs/index.rst).
 
 | Target | Limit | Measured | Where |
 | --- | --- | --- | --- |
-| Clock, setup at SS (5% OCV, 40 ps uncertainty) | core_clk 1.25 ns, apb_clk 10 ns | met, worst setup slack +53.9 ps | sign-off slack |
-| Hold at SS, TT and FF (8 ps uncertainty) | slack at least 0 | met, worst +23.5, +17.0 and +10.1 ps in both modes | sign-off slack |
+| Clock, setup at SS (5% OCV, 40 ps uncertainty) | core_clk 1.25 ns, apb_clk 10 ns | met, worst setup slack +61.2 ps (the ECO and the repair margins keep +40 ps) | sign-off slack |
+| Hold at SS, TT and FF (8 ps uncertainty) | slack at least 0 | met, worst +28.8, +13.3 and +7.5 ps in both modes | sign-off slack |
 | Port budgets from the mean clock arrival | 500 ps north, 560 ps south, 5 ns APB | met in func and shift | sign-off sdc and slack |
 | Clock insertion delay, every mode, SS | 350 ps | core_clk 296 ps, apb_clk 65 ps, in func and shift | own check |
 | SLVT share | 32% of cells | 0.0% | own check |
-| Idle standard-cell power | 15% of full load at SS | SS 5.1% (0.605 of 11.928 mW); typical 3.5% (0.523 of 14.890 mW) | own check on the routed netlist's activity |
-| One context on one load pipe | 40% of full load at SS | SS 26.7% (3.182 mW); typical 25.5% (3.803 mW) | own check |
+| Idle standard-cell power | 15% of full load at SS | SS 5.0% (0.597 of 11.932 mW); typical 3.5% (0.525 of 14.905 mW) | own check on the routed netlist's activity |
+| One context on one load pipe | 40% of full load at SS | SS 26.7% (3.180 mW); typical 25.6% (3.811 mW) | own check |
 | No SRAM enabled in an idle cycle | none | none at 400 edges; no macro clock toggles | own check |
-| Static IR drop per rail at full-load power | 2.4% of 0.63 V = 15.1 mV (3% at 1.25 times) | VDD 10.6 mV, VSS 9.8 mV (1.51% and 1.40% of the typical corner's 0.70 V, at typical power) | sign-off ir at the worst bump alignment; sweep in run 005 |
+| Static IR drop per rail at full-load power | 2.4% of 0.63 V = 15.1 mV (3% at 1.25 times) | VDD 10.5 mV, VSS 9.8 mV (1.50% and 1.40% of the typical corner's 0.70 V, at typical power) | sign-off ir at the worst bump alignment; sweep in run 005 |
 | Outline, fixed at RTL freeze | die at most 20,451 µm² | 20,450.1 µm² (core 169.398 x 113.400 µm, 52.0% start utilization) | sign-off goals; floorplan check |
 | Gather throughput | 32 elements in 16 cycles with L1 hits | 16 cycles | testbench figure gather_issue_cycles |
 | Gather throughput under misses | none (figure at REPLAY_DEPTH 16) | 18.5 cycles a 32-element gather with 10% of lines missing and fills 40 cycles after the request | testbench figure miss_gather_cycles, run 011 |
 | Last return to first writeback beat | 6 cycles | 4 cycles | testbench figure wb_latency_cycles |
-| Size | about 48,000 cells (plan) | 47,373 cells with REPLAY_DEPTH = 16 | sign-off size, runs 001 and 016 |
-| Routing | signal M1 to M7, power on M8 and M9 | signal on M2 to M7, 478,778 µm, 0 router violations | sign-off routing |
+| Size | about 48,000 cells (plan) | 47,373 cells with REPLAY_DEPTH = 16; 56,670 placed with buffers and hold cells (58,156 in release 1.1) | sign-off size and placement, runs 001 and 019 |
+| Routing | signal M1 to M7, power on M8 and M9 | signal on M2 to M7, 495,290 µm, 0 router violations | sign-off routing |
 | DRC and LVS | no class beyond a stock block's | pass | sign-off drc and lvs |
 | Testbench, coverage, mutants | every run passes; 90% of lines and branches; 26 of 30 and 14 of 20 | 12 runs pass; 99.8% of lines and 99.4% of branches; 29 of 30 and 19 of 20 | sign-off |
 | Gate-level simulation | every run from three random starts and all ones | 24 of 24 (both netlists) | sign-off gatesim |
-| Scan | 17 chains, shift at 100 MHz | 17 chains, 11,420 scan flops, every chain flushed; spare flops off the chains | own check; run 013 |
-| Spare cells for metal-only changes | about 1% of the placed cells, an island at each interface, the APB domain and each macro pair | 488 cells in 32 islands and 8 revision spares, 51.7 µm², 0.92% of the cells at placement | floorplan and spare checks |
-| Revision register | ID at 0x00C reads 1.1, minor bits settable by metal | 0x47530101; each minor bit read from its own tie cell alone | testbench; own revision-tie check |
-| Engineering change on the routed database | [frozen] logic, placement, clock tree, pins, pin order, outline | frozen passes: 19 cells added, 0 resized or moved, 38 nets rerouted | sign-off frozen; run 016 |
-| Hand-off views | LEF and Liberty agree with the block | pins on their edges; every port within 0.84 ps once the clock credit is taken off | own view check |
+| Scan | 17 chains, shift at 100 MHz | 17 chains in clock-tree order, 11,420 scan flops, every chain flushed; shift setup +950.5 ps; spare flops off the chains | own check; runs 013 and 018 |
+| Hold cells | shift paths at most a quarter of release 1.1's (aim of release 1.2) | 2,919 cells, 244.4 µm² (4,592 and 367.2 µm² in release 1.1): 24 on shift paths (2,602), 2,855 on input ports (1,977) | make census; run 019 |
+| Spare cells for metal-only changes | about 1% of the placed cells, an island at each interface, the APB domain and each macro pair | 488 cells in 32 islands and 8 revision spares, 51.7 µm², 0.86% of the 56,670 placed cells | floorplan and spare checks |
+| Revision register | ID at 0x00C reads the logic's revision, minor bits settable by metal | 0x47530101 (1.1, the logic of release 1.1); each minor bit read from its own tie cell alone | testbench; own revision-tie check |
+| Engineering change on the routed database | [frozen] logic, placement, clock tree, pins, pin order, outline, from the routed layout before fill | frozen passes: 0 cells added, resized or moved and 0 nets rerouted, since every FF end had +7.4 ps before the change | sign-off frozen; run 019 |
+| Hand-off views | LEF and Liberty agree with the block | pins on their edges; every port within 0.90 ps once the clock credit is taken off; SPEF is sign-off's extraction | own view check |
 
 ## Releases
 
@@ -55,29 +56,68 @@ Each release is named by the commit that its release run was made on. A
 release's run record in runs/ gives the verdict, the report lines and the
 times.
 
+### Release 1.2, commit a95bcac
+
+A new layout of release 1.1's logic, for less area and power: the scan
+chains are stitched again after the clock tree in its order (run 018), the
+repair margins come from the measured difference between the flow's timing
+and sign-off's (`make correlation`; specification, Repair margins: setup
+34 ps, hold 7 ps, ECO hold 6 ps), the timing models make up for the adder
+arcs that the model writer leaves out (run 017), and the hand-off SPEF is
+sign-off's extraction of the delivered layout. The RTL, the testbench (held
+by the lock) and the targets are release 1.1's.
+
+Verdict: SIGNOFF PASS (30 passed; N/A: antenna, rebuilt, levels, faults),
+[frozen] and lock among the passes, and every own check passed, from `make
+signoff SIGNOFF_FLAGS=--release` on a fresh clone of a95bcac with an empty
+build/, alone on the machine (106 minutes). `make handoff` and `make
+check-views` followed on the same clone (run record 019). runs/signoff.csv
+was recorded before, from a build that gave the same layout byte for byte.
+The ECO found every FF end at +7.4 ps or more and changed nothing, so the
+frozen check now starts from the routed layout before fill; a first release
+run, with the check still starting from 6_final, was stopped when it
+reported that its start was the final layout itself.
+
+Against release 1.1, hold cells fell from 4,592 (367.2 µm²) to 2,919
+(244.4 µm²) and shift-path hold cells from 2,602 to 24, while input-port
+hold cells rose from 1,977 to 2,855 for a reason not found. Cell area fell
+by 1.0% and full-load power at SS stayed within 0.1% (11.932 against
+11.928 mW), so the power recovery was not reached. The target table above
+is this release's.
+
 ### Release 1.1, commit 362865c
 
 Spare-cell islands, the ID register (the one RTL change after RTL freeze,
 from the release 1.0 review) and the flow's ECO stage, first used to restore
-hold margin at the fast corner. `make signoff SIGNOFF_FLAGS=--release` ran on
-a fresh clone of 362865c with an empty build/: synthesis, layout, the
-sign-off parasitics run that the ECO reads, the ECO, the views, the whole
-sign-off run with the release bars, then `make own-checks`. The first
-invocation lost the sign-off command to the kernel's out-of-memory killer
-while other runs shared the machine; on the same clone, with nothing to
-rebuild, the sign-off command and `make own-checks` were then started by hand
-(run record 016). It ended in SIGNOFF PASS (30 passed; N/A: antenna, rebuilt, levels,
-faults), [frozen] among the passes, and every own check passed. `make handoff` and `make check-views`
-followed on the same clone.
-runs/signoff.csv was recorded from the same layout before the release run,
-since the sign-off command does not record during a release. The target
-table above is this release's. What is open is under [Status](#status).
+hold margin at the fast corner. Verdict: SIGNOFF PASS (30 passed; N/A:
+antenna, rebuilt, levels, faults), [frozen] among the passes, and every own
+check passed (run record 016). Its first `make signoff` lost the sign-off
+command to the kernel's out-of-memory killer while other runs shared the
+machine; on the same clone the sign-off command and `make own-checks` were
+then started by hand.
 
-Run record 015 gives the cause of release 1.0's hold gap: the
-port budgets' reference register was chosen before the flow had wires, and
-the flow's extraction gives short nets more capacitance than sign-off's. The
-stage now times against sign-off's parasitics, and its first change added
-19 hold buffers on this layout (hold at FF +7.5 to +10.1 ps).
+| Target | Limit | Release 1.1 |
+| --- | --- | --- |
+| Setup at SS | slack at least 0 | +53.9 ps |
+| Hold at SS, TT and FF | slack at least 0 | +23.5, +17.0 and +10.1 ps |
+| Clock insertion delay at SS | 350 ps | core_clk 296 ps, apb_clk 65 ps |
+| Idle and partial standard-cell power at SS | 15% and 40% of full load | 5.1% and 26.7% (11.928 mW full load) |
+| Static IR drop per rail | 15.1 mV | VDD 10.6 mV, VSS 9.8 mV |
+| Hold cells | -- | 4,592, 367.2 µm² (2,602 on shift paths) |
+| ECO | frozen | 19 cells added, 38 nets rerouted |
+| Views against the block | 2 ps | 0.84 ps |
+
+Open at 1.1, and closed by release 1.2: the view check's misses on
+`st_req_ready` in trial layouts (the adder arcs, run 017), the hand-off SPEF
+from the flow's own extraction, and the worst setup path's spread from
+layout to layout under a 10 ps setup margin.
+
+To build release 1.1 again, clone the repository, check out commit 362865c,
+make build/ a link to an empty folder, and run `make signoff
+SIGNOFF_FLAGS=--release` (or `make final views` for the layout and views
+alone), with the sign-off command installed. Its Makefile, flow and sign-off
+configuration are those of that commit, with the chains stitched through
+bands, 10 ps repair margins and the flow's own SPEF in the views.
 
 ### Release 1.0, commit 44e269c
 
@@ -112,26 +152,42 @@ of that commit, so nothing of release 1.1 enters the build.
 
 ## Status
 
+The figures below are from the release 1.2 build of commit a95bcac (run
+record 019).
+
 Closed:
 
 - Every check of the whole sign-off run with the release bars, [frozen]
-  among them, every own check, and the outline goal.
-- Hold at FF: +10.1 ps in both modes, after the ECO stage on sign-off's
-  parasitics (runs 015 and 016).
+  and lock among them, every own check, and the outline goal.
+- Hold at FF: +7.5 ps in both modes on an APB input that needs no repair;
+  the ECO stage lifts any end under +6 ps on sign-off's parasitics and had
+  nothing to do on this layout.
+- Setup at SS: +61.2 ps, with the repair margin set from the measured
+  correlation so that sign-off keeps +40 ps; the APB counter increment into
+  `count[31]` is at +64.4 ps.
+- Scan chains in clock-tree order: 24 hold cells on shift paths against
+  2,602 (run 018).
 - The power ratios at SS, with typical beside them (run 009 for the method).
 - Spare cells, the ID register and the ECO stage with its [frozen] table.
-- The scan-enable tree (run 013) and input-port hold by the kit's delay
-  cells (run 012).
 - The hand-off views and their check against the block (`make handoff`,
-  `make check-views`, run 010). The hand-off SPEF is sign-off's extraction
-  of the delivered layout, and the Liberty views are written from it.
-- The view check's misses on `st_req_ready` at SS in trial layouts: the
-  timing model writer leaves out the adders' arcs from CON to SN, which the
-  block's timing follows, and `make lib` now moves the affected checks by
-  what those arcs cost (run 017).
+  `make check-views`). The hand-off SPEF is sign-off's extraction of the
+  delivered layout, and the Liberty views are written from it. The view
+  check's misses on `st_req_ready` in trial layouts came from the adder
+  arcs that the model writer leaves out, which `make lib` now makes up for
+  (run 017).
 
 Open or resting on estimates:
 
+- Full-load power at SS did not fall (11.932 against 11.928 mW) and cell
+  area fell by 1.0% only, although hold cells fell by 1,673: the setup
+  margin resized more cells and the chains in tree order need 3.4% more
+  wire.
+- Input-port hold cells rose from 1,977 to 2,855 with the new chain order,
+  mostly on `idx_data`, and the cause was not found. They follow from the
+  specification's minimum input delay of 0 and the derates (run 012).
+- The frozen check starts from the routed layout before fill, because
+  sign-off refuses a start equal to the final layout and this layout's ECO
+  changed nothing. Its figures therefore cover the fill step and the ECO.
 - The macros have a typical-only timing and power view with a 10% derate,
   so paths through them, the macro power and the IR figures that include it
   are estimates.
@@ -147,10 +203,7 @@ Open or resting on estimates:
 - The equivalence and RTL checks compare the functional mode only; the scan
   path rests on the scan-shift simulation through every chain.
 - The spare flops hang on the core_clk tree and add clock power in idle
-  (idle ratio 5.1% at SS against 4.4% in release 1.0).
-- The worst setup path (an APB counter increment) moved from +35 to +54 ps
-  between trial layouts. The release has +53.9 ps; a flow setup margin of
-  35 ps gave +72.4 ps on a trial and was not taken (run 016).
+  (idle ratio 5.0% at SS against 4.4% in release 1.0).
 - No metal-only change has been made with the spares yet. The revision-tie
   check and the floorplan checks hold what such a change needs, and the
   equivalence checker proved a netlist with the eight revision ties swapped
@@ -170,7 +223,7 @@ The one RTL change since is the ID register of release 1.1 (commit
 | model/ | Murphi models of the replay and completion protocol (`make model`) |
 | constraints/ | SDC of the functional and the shift mode |
 | flow/ | Layout flow, a Tcl file per stage, block settings in flow/celestite_gsu/ |
-| scripts/ | The project's own checks (floorplan and spare cells, scan shift, insertion delay, SLVT share, power ratios, idle macros, revision ties, the ECO's hold against sign-off's, IR alignment) |
+| scripts/ | The project's own checks (floorplan and spare cells, scan shift, insertion delay, SLVT share, power ratios, idle macros, revision ties, the ECO's hold against sign-off's, IR alignment) and measurements (hold-cell and power census, correlation of the stages' timing with sign-off's) |
 | tests/ | Test inputs the project writes (tests/cases/) and the small benches of the own checks |
 | signoff/ | Sign-off configuration, the locked limits and the pending list |
 | doc/ | Specification, interface, integration notes, design review, protocol models |
@@ -196,3 +249,4 @@ contain. `build/` may be a link to a folder with room for about 3 GB.
 | `make handoff` | Database, GDS, views, power reports and IR map in build/handoff/; needs a sign-off run of the same layout for the IR map, and takes its parasitics from that run or from a parasitics run of its own |
 | `make model` | Both protocol models (outside CI) |
 | `make census` | Hold cells by origin and cell power by group at SS in reports/census.rpt, from a finished build's layout, the sign-off run's SS parasitics and the activity of `make check-power`; nothing is rebuilt, so `BUILD_DIR` can name another build |
+| `make correlation` | Each repair stage's own timing (clock tree, global route) against sign-off's extraction of the routed layout, end by end, in reports/correlation.rpt; the repair margins are set from it |
