@@ -40,3 +40,8 @@ ir_cmd = IR_WORK=$(IR_DIR) IR_DEF=$(RESULTS_DIR)/$(LAYOUT).def IR_SUPPLY=0.7 IR_
 # worst slack to every end of a layout stage, as its repair saw it ($(1) = cts or grt) or on sign-off's extraction ($(1) = signoff)
 slacks_cmd = SLACK_STAGE=$(1) SLACK_DIR=$(2) SLACK_PARASITICS=$(ROUTED_SIGNOFF_DIR)/parasitics \
   $(PNR_TOOL) -no_init -no_splash -threads 2 -exit -log $(LOGS_DIR)/slacks_$(1).log scripts/stage_slacks.tcl
+
+# hold terms of input ports: database $(1), corner $(2), ports $(3), placement or global_routing parasitics $(4),
+# func or flow mode $(5), reference picked with the wires or before them $(6)
+terms_cmd = TERMS_DB=$(1) TERMS_CORNER=$(2) TERMS_PORTS='$(3)' TERMS_PARASITICS=$(4) TERMS_MODE=$(5) TERMS_REFERENCE=$(6) \
+  $(PNR_TOOL) -no_init -no_splash -threads 2 -exit scripts/port_hold_terms.tcl
