@@ -446,6 +446,24 @@ census:
 	fi
 	@grep -h "FAIL$$" $(CENSUS_REPORT).no_spef.log | sed "s/^/no_spef: /"
 
+# hold terms of input ports against the reference register, one line per port, and the hold cells below the
+# ports by interface; any layout database of a build, read as it is, on the placement or global-route estimate,
+# in the functional mode or with the test inputs free as the layout stages time them
+TERMS_DB ?= $(RESULTS_DIR)/4_1_tree.odb
+TERMS_CORNER ?= fast
+TERMS_PORTS ?= idx_data[*]
+TERMS_PARASITICS ?= placement
+TERMS_MODE ?= func
+TERMS_REFERENCE ?= wired
+TERMS_REPORT ?= $(REPORTS_DIR)/port_hold_terms_$(basename $(notdir $(TERMS_DB)))_$(TERMS_CORNER)_$(TERMS_PARASITICS)_$(TERMS_MODE).rpt
+
+.PHONY: port-terms
+port-terms:
+	mkdir -p $(dir $(TERMS_REPORT))
+	$(call terms_cmd,$(TERMS_DB),$(TERMS_CORNER),$(TERMS_PORTS),$(TERMS_PARASITICS),$(TERMS_MODE),$(TERMS_REFERENCE)) > $(TERMS_REPORT).log 2>&1 || (tail -20 $(TERMS_REPORT).log; exit 1)
+	sed -n '/^terms:/,$$p' $(TERMS_REPORT).log | grep -v '^\[' > $(TERMS_REPORT)
+	cat $(TERMS_REPORT)
+
 # the whole sign-off: every stage to gds, the sign-off command, then the project's own checks
 .PHONY: signoff own-checks ci ci-function ci-early picture ir-alignment ir-map
 # SIGNOFF_FLAGS takes the sign-off command's --release and --record

@@ -7,6 +7,10 @@ source $::env(BLOCK_DIR)/route.tcl
 
 global_route -congestion_report_file $reports/grt_congestion.rpt -verbose
 estimate_parasitics -global_routing
+
+# port budgets again, since their reference registers are chosen from clock arrivals that now include the wires
+read_sdc $::env(SDC_FILE)
+estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 write_db $results/5_1_global.odb

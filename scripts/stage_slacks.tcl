@@ -12,6 +12,8 @@ if {$stage eq "cts"} {
 } elseif {$stage eq "grt"} {
   global_route
   estimate_parasitics -global_routing
+  read_sdc $::env(SDC_FILE)
+  estimate_parasitics -global_routing
 } else {
   foreach {corner name} {slow SS fast FF} {
     read_spef -corner $corner $::env(SLACK_PARASITICS)/$name.spef
