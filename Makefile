@@ -42,7 +42,7 @@ LAYOUT_SIGNOFF_DIR := $(abspath $(BUILD_DIR))/signoff_layout
 
 FLOW_COMMON := $(FLOW_DIR)/setup.tcl $(wildcard $(BLOCK_DIR)/*.tcl) $(SDC_FILE) $(TOOLS_DIR)/tools.mk
 
-.PHONY: all synth floorplan place image cts grt route finish eco gds final equivalence equivalence-final check-floorplan check-spares early model clean FORCE
+.PHONY: all synth floorplan place image cts grt route finish eco gds final equivalence equivalence-final check-floorplan check-spares check-spares-kept spare-places early model clean FORCE
 all: final
 
 synth: $(RESULTS_DIR)/1_synth.v
@@ -241,6 +241,27 @@ check-spares: $(RESULTS_DIR)/$(LAYOUT).def $(RESULTS_DIR)/3_place.def
 	  echo "spare_shifted: passed, but must fail"; exit 1; \
 	fi
 	@grep -h "FAIL\|check_floorplan:" $(REPORTS_DIR)/check_spare_shifted.rpt | sed "s/^/spare_shifted: /"
+
+# the spares of release 1.2's layout, each still in its place in this one, with the same cell but for revision
+# spares whose bit changed; the copy with one spare off must fail here too
+SPARE_PLACES := $(BLOCK_DIR)/spare_places.tcl
+
+check-spares-kept: $(RESULTS_DIR)/$(LAYOUT).def $(PREVIOUS_LAYOUT)
+	CHECK_EARLIER_RELEASE=1 CHECK_PLACED_DEF=$(PREVIOUS_LAYOUT) $(call check_cmd,$(RESULTS_DIR)/$(LAYOUT).def) > $(REPORTS_DIR)/check_spares_kept.rpt 2>&1 || \
+	  (cat $(REPORTS_DIR)/check_spares_kept.rpt; exit 1)
+	grep -h "spare\|check_floorplan:" $(REPORTS_DIR)/check_spares_kept.rpt
+	python3 scripts/spare_places.py $(PREVIOUS_LAYOUT) 1.2 $(RESULTS_DIR)/spare_places.tcl
+	cmp $(RESULTS_DIR)/spare_places.tcl $(SPARE_PLACES)
+	mkdir -p $(RESULTS_DIR)/cases/final
+	python3 tests/cases/bad_floorplan.py $(RESULTS_DIR)/$(LAYOUT).def $(RESULTS_DIR)/cases/final
+	@if CHECK_EARLIER_RELEASE=1 CHECK_PLACED_DEF=$(PREVIOUS_LAYOUT) $(call check_cmd,$(RESULTS_DIR)/cases/final/spare_shifted.def) > $(REPORTS_DIR)/check_spare_shifted_kept.rpt 2>&1; then \
+	  echo "spare_shifted: passed, but must fail"; exit 1; \
+	fi
+	@grep -h "FAIL\|check_floorplan:" $(REPORTS_DIR)/check_spare_shifted_kept.rpt | sed "s/^/spare_shifted: /"
+
+# the block setting of kept spare places, generated from release 1.2's layout
+spare-places: $(PREVIOUS_LAYOUT)
+	python3 scripts/spare_places.py $(PREVIOUS_LAYOUT) 1.2 $(SPARE_PLACES)
 
 early: $(RESULTS_DIR)/3_place.def
 	signoff run signoff/$(DESIGN).toml --early $(RESULTS_DIR)/3_place.def --out $(abspath $(BUILD_DIR))/signoff_early
@@ -469,12 +490,33 @@ port-terms:
 # SIGNOFF_FLAGS takes the sign-off command's --release and --record
 SIGNOFF_FLAGS ?=
 
-# the views follow the sign-off run, so that their parasitics are the run's own
-signoff: final
+# release 1.2's layout, rebuilt from its own commit beside this one, is the start of the frozen check of pins,
+# pin order and outline; its tree keeps build/ as a link to the folder that holds its results
+PREVIOUS_RELEASE := a95bcac
+PREVIOUS_DIR := $(abspath $(BUILD_DIR))/release_1_2
+PREVIOUS_LAYOUT := $(PREVIOUS_DIR)/$(DESIGN)/7_eco.def
+
+.PHONY: previous-release
+previous-release: $(PREVIOUS_LAYOUT)
+
+$(PREVIOUS_LAYOUT):
+	rm -rf $(PREVIOUS_DIR) && mkdir -p $(PREVIOUS_DIR)/source
+	git archive $(PREVIOUS_RELEASE) | tar -x -C $(PREVIOUS_DIR)/source
+	ln -sfn .. $(PREVIOUS_DIR)/source/build
+	$(MAKE) --no-print-directory -C $(PREVIOUS_DIR)/source final > $(PREVIOUS_DIR)/make.log 2>&1 || \
+	  { tail -20 $(PREVIOUS_DIR)/make.log; exit 1; }
+	test -s $@
+
+# the views follow the sign-off run, so that their parasitics are the run's own; release 1.2's layout is
+# built at the same time as this one's
+signoff:
+	$(MAKE) --no-print-directory previous-release & previous=$$!; \
+	$(MAKE) --no-print-directory final; status=$$?; \
+	wait $$previous && test $$status -eq 0
 	signoff run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)
 	$(MAKE) views own-checks ir-map
 
-own-checks: check-floorplan check-spares checks check-power check-idle-macros check-views equivalence-final
+own-checks: check-floorplan check-spares check-spares-kept checks check-power check-idle-macros check-views equivalence-final
 
 # continuous integration: every step runs, and the last line counts them
 CI_STEPS := ci-function place equivalence ci-early check-floorplan

@@ -174,8 +174,21 @@ proc clear_of_macros {location macros margin} {
 }
 set margin [expr {max($macro_halo_x, $macro_halo_y) + $spare_island_width / 2}]
 
+# a layout that keeps an earlier release's spares takes its islands and places from that release
+set kept_places [file join $::env(BLOCK_DIR) spare_places.tcl]
+if {[file exists $kept_places]} {
+  source $kept_places
+  set islands {}
+  foreach name [lsort [dict keys $spare_places]] {
+    if {![regexp "^${spare_prefix}(.+)_tielo0\$" $name -> island]} continue
+    lappend islands $island [list [expr {[lindex [dict get $spare_places $name] 1] / double($dbu)}] \
+      [expr {[lindex [dict get $spare_places $name] 2] / double($dbu)}]]
+  }
+  puts "spares: [expr {[llength $islands] / 2}] islands kept from $kept_places"
+}
+
 # each island in rows of the island width about its place, every input on its tie-low and outputs open;
-# the detailed placement legalizes them
+# the detailed placement legalizes them, unless their places are kept, when it places other cells around them
 set vdd [$block findNet VDD]
 set vss [$block findNet VSS]
 set spare_clock [[$block findBTerm $spare_clock_port] getNet]
@@ -232,8 +245,27 @@ foreach {name location} $islands {
     }
   }
   $low setDoNotTouch 1
+  if {[info exists spare_places]} {
+    foreach inst $members {
+      set name [$inst getName]
+      if {![dict exists $spare_places $name]} {
+        error "spares: $name has no kept place"
+      }
+      lassign [dict get $spare_places $name] cell x y orient
+      if {[[$inst getMaster] getName] ne $cell} {
+        error "spares: $name is a [[$inst getMaster] getName], kept as a $cell"
+      }
+      $inst setOrient [string map {FN MY FS MX S R180 N R0} $orient]
+      $inst setLocation $x $y
+      $inst setPlacementStatus FIRM
+    }
+  }
   lappend spare_cells {*}$members
   puts [format "spares: island %s at %.1f %.1f, %d cells" $name $x $y [llength $members]]
+}
+
+if {[info exists spare_places] && [llength $spare_cells] != [dict size $spare_places]} {
+  error "spares: [llength $spare_cells] spare cells made, [dict size $spare_places] kept"
 }
 
 # minor revision bits: beside each bit's tie, a tie of the other value, so that a metal-only change can flip the bit
@@ -252,9 +284,19 @@ foreach inst [$block getInsts] {
   }
   [$spare findITerm VDD] connect $vdd
   [$spare findITerm VSS] connect $vss
-  lassign [$inst getLocation] x y
-  $spare setLocation [expr {$x + [[$inst getMaster] getWidth]}] $y
-  $spare setPlacementStatus PLACED
+  if {[info exists revision_places]} {
+    lassign [dict get $revision_places $bit] x y orient spare_x spare_y spare_orient
+    $inst setOrient [string map {FN MY FS MX S R180 N R0} $orient]
+    $inst setLocation $x $y
+    $inst setPlacementStatus FIRM
+    $spare setOrient [string map {FN MY FS MX S R180 N R0} $spare_orient]
+    $spare setLocation $spare_x $spare_y
+    $spare setPlacementStatus FIRM
+  } else {
+    lassign [$inst getLocation] x y
+    $spare setLocation [expr {$x + [[$inst getMaster] getWidth]}] $y
+    $spare setPlacementStatus PLACED
+  }
   $spare setDoNotTouch 1
   lappend revision_ties $inst
   lappend spare_cells $spare

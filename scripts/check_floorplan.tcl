@@ -318,7 +318,11 @@ if {[info exists ::env(CHECK_PLACED_DEF)]} {
     }
   }
   close $handle
+  # against an earlier release's layout, a revision spare may be the tie of the other value where the logic's
+  # revision bit changed; the revision check above judges its value
+  set other_release [info exists ::env(CHECK_EARLIER_RELEASE)]
   set changed {}
+  set flipped {}
   set present 0
   foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -327,12 +331,19 @@ if {[info exists ::env(CHECK_PLACED_DEF)]} {
     set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
     if {![dict exists $placed $name]} {
       lappend changed "$name added"
-    } elseif {$now ne [dict get $placed $name]} {
+    } elseif {$now eq [dict get $placed $name]} {
+      continue
+    } elseif {$other_release && [regexp "^${spare_prefix}revision_" $name] && [lrange $now 1 end] eq [lrange [dict get $placed $name] 1 end]} {
+      lappend flipped $name
+    } else {
       lappend changed "$name [dict get $placed $name] became $now"
     }
   }
   verdict [expr {[dict size $placed] > 0 && $present == [dict size $placed] && ![llength $changed]}] \
     "[dict size $placed] spares placed, $present final, [llength $changed] moved, resized or added: [lrange $changed 0 2]"
+  if {$other_release} {
+    puts "check_floorplan: [llength $flipped] revision spares in place with the other value: $flipped"
+  }
   conclude
 }
 

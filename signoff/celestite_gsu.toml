@@ -12,12 +12,11 @@ synth = "build/celestite_gsu/1_synth.v"
 def = "build/celestite_gsu/$layout.def"
 gds = "build/celestite_gsu/$layout.gds"
 
-# the start is the routed layout before fill, so the check covers the fill and the engineering change, and still
-# has a start to compare with when the change finds nothing to do; the change adds hold buffers, which logic
-# allows, and moves no cell of the start, so nothing is excepted
+# release 1.3 is a new layout of new logic on release 1.2's floorplan, so the start is release 1.2's final layout,
+# rebuilt from its commit, and only the block's outside is kept
 [frozen]
-start = "build/celestite_gsu/5_route.def"
-keep = ["logic", "placement", "clock_tree", "pins", "pin_order", "outline"]
+start = "build/release_1_2/celestite_gsu/7_eco.def"
+keep = ["pins", "pin_order", "outline"]
 
 [[mode]]
 name = "func"
