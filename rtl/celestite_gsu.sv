@@ -265,8 +265,8 @@ module celestite_gsu #(
   logic [2:0][5:0]  select_elem;
   logic [2:0]       send_valid;
   logic [2:0][2:0]  send_ctx;
-  logic [1:0]       kill_valid;
-  logic [1:0][2:0]  kill_ctx;
+  logic [5:0]       kill_valid;
+  logic [5:0][2:0]  kill_ctx;
   logic [2:0]       response_live;
   logic [2:0][2:0]  response_ctx;
   logic [2:0][5:0]  response_elem;

@@ -24,8 +24,8 @@ module gsu_context
   input  logic [2:0][5:0]  select_elem,
   input  logic [2:0]       send_valid,
   input  logic [2:0][2:0]  send_ctx,
-  input  logic [1:0]       kill_valid,
-  input  logic [1:0][2:0]  kill_ctx,
+  input  logic [5:0]       kill_valid,
+  input  logic [5:0][2:0]  kill_ctx,
 
   input  logic [2:0]       response_live,
   input  logic [2:0][2:0]  response_ctx,
@@ -85,14 +85,16 @@ module gsu_context
     assign lane_onehot[k] = decode(lane_elem[k]);
   end
 
-  // address faults count only for elements of the op, and the lanes of one cycle share a context
-  logic [63:0] lane_remaining;
-  logic [3:0]  lane_fault_active;
+  // Address faults count for every active element, above the fault element too. An element
+  // with an address fault is never done, so the op's elements not yet done tell which are active.
+  logic [7:0][63:0] undone;
+  logic [63:0]      lane_undone;
+  logic [3:0]       lane_fault_active;
 
-  assign lane_remaining = remaining[lane_ctx[0]];
+  assign lane_undone = undone[lane_ctx[0]];
 
   for (genvar k = 0; k < 4; k++) begin : g_lane_fault
-    assign lane_fault_active[k] = lane_valid[k] & lane_fault[k] & |(lane_onehot[k] & lane_remaining);
+    assign lane_fault_active[k] = lane_valid[k] & lane_fault[k] & |(lane_onehot[k] & lane_undone);
   end
 
   always_comb begin
@@ -160,7 +162,7 @@ module gsu_context
     logic [5:0]  lowered_elem;
     logic [3:0]  lowered_code;
     logic [1:0]  send_count;
-    logic [2:0]  release_count;
+    logic [3:0]  release_count;
     logic        lane_here;
 
     assign activate_here = activate_valid & (activate_ctx == 3'(c));
@@ -189,11 +191,11 @@ module gsu_context
         if (send_valid[k] && send_ctx[k] == 3'(c))
           send_count = send_count + 2'd1;
         if (response_live[k] && response_ctx[k] == 3'(c))
-          release_count = release_count + 3'd1;
+          release_count = release_count + 4'd1;
       end
-      for (int k = 0; k < 2; k++)
+      for (int k = 0; k < 6; k++)
         if (kill_valid[k] && kill_ctx[k] == 3'(c))
-          release_count = release_count + 3'd1;
+          release_count = release_count + 4'd1;
       for (int k = 0; k < 4; k++)
         if (lane_valid[k] && !lane_fault[k] && lane_ctx[k] == 3'(c))
           addressed_set = addressed_set | lane_onehot[k];
@@ -207,6 +209,7 @@ module gsu_context
     logic [6:0]  outstanding_q;
     logic [4:0]  lane_groups_q;
     logic [63:0] remaining_q;
+    logic        all_done_q;
     logic [63:0] addressed_q;
     logic [63:0] issued_q;
     logic [63:0] done_q;
@@ -216,7 +219,9 @@ module gsu_context
     assign fault_code[c] = fault_code_q;
     assign outstanding[c] = outstanding_q;
     assign lane_groups[c] = lane_groups_q;
-    assign remaining[c] = remaining_q;
+    // elements still to do below the fault, cut from the cycle the fault element is set
+    assign undone[c] = remaining_q;
+    assign remaining[c] = remaining_q & below_fault(fault_valid_q, fault_elem_q);
     assign addressed[c] = addressed_q;
     assign issued[c] = issued_q;
     assign done[c] = done_q;
@@ -268,26 +273,30 @@ module gsu_context
       end
 
     // element bitmaps
-    // Elements at or above the fault leave remaining one cycle after the fault is set.
+    // The completion flag takes the fault cut one cycle late, to keep the fault compare out of
+    // the writeback pick. The fault element only falls, so the flag is never early.
     always_ff @(posedge context_clk)
       if (!rst_n) begin
         remaining_q <= '0;
+        all_done_q <= 1'b0;
         addressed_q <= '0;
         issued_q <= '0;
         done_q <= '0;
       end else if (activate_here) begin
         remaining_q <= op_elements(activate_wide, activate_start, activate_mask);
+        all_done_q <= 1'b0;
         addressed_q <= '0;
         issued_q <= '0;
         done_q <= '0;
       end else begin
-        remaining_q <= remaining[c] & ~done_set & below_fault(fault_valid[c], fault_elem[c]);
+        remaining_q <= remaining_q & ~done_set;
+        all_done_q <= ~|(remaining[c] & ~done_set);
         addressed_q <= addressed[c] | addressed_set;
         issued_q <= (issued[c] | issued_set) & ~issued_clear;
         done_q <= done[c] | done_set;
       end
 
-    assign finished[c] = context_active[c] & ~|remaining[c] & (outstanding[c] == 7'd0)
+    assign finished[c] = context_active[c] & all_done_q & (outstanding[c] == 7'd0)
                        & !replay_busy[c] & store_beats_done[c] & !squash_pending[c]
                        & (lane_groups[c] == (context_wide[c] ? 5'd8 : 5'd16));
 

@@ -38,8 +38,8 @@ module gsu_issue
   output logic [2:0][5:0]   select_elem,
   output logic [2:0]        send_valid,
   output logic [2:0][2:0]   send_ctx,
-  output logic [1:0]        kill_valid,
-  output logic [1:0][2:0]   kill_ctx,
+  output logic [5:0]        kill_valid,
+  output logic [5:0][2:0]   kill_ctx,
 
   output logic [3:0]        abank_read_enable,
   output logic [3:0][6:0]   abank_read_addr,
@@ -342,18 +342,23 @@ module gsu_issue
 
   assign head_taken = {st_req_valid & st_req_ready, ld1_req_valid & ld1_req_ready, ld0_req_valid & ld0_req_ready};
 
+  function automatic logic at_fault(input logic [7:0] valid, input logic [7:0][5:0] elem,
+                                    input logic [2:0] ctx, input logic [5:0] element);
+    return valid[ctx] && element >= elem[ctx];
+  endfunction
+
+  // Loads at or above their context's fault are withdrawn from the queue whatever the ready does,
+  // so none is offered after the edge that follows the setting of the fault element.
   for (genvar p = 0; p < 2; p++) begin : g_load_queue
     logic [59:0] head_bits;
-
-    // loads are never withdrawn, so the queue's drop outputs stay unread
-    /* verilator lint_off UNUSEDSIGNAL */
     logic [59:0] spill_bits;
-    logic        head_dropped;
-    logic        load_dropped;
-    logic        load_from_spill;
+    /* verilator lint_off UNUSEDSIGNAL */
+    request_t    spill;
     /* verilator lint_on UNUSEDSIGNAL */
+    logic        load_from_spill;
+    logic        queue_clk;
 
-    logic queue_clk;
+    assign spill = spill_bits;
 
     gsu_clock_gate u_gate (
       .clk        (unit_clk),
@@ -367,29 +372,26 @@ module gsu_issue
       .rst_n      (rst_n),
       .push_valid (stage_data[p].valid),
       .push_data  (arriving[p]),
-      .push_drop  (1'b0),
+      .push_drop  (at_fault(fault_valid, fault_elem, arriving[p].ctx, arriving[p].elem)),
       .head_valid (head_valid[p]),
       .head_data  (head_bits),
       .head_taken (head_taken[p]),
-      .head_drop  (1'b0),
+      .head_drop  (at_fault(fault_valid, fault_elem, head[p].ctx, head[p].elem)),
       .spill_data (spill_bits),
-      .spill_drop (1'b0),
+      .spill_drop (at_fault(fault_valid, fault_elem, spill.ctx, spill.elem)),
       .occupied       (queue_occupied[p]),
       .count_next     (queue_count_next[p]),
-      .head_dropped   (head_dropped),
-      .load_dropped   (load_dropped),
+      .head_dropped   (kill_valid[2*p]),
+      .load_dropped   (kill_valid[2*p+1]),
       .load_from_spill(load_from_spill)
     );
 
     assign head[p] = head_bits;
+    assign kill_ctx[2*p] = head[p].ctx;
+    assign kill_ctx[2*p+1] = load_from_spill ? spill.ctx : arriving[p].ctx;
   end
 
   // stores at or above their context's fault are withdrawn before they reach the port
-  function automatic logic at_fault(input logic [7:0] valid, input logic [7:0][5:0] elem,
-                                    input logic [2:0] ctx, input logic [5:0] element);
-    return valid[ctx] && element >= elem[ctx];
-  endfunction
-
   assign store_push_drop = at_fault(fault_valid, fault_elem, arriving[2].ctx, arriving[2].elem);
   assign store_spill_ctx = store_spill.ctx;
   assign store_spill_elem = store_spill.elem;
@@ -410,14 +412,14 @@ module gsu_issue
     .spill_drop (store_spill_drop),
     .occupied       (queue_occupied[2]),
     .count_next     (queue_count_next[2]),
-    .head_dropped   (kill_valid[0]),
-    .load_dropped   (kill_valid[1]),
+    .head_dropped   (kill_valid[4]),
+    .load_dropped   (kill_valid[5]),
     .load_from_spill(store_from_spill)
   );
 
   // kills carry the context of the head or of the entry loaded behind it
-  assign kill_ctx[0] = head[2].ctx;
-  assign kill_ctx[1] = store_from_spill ? store_spill_ctx : arriving[2].ctx;
+  assign kill_ctx[4] = head[2].ctx;
+  assign kill_ctx[5] = store_from_spill ? store_spill_ctx : arriving[2].ctx;
 
   // credit when the queue can hold everything selected so far plus one more
   always_ff @(posedge unit_clk)

@@ -52,20 +52,30 @@ module gsu_writeback
     .gated_clk  (unit_clk)
   );
 
-  // pick a finished op, scatters only in dispatch order
+  // pick a finished op round robin, scatters only in dispatch order
   logic [7:0] eligible;
+  logic [7:0] eligible_after;
   logic [7:0] pick_onehot;
   logic [2:0] pick_ctx;
+  logic [2:0] last_picked;
   logic       pick;
   logic       idle;
   logic       busy;
 
   always_comb
-    for (int c = 0; c < 8; c++)
+    for (int c = 0; c < 8; c++) begin
       eligible[c] = finished[c] & (!context_store[c] | (report_valid & (report_ctx == 3'(c))));
+      eligible_after[c] = eligible[c] & (3'(c) > last_picked);
+    end
 
-  assign pick_onehot = eligible & ~(eligible - 8'd1);
+  assign pick_onehot = |eligible_after ? eligible_after & ~(eligible_after - 8'd1) : eligible & ~(eligible - 8'd1);
   assign pick = idle & |eligible;
+
+  always_ff @(posedge unit_clk)
+    if (!rst_n)
+      last_picked <= 3'd7;
+    else if (pick)
+      last_picked <= pick_ctx;
 
   always_comb begin
     pick_ctx = '0;
@@ -95,24 +105,26 @@ module gsu_writeback
   logic        beat_from_skid;
   logic        beat_from_macro;
   logic        skid_load;
+  logic        displaced;
   logic        last_beat;
 
   assign beat_taken = wb_valid & wb_ready;
   assign beat_free = !wb_valid | wb_ready;
   assign held = 2'(wb_valid) + 2'(skid_valid) + 2'(macro_pending);
 
-  // Any read, a store-data row included, may overwrite the macro output only when its old
-  // row can move on at the same edge. Row 0 of a new op goes first to keep the latency,
-  // and a store-data row read goes ahead of the later rows. Nothing is held while
-  // writeback is not busy, so room is then always true.
+  // A writeback read overwrites the macro output only when its old row can move on at the same
+  // edge. A store-data row read does not wait for that, so wb_ready never holds the store pipe.
+  // A writeback row that it displaces is read again. Row 0 of a new op goes first to keep the
+  // latency. Nothing is held while writeback is not busy, so room is then always true.
   assign room = 3'(held) - 3'(beat_taken) + 3'(read_q) <= 3'd2;
   assign read_next = pick ? !context_store[pick_ctx]
                    : busy & (rows_read != 4'd8) & room & !row_request;
-  assign row_grant = row_request & !pick & room;
+  assign row_grant = row_request & !pick;
 
   assign beat_from_skid = beat_free & skid_valid;
   assign beat_from_macro = beat_free & !skid_valid & macro_pending;
-  assign skid_load = (read_q | row_read_q) & macro_pending & !beat_from_macro;
+  assign skid_load = (read_q | row_read_q) & macro_pending & !beat_from_macro & (!skid_valid | beat_from_skid);
+  assign displaced = row_read_q & macro_pending & !beat_from_macro & !skid_load;
   assign last_beat = beat_taken & (wb_beat == 3'd7);
 
   always_ff @(posedge unit_clk)
@@ -148,7 +160,9 @@ module gsu_writeback
         cmp_valid <= context_store[pick_ctx];
         rows_read <= 4'(!context_store[pick_ctx]);
       end else begin
-        if (read_next)
+        if (displaced)
+          rows_read <= 4'(macro_row);
+        else if (read_next)
           rows_read <= rows_read + 4'd1;
         if (last_beat) begin
           busy <= 1'b0;
@@ -159,7 +173,7 @@ module gsu_writeback
           idle <= 1'b1;
         end
       end
-      macro_pending <= read_q | (macro_pending & !beat_from_macro & !skid_load);
+      macro_pending <= read_q | (macro_pending & !beat_from_macro & !skid_load & !row_read_q);
       skid_valid <= skid_load | (skid_valid & !beat_from_skid);
       wb_valid <= beat_from_skid | beat_from_macro | (wb_valid & !beat_taken);
     end
@@ -233,6 +247,7 @@ module gsu_writeback
     if (rst_n) begin
       assert (!(skid_load && skid_valid && !beat_from_skid)) else $error("writeback skid overrun");
       assert (!(read_next && row_grant)) else $error("data-bank read port granted twice");
+      assert (!(displaced && read_next)) else $error("writeback read past a displaced row");
       assert (busy || (held == 2'd0 && !read_q)) else $error("writeback row held while not busy");
     end
 
