@@ -201,3 +201,36 @@ scheme = "qualified"
 from = ["u_apb.u_slave.request_write", "u_apb.u_slave.request_data", "u_apb.u_slave.request_addr"]
 to = ["u_apb.u_regs.access_write", "u_apb.u_regs.access_data", "u_apb.u_regs.access_addr"]
 reason = "held while the request is high, and taken on core_clk only once the synchronized request is seen"
+
+# faults planted in the logic that release 1.3 changed, each of which the bench must catch
+[[fault]]
+patch = "tests/faults/load_head_kept.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/load_kill_lost.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/store_row_waits.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/writeback_row_lost.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/fault_count_cut.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/writeback_lowest.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/writeback_pointer_stuck.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/revision_old.patch"
+fails = "bench"
