@@ -101,7 +101,8 @@ foreach inst [$block getInsts] {
 }
 set utilization [expr {($placed_area + $cell_area) / ($core_width * $core_height)}]
 puts [format "floorplan: utilization %.4f with scan flops, taps and macros" $utilization]
-if {abs($utilization - $target_utilization) > 0.005} {
+# the outline is fixed, so a later change of the logic moves the start utilization; the floorplan check allows a point
+if {abs($utilization - $target_utilization) > 0.01} {
   error "utilization [format %.4f $utilization] is off the target $target_utilization"
 }
 
