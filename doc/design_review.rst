@@ -400,3 +400,64 @@ It is the only change to the RTL after the RTL freeze.
      - ``ID`` at 0x00C. Each minor revision bit comes from a separate tie
        cell, with a spare tie of the other value placed beside it.
      - registers, spare ties of the layout flow
+
+Release 1.2 RTL read
+--------------------
+
+A read of release 1.2's RTL against the Interface specification found four
+faults at the ports, which release 1.3 fixes in the logic. Each case failed
+in the testbench before its fix (run record "Interface faults of release
+1.2"), and the faults planted in the fixed logic are caught by the same runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 29 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - F1
+     - A 64-bit gather on context 0 with both load pipes. ld0 holds elements
+       8, 9, 12 and 13 in its request and skid registers with
+       ``ld0_req_ready`` low, ld1 answers element 2 with a fault at edge F,
+       and ``ld0_req_ready`` stays low to F+12. Elements 8 to 13 are sent at
+       F+13 to F+16, past the seventh edge that the interface allows.
+     - high
+     - Loads at or above a known fault are withdrawn from the load queues,
+       whatever the ready does, and released from the context's count of
+       requests in flight. Selection stops from the cycle the fault element
+       is set.
+     - faults (every load offered after a fault, stalled load pipes,
+       ``fault_behind_stalled_load``)
+   * - F2
+     - A gather on context 0 completes and ``wb_ready`` is held low for four
+       or more cycles, while scatters on contexts 1 and 2 have all their
+       beats in and ``st_req_ready`` is high. Context 2's first store waits
+       for ``wb_ready`` (31 edges in the test), and stores inside a scatter
+       stop at each row boundary.
+     - medium
+     - A store-data row read no longer waits for room behind a held
+       writeback row. The writeback row that it pushes off the macro output
+       is read again.
+     - throughput (``scatter_chain_beside_writeback``,
+       ``store_gap_cycles``)
+   * - F3
+     - A 64-bit gather with mask all ones, start 0, base 0 and index elements
+       3 and 20 both -8. ``CNT_FAULT`` reads 1, where both address faults
+       count. Elements 3 and 4 count 2, and 3 and 8 count 1, so the count
+       depends on timing.
+     - medium
+     - Address faults count against the op's elements not yet done, which
+       the fault element does not cut, so every active element's address
+       fault counts once.
+     - faults (``address_fault_count``, every counter after each group)
+   * - F4
+     - Gathers keep finishing on low contexts while context 7 has
+       completed. Writeback picks the lowest completed context, so context 7
+       waited 1,522 cycles in the test.
+     - medium
+     - Round-robin pick, from the context above the one served last.
+       Scatters still take part only in dispatch order.
+     - throughput (``writeback_rotation``, ``writeback_wait_cycles``)

@@ -146,7 +146,7 @@ Offset   Register        Access   Use
 0x000    ``CTRL``        RW       Block and pipe enables, 0x0000000F at reset
 0x004    ``STATUS``      RO       Activity and the pipe enables in effect
 0x008    ``FAULT``       RO, W1C  First faulting completion report
-0x00C    ``ID``          RO       Block identifier and revision, 0x47530101 (1.1)
+0x00C    ``ID``          RO       Block identifier and revision, 0x47530102 (1.2)
 0x010    ``CNT_OPS``     RC       Completion reports taken
 0x014    ``CNT_LD0``     RC       Requests taken on load pipe 0
 0x018    ``CNT_LD1``     RC       Requests taken on load pipe 1
@@ -185,8 +185,11 @@ The load-store unit must do the following.
 - Discard the held stores of the context at and above the element of a
   squash, including a store taken at the same edge as the squash.
 
-``ldN_req_ready`` and ``st_req_ready`` may be held low at any time. A store
-request may be withdrawn without a transfer when its context faults below it.
+``ldN_req_ready`` and ``st_req_ready`` may be held low at any time. A load or
+store request may be withdrawn without a transfer when its context faults
+below it. No load at or above a fault is offered after the second edge after
+the fault response, whatever ``ldN_req_ready`` does, so a load of a squashed
+element cannot reach memory later than that.
 
 Dispatch and register file
 --------------------------
@@ -206,8 +209,11 @@ Dispatch must do the following.
   set to ``cmp_elem``.
 
 The register file takes eight beats of a gather in order on ``wb_`` and may
-hold ``wb_ready`` low. ``cmp_ready`` may also be held low. While it is low the
-context stays busy.
+hold ``wb_ready`` low, which does not hold the store pipe.
+``cmp_ready`` may also be held low. While it is low the context stays busy.
+Completed ops are written back round-robin by context, so with ``wb_ready``
+high a completed gather waits for at most seven other ops, 88 cycles when
+every context completes at once.
 
 Hand-off views
 --------------
@@ -400,7 +406,7 @@ unclocked, needs no exception. Spares and revision ties are fixed where placemen
 them, so the clock tree, repair and routing never move or resize them. A metal-only change takes a spare by cutting its inputs
 from the tie net and wiring it in on the routing layers alone.
 
-The minor revision in ``ID`` (0x00C) reads 1.1 in this release. Each of its
+The minor revision in ``ID`` (0x00C) reads 1.2 in release 1.3. Each of its
 eight bits is driven by a tie cell of its own, whose net reaches nothing but
 that bit's read logic (``make check-revision-ties`` checks it on the final
 netlist). Moving a bit's readers to the spare tie beside it changes the bit

@@ -207,6 +207,8 @@ element *e* occupies bytes 4e to 4e+3 and a 64-bit element bytes 8e to 8e+7.
 A scatter sends only a completion report. Completion reports of scatters
 leave in the order in which the scatters' descriptors were taken. Reports of
 gathers, and a gather's report against a scatter's, leave in any order.
+Completed ops are served round-robin by context, starting above the context
+served last, so a completed gather waits for at most seven other ops.
 
 A context is free for its next descriptor when its report has been taken.
 
@@ -356,7 +358,8 @@ The store pipe moves to the next scatter once the last store of the current
 one has been taken, without waiting for its answers or its report. When the
 next scatter's index and store-data beats are already in and ``st_req_ready``
 stays high, its first store is taken at most eight edges after the last store
-of the scatter before.
+of the scatter before. This holds whatever ``wb_ready`` does, because the
+register file's back-pressure does not hold the store pipe.
 
 The load-store unit holds a context's stores until that context's completion
 report is taken on ``cmp_``, and only then makes them visible. A squash
@@ -402,7 +405,9 @@ below the fault element still complete. Elements at or above it are no
 longer selected and have later responses dropped. A load of such an element
 that was already selected or queued for its port may still be sent, up to the
 seventh edge after the fault response. A pending load request at or above a
-known fault may also be withdrawn. Replay entries of such
+known fault may also be withdrawn. This release withdraws every such load
+that the port has not taken by the second edge after the fault response,
+whether ``ldN_req_ready`` is high or low. Replay entries of such
 elements are freed without a request when they next become ready.
 A store at or above it that has not yet been taken is withdrawn, and a squash
 from the fault element is sent for a scatter. The completion report gives the
@@ -543,9 +548,9 @@ APB (``apb_p*``)
    * - 0x00C
      - ``ID``
      - RO
-     - 0x47530101
+     - 0x47530102
      - [7:0] minor revision, [15:8] major revision, [31:16] block identifier
-       0x4753. This release reads 1.1.
+       0x4753. This release reads 1.2.
    * - 0x010
      - ``CNT_OPS``
      - RC
@@ -591,8 +596,9 @@ Counters are 32 bits and wrap. RC means that a read returns the count and a
 write of any value clears it. Events are counted one cycle after they happen,
 and an event at the edge of a clearing write is kept. ``CNT_MISS`` counts
 every miss response, also one that is dropped or handled as a retry.
-``CNT_FAULT`` counts every fault response and the address faults of active
-elements. A write to ``STATUS`` or ``ID`` is ignored and ends with
+``CNT_FAULT`` counts every fault response and the address fault of every
+active element, once each, those above an earlier fault of the op included.
+A write to ``STATUS`` or ``ID`` is ignored and ends with
 ``apb_pslverr`` low. Any other offset ends with ``apb_pslverr`` high, and a
 read there returns 0.
 
@@ -603,5 +609,6 @@ and the block identifier are fixed in the logic.
 
 The revision identifies the logic, not the layout. A release that lays out
 the same logic again keeps the revision of the release whose logic it
-carries, so release 1.2 reads 1.1 (0x47530101). The minor revision changes
-with the logic only, by an RTL change or a metal-only change to the ties.
+carries, so release 1.2 reads 1.1 (0x47530101). Release 1.3 carries new
+logic and reads 1.2 (0x47530102). The minor revision changes with the logic
+only, by an RTL change or a metal-only change to the ties.
