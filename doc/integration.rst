@@ -187,9 +187,10 @@ The load-store unit must do the following.
 
 ``ldN_req_ready`` and ``st_req_ready`` may be held low at any time. A load or
 store request may be withdrawn without a transfer when its context faults
-below it. No load at or above a fault is offered after the second edge after
-the fault response, whatever ``ldN_req_ready`` does, so a load of a squashed
-element cannot reach memory later than that.
+below it. A load at or above a fault is withdrawn at the edge after the
+block sets the fault element, whatever ``ldN_req_ready`` does. By the design
+that is the second edge after the fault response, and the testbench holds
+every such load to the seventh edge that the Interface specification allows.
 
 Dispatch and register file
 --------------------------

@@ -406,7 +406,7 @@ longer selected and have later responses dropped. A load of such an element
 that was already selected or queued for its port may still be sent, up to the
 seventh edge after the fault response. A pending load request at or above a
 known fault may also be withdrawn. This release withdraws every such load
-that the port has not taken by the second edge after the fault response,
+that the port has not taken at the edge after it sets the fault element,
 whether ``ldN_req_ready`` is high or low. Replay entries of such
 elements are freed without a request when they next become ready.
 A store at or above it that has not yet been taken is withdrawn, and a squash
