@@ -45,3 +45,6 @@ slacks_cmd = SLACK_STAGE=$(1) SLACK_DIR=$(2) SLACK_PARASITICS=$(ROUTED_SIGNOFF_D
 # func or flow mode $(5), reference picked with the wires or before them $(6)
 terms_cmd = TERMS_DB=$(1) TERMS_CORNER=$(2) TERMS_PORTS='$(3)' TERMS_PARASITICS=$(4) TERMS_MODE=$(5) TERMS_REFERENCE=$(6) \
   $(PNR_TOOL) -no_init -no_splash -threads 2 -exit scripts/port_hold_terms.tcl
+
+# registers and outputs whose logic differs between two synthesized netlists ($(1) the older, $(2) the newer)
+change_cmd = $(TOOLS_DIR)/eqcheck_change.sh $(1) $(2) $(3)
