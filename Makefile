@@ -42,7 +42,7 @@ LAYOUT_SIGNOFF_DIR := $(abspath $(BUILD_DIR))/signoff_layout
 
 FLOW_COMMON := $(FLOW_DIR)/setup.tcl $(wildcard $(BLOCK_DIR)/*.tcl) $(SDC_FILE) $(TOOLS_DIR)/tools.mk
 
-.PHONY: all synth floorplan place image cts grt route finish eco gds final equivalence equivalence-final check-floorplan check-spares check-spares-kept spare-places early model clean FORCE
+.PHONY: all synth floorplan place image cts grt route finish eco gds final equivalence equivalence-final check-floorplan check-spares check-spares-kept kept-places early model clean FORCE
 all: final
 
 synth: $(RESULTS_DIR)/1_synth.v
@@ -245,6 +245,7 @@ check-spares: $(RESULTS_DIR)/$(LAYOUT).def $(RESULTS_DIR)/3_place.def
 # the spares of release 1.2's layout, each still in its place in this one, with the same cell but for revision
 # spares whose bit changed; the copy with one spare off must fail here too
 SPARE_PLACES := $(BLOCK_DIR)/spare_places.tcl
+PIN_PLACES := $(BLOCK_DIR)/pin_places.tcl
 
 check-spares-kept: $(RESULTS_DIR)/$(LAYOUT).def $(PREVIOUS_LAYOUT)
 	CHECK_EARLIER_RELEASE=1 CHECK_PLACED_DEF=$(PREVIOUS_LAYOUT) $(call check_cmd,$(RESULTS_DIR)/$(LAYOUT).def) > $(REPORTS_DIR)/check_spares_kept.rpt 2>&1 || \
@@ -252,6 +253,8 @@ check-spares-kept: $(RESULTS_DIR)/$(LAYOUT).def $(PREVIOUS_LAYOUT)
 	grep -h "spare\|check_floorplan:" $(REPORTS_DIR)/check_spares_kept.rpt
 	python3 scripts/spare_places.py $(PREVIOUS_LAYOUT) 1.2 $(RESULTS_DIR)/spare_places.tcl
 	cmp $(RESULTS_DIR)/spare_places.tcl $(SPARE_PLACES)
+	python3 scripts/pin_places.py $(PREVIOUS_LAYOUT) 1.2 $(RESULTS_DIR)/pin_places.tcl
+	cmp $(RESULTS_DIR)/pin_places.tcl $(PIN_PLACES)
 	mkdir -p $(RESULTS_DIR)/cases/final
 	python3 tests/cases/bad_floorplan.py $(RESULTS_DIR)/$(LAYOUT).def $(RESULTS_DIR)/cases/final
 	@if CHECK_EARLIER_RELEASE=1 CHECK_PLACED_DEF=$(PREVIOUS_LAYOUT) $(call check_cmd,$(RESULTS_DIR)/cases/final/spare_shifted.def) > $(REPORTS_DIR)/check_spare_shifted_kept.rpt 2>&1; then \
@@ -259,9 +262,15 @@ check-spares-kept: $(RESULTS_DIR)/$(LAYOUT).def $(PREVIOUS_LAYOUT)
 	fi
 	@grep -h "FAIL\|check_floorplan:" $(REPORTS_DIR)/check_spare_shifted_kept.rpt | sed "s/^/spare_shifted: /"
 
-# the block setting of kept spare places, generated from release 1.2's layout
-spare-places: $(PREVIOUS_LAYOUT)
+# the registers and outputs whose logic differs from release 1.2's, on the two synthesized netlists
+.PHONY: change-count
+change-count: $(RESULTS_DIR)/1_synth.v $(PREVIOUS_LAYOUT)
+	$(call change_cmd,$(PREVIOUS_DIR)/$(DESIGN)/1_synth.v,$(RESULTS_DIR)/1_synth.v,$(RESULTS_DIR)/change) | tee $(REPORTS_DIR)/change_count.rpt
+
+# the block settings of kept spare and pin places, generated from release 1.2's layout
+kept-places: $(PREVIOUS_LAYOUT)
 	python3 scripts/spare_places.py $(PREVIOUS_LAYOUT) 1.2 $(SPARE_PLACES)
+	python3 scripts/pin_places.py $(PREVIOUS_LAYOUT) 1.2 $(PIN_PLACES)
 
 early: $(RESULTS_DIR)/3_place.def
 	signoff run signoff/$(DESIGN).toml --early $(RESULTS_DIR)/3_place.def --out $(abspath $(BUILD_DIR))/signoff_early

@@ -61,26 +61,51 @@ proc ports_like {block patterns} {
   }
   return $found
 }
-set die_width [expr {[[$block getDieArea] xMax] / double($dbu)}]
-set die_height [expr {[[$block getDieArea] yMax] / double($dbu)}]
-set west_half [format "%.3f-%.3f" 0 [expr {$die_width / 2}]]
-set east_half [format "%.3f-%.3f" [expr {$die_width / 2}] $die_width]
-set fill_span [format "%.3f-%.3f" [expr {0.42 * $die_width}] [expr {0.58 * $die_width}]]
-set south_west [format "%.3f-%.3f" 0 [expr {0.42 * $die_width}]]
-set south_east [format "%.3f-%.3f" [expr {0.58 * $die_width}] $die_width]
-set clock_span [format "%.3f-%.3f" [expr {$die_height / 2 - 3}] [expr {$die_height / 2 + 3}]]
 
-# north: dispatch and index beats west, store data, writeback and completion east
-set_io_pin_constraint -pin_names [ports_like $block {disp_* idx_*}] -region top:$west_half
-set_io_pin_constraint -pin_names [ports_like $block {sdat_* wb_* cmp_*}] -region top:$east_half
+# a layout that keeps an earlier release's pins takes every signal pin's shape from that release
+set kept_pins [file join $::env(BLOCK_DIR) pin_places.tcl]
+if {[file exists $kept_pins]} {
+  source $kept_pins
+  set tech [[ord::get_db] getTech]
+  set kept 0
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    set name [$bterm getName]
+    if {![dict exists $pin_places $name]} {
+      error "pin $name has no kept place"
+    }
+    lassign [dict get $pin_places $name] layer x1 y1 x2 y2
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin [$tech findLayer $layer] $x1 $y1 $x2 $y2
+    $bpin setPlacementStatus PLACED
+    incr kept
+  }
+  if {$kept != [dict size $pin_places]} {
+    error "$kept signal pins placed, [dict size $pin_places] kept"
+  }
+  puts "floorplan: $kept pins kept from $kept_pins"
+} else {
+  set die_width [expr {[[$block getDieArea] xMax] / double($dbu)}]
+  set die_height [expr {[[$block getDieArea] yMax] / double($dbu)}]
+  set west_half [format "%.3f-%.3f" 0 [expr {$die_width / 2}]]
+  set east_half [format "%.3f-%.3f" [expr {$die_width / 2}] $die_width]
+  set fill_span [format "%.3f-%.3f" [expr {0.42 * $die_width}] [expr {0.58 * $die_width}]]
+  set south_west [format "%.3f-%.3f" 0 [expr {0.42 * $die_width}]]
+  set south_east [format "%.3f-%.3f" [expr {0.58 * $die_width}] $die_width]
+  set clock_span [format "%.3f-%.3f" [expr {$die_height / 2 - 3}] [expr {$die_height / 2 + 3}]]
 
-# south: load pipe 0 west, fill in the middle, load pipe 1 and the store pipe east
-set_io_pin_constraint -pin_names [ports_like $block {ld0_*}] -region bottom:$south_west
-set_io_pin_constraint -pin_names [ports_like $block {fill_*}] -region bottom:$fill_span
-set_io_pin_constraint -pin_names [ports_like $block {ld1_* st_*}] -region bottom:$south_east
+  # north: dispatch and index beats west, store data, writeback and completion east
+  set_io_pin_constraint -pin_names [ports_like $block {disp_* idx_*}] -region top:$west_half
+  set_io_pin_constraint -pin_names [ports_like $block {sdat_* wb_* cmp_*}] -region top:$east_half
 
-# west: core_clk at the middle, then apb, the other clock, resets and test
-set_io_pin_constraint -pin_names [ports_like $block {core_clk}] -region left:$clock_span
-set_io_pin_constraint -pin_names [ports_like $block {apb_* core_rst_n scan_* test_mode}] -region left:*
+  # south: load pipe 0 west, fill in the middle, load pipe 1 and the store pipe east
+  set_io_pin_constraint -pin_names [ports_like $block {ld0_*}] -region bottom:$south_west
+  set_io_pin_constraint -pin_names [ports_like $block {fill_*}] -region bottom:$fill_span
+  set_io_pin_constraint -pin_names [ports_like $block {ld1_* st_*}] -region bottom:$south_east
 
-place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -corner_avoidance 2
+  # west: core_clk at the middle, then apb, the other clock, resets and test
+  set_io_pin_constraint -pin_names [ports_like $block {core_clk}] -region left:$clock_span
+  set_io_pin_constraint -pin_names [ports_like $block {apb_* core_rst_n scan_* test_mode}] -region left:*
+
+  place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -corner_avoidance 2
+}
