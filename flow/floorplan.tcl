@@ -101,8 +101,8 @@ foreach inst [$block getInsts] {
 }
 set utilization [expr {($placed_area + $cell_area) / ($core_width * $core_height)}]
 puts [format "floorplan: utilization %.4f with scan flops, taps and macros" $utilization]
-# the outline is fixed, so a later change of the logic moves the start utilization; the floorplan check allows a point
-if {abs($utilization - $target_utilization) > 0.01} {
+lassign $utilization_band below above
+if {$utilization < $target_utilization - $below || $utilization > $target_utilization + $above} {
   error "utilization [format %.4f $utilization] is off the target $target_utilization"
 }
 

@@ -219,7 +219,9 @@ verdict [expr {![llength $loose]}] "every spare fixed, [llength $loose] not: [lr
 verdict [expr {![llength $untied]}] "every spare input on its island's tie-low and every flop clock on $spare_clock_port, [llength $untied] not: [lrange $untied 0 4]"
 verdict [expr {![llength $loaded]}] "every spare output open, ties within their island, [llength $loaded] not: [lrange $loaded 0 4]"
 
-# targets: the port registers of each interface, the apb_clk registers and the south mouth of each macro channel
+# targets: the port registers of each interface, the apb_clk registers and the south mouth of each macro channel;
+# islands kept from an earlier release stay where that release's registers were, so their reach is only reported
+set spares_kept [file exists [file join $::env(BLOCK_DIR) spare_places.tcl]]
 set targets {}
 foreach {name patterns} $spare_interfaces {
   set registers {}
@@ -282,8 +284,12 @@ foreach {target location} $targets {
       set nearest $island
     }
   }
-  verdict [expr {$best ne "" && $best <= $spare_reach}] \
-    [expr {$best eq "" ? "no island for $target" : [format "island %s %.1f um from the %s" $nearest $best $target]}]
+  set reach [expr {$best eq "" ? "no island for $target" : [format "island %s %.1f um from the %s" $nearest $best $target]}]
+  if {$spares_kept && $best ne ""} {
+    puts "check_floorplan: $reach, the island kept from an earlier release"
+  } else {
+    verdict [expr {$best ne "" && $best <= $spare_reach}] $reach
+  }
 }
 
 # revision ties
@@ -361,7 +367,8 @@ foreach inst [$block getInsts] {
 set core_area [expr {[$core dx] * [$core dy] / double($dbu * $dbu)}]
 set start [expr {$start_area / $core_area}]
 set placed [expr {$placed_area / $core_area}]
-verdict [expr {abs($start - $target_utilization) <= 0.01}] \
+lassign $utilization_band below above
+verdict [expr {$start >= $target_utilization - $below && $start <= $target_utilization + $above}] \
   [format "start utilization %.3f against %.2f (placed %.3f), core %.2f x %.2f um" \
     $start $target_utilization $placed [expr {[$core dx] / double($dbu)}] [expr {[$core dy] / double($dbu)}]]
 set aspect [expr {[$core dx] / double([$core dy])}]

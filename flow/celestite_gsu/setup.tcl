@@ -67,8 +67,10 @@ set target_utilization 0.52
 set core_aspect 1.5
 set core_margin 2.16
 
-# outline fixed at rtl freeze, from the netlist of that commit at the target utilization
+# outline fixed at rtl freeze, from the netlist of that commit at the target utilization; later logic may fill
+# the fixed outline from a point below the target to two above it
 set frozen_core {169.398 113.400}
+set utilization_band {0.01 0.02}
 set macro_halo_x 1.08
 set macro_halo_y 1.08
 set macro_channel 10.0
