@@ -67,7 +67,7 @@ foreach statement [split [string range $text $body_start+1 $body_end-1] ";"] {
   set output ""
   if {[string match {SDF*} $cell] || [string match {DFF*} $cell]} {
     set output [expr {[dict exists $connected QN] ? "QN" : "Q"}]
-  } elseif {[regexp {^(BUF|INV|HB|ICG)} $cell]} {
+  } elseif {[regexp {^(BUF|INV|CKINV|HB|ICG)} $cell]} {
     set output [expr {[string match ICG* $cell] ? "GCLK" : "Y"}]
   }
   if {$output ne "" && [dict exists $connected $output]} {
@@ -97,7 +97,7 @@ proc clock_root {net} {
     }
     set inst $driver($net)
     set pin [expr {[string match ICG* $master($inst)] ? "CLK" : "A"}]
-    if {![regexp {^(BUF|INV|HB|ICG)} $master($inst)] || ![dict exists $pins($inst) $pin]} {
+    if {![regexp {^(BUF|INV|CKINV|HB|ICG)} $master($inst)] || ![dict exists $pins($inst) $pin]} {
       return "?"
     }
     set net [dict get $pins($inst) $pin]
@@ -167,7 +167,7 @@ for {set chain 0} {$chain < $core_chains + $apb_chains} {incr chain} {
       set net [input_of $inst SI]
     } elseif {[regexp {^(BUF|HB)} $cell]} {
       set net [input_of $inst A]
-    } elseif {[string match {INV*} $cell]} {
+    } elseif {[regexp {^(INV|CKINV)} $cell]} {
       set parity [expr {!$parity}]
       set net [input_of $inst A]
     } else {
