@@ -296,12 +296,20 @@ the context is free. The fourth keeps scatter reports in dispatch order, since
 the load-store unit makes a scatter's stores visible at its report.
 
 Writeback serves one completed op at a time, chosen round-robin among the
-contexts that have completed. For a gather it reads one row of all four data
+contexts that have completed: the first completed context above the one
+served last, else the lowest completed one. A scatter takes part only when
+its report is next in dispatch order. Each context keeps a completion flag,
+set one cycle after its last element below the fault element is done, so
+that the 64-bit test stays out of the pick. The fault element only falls,
+so the flag is never early. For a gather it reads one row of all four data
 banks per cycle and sends beats 0 to 7, with a byte enabled when its element
 is active, below the fault element and done, and a disabled byte driven to
 zero. The completion report follows the last beat. A scatter sends only its
 report. The read data of a macro holds until its next read, which gives the
-beat register a second stage when ``wb_ready`` is low. The context returns to
+beat register a second stage when ``wb_ready`` is low. A store-data row read
+does not wait for that row to move, so ``wb_ready`` never holds the store
+pipe. A writeback row that the store row read pushes off the macro output
+is read again. The context returns to
 idle when its report is taken, and the fault register and ``CNT_OPS`` are
 updated at the same edge.
 
@@ -311,13 +319,17 @@ Faults and restart
 Each context keeps a fault element (64 when no element has faulted) and a
 fault code. A fault response, or an address fault (code 15) from address
 generation, lowers the fault element to the faulting element when it is
-lower and takes its code. From the cycle after, elements below the fault
-element still issue and complete, and elements at or above it are no longer
+lower and takes its code. From the cycle the fault element is set, elements
+below it still issue and complete, and elements at or above it are no longer
 selected, their replay entries are freed when they next become ready, and
 their responses are dropped.
-For a scatter, a store at or above the fault element that waits in the
-request register or its skid registers is withdrawn, and a squash with the
-context and the fault element is sent. A later, lower fault sends another
+A load or store at or above the fault element that waits in a pipe's request
+register or its skid registers is withdrawn at the next edge, whatever the
+pipe's ready does, and released from the context's count of requests in
+flight. By the design a load is therefore offered at most up to the second
+edge after the fault response, against the seventh that the Interface
+specification allows and the testbench checks. For a scatter, a squash with the context and the fault element is
+also sent. A later, lower fault sends another
 squash. One squash leaves per cycle, the lower context first.
 
 The completion report carries the fault element and its code, and dispatch
@@ -340,10 +352,11 @@ Ordering between ops, gives the outcomes seen at the ports.
 - A return goes ahead of a store-data row on a data-bank write port.
 - A store-data row read goes ahead of a writeback read on the data-bank
   read ports, except the read of row 0 of a newly selected op, which goes
-  first so that the writeback latency holds. Any read, a row read included,
-  is made only when the writeback row on the macro output can move to the
-  beat or skid register at that edge, so no writeback row is overwritten.
-  Neither result depends on this order.
+  first so that the writeback latency holds. A writeback read is made only
+  when the writeback row on the macro output can move to the beat or skid
+  register at that edge. A store-data row read is made at once, and a
+  writeback row that it overwrites is read again. Neither result depends on
+  this order.
 - A row is written at least one edge before it is read. This holds for an
   address and its element's select, a return and the writeback read of its
   row, and a store-data row and the store pipe's row read.
@@ -554,6 +567,14 @@ The core stands larger than planned because the cells measured 7,819
 against about 7,670 µm\ :sup:`2` estimated, and the rows through the macro
 band need taps and end caps of their own.
 
+Release 1.3 keeps this outline with new logic (see `Engineering changes`_),
+whose cells fill 52.7% of the core at the start. The floorplan stage and the
+floorplan check allow a start utilization from one point below to two above
+the 52% at which the outline was sized. The pins are kept too. Every signal
+pin's layer and shape are generated from release 1.2's layout into the block
+setting ``pin_places.tcl``, and the floorplan places the pins from it in
+place of the pin placer, which would move them with the new netlist.
+
 .. code-block:: text
 
     north:  disp  idx (517)           |   sdat (517)   wb (296)   cmp (16)
@@ -655,8 +676,51 @@ Share of the placed cells        0.92% of 53,211 at placement
 The floorplan check requires the spare cells to be 0.8% to 1.2% of the
 placed cells, every island to hold the whole mix within 3 µm of its middle,
 an island within 5 µm of each target, and each revision spare within 2 µm of
-its tie. In the final layout every spare must stand where placement fixed
+its tie. Where the islands are kept from an earlier release, the distance to
+each target is reported and not judged, because the port registers move
+with the new placement. In the final layout every spare must stand where placement fixed
 it, as the same cell, tied and open.
+
+From release 1.3 on, a new layout keeps release 1.2's spares. Their places
+are generated from release 1.2's layout into the block setting
+``spare_places.tcl``, and placement puts every island cell, each revision
+tie and its spare there, fixed, before legalization, so the other cells are
+legalized around them. ``make check-spares-kept`` holds the final layout's
+spares to release 1.2's, where a revision spare may be the tie of the other
+value when its bit changed.
+
+Engineering changes
+~~~~~~~~~~~~~~~~~~~
+
+A change of the logic after a release is either patched into the release's
+routed database, with the changed cones copied in from the new synthesis,
+or laid out anew on the same floorplan. Release 1.3 fixes four faults at the
+ports (Design review, Release 1.2 RTL read). Both RTLs were synthesized alike
+and compared register by register (``make change-count``):
+
+===================================  ============  ============
+Figure                               Release 1.2   Release 1.3
+===================================  ============  ============
+Cells                                47,381        48,614
+Cell area (µm\ :sup:`2`)             9,004.8       9,137.3
+Registers                            11,428        11,439
+Registers and outputs that differ    --            1,381
+Points resting on new registers      --            121
+===================================  ============  ============
+
+Synthesized unit by unit, ``gsu_context`` grows by 947 cells and
+``gsu_issue`` by 708, for the fault cut of the remaining elements and the
+load withdrawal, ``gsu_merge`` by 260 and ``gsu_writeback`` by 44. A patch
+of about 1,200 cells across four units is more than twice the 480 cells of
+the spare islands, and would put new cells among the most critical paths of
+a routed core at 57% utilization. The 11 new registers would also join the
+clock tree and the scan chains, which the frozen clock tree of a patch does
+not allow. Release 1.3 is therefore a new layout of the new netlist on
+release 1.2's floorplan. Sign-off's ``[frozen]`` table compares it with
+release 1.2's final layout, rebuilt from its commit (``make
+previous-release``), and keeps the pins, their order and the outline. The
+new registers are scan flops on the 17 chains in clock-tree order, and
+release 1.2's spare cells keep their places. The change uses none of them.
 
 Power grid
 ----------
