@@ -286,10 +286,27 @@ foreach {target location} $targets {
   }
   set reach [expr {$best eq "" ? "no island for $target" : [format "island %s %.1f um from the %s" $nearest $best $target]}]
   if {$spares_kept && $best ne ""} {
-    puts "check_floorplan: $reach, the island kept from an earlier release"
+    puts "reach: $reach, the island kept from an earlier release"
   } else {
     verdict [expr {$best ne "" && $best <= $spare_reach}] $reach
   }
+}
+
+# kept islands: every cell of the kept places present, as that cell, where it was
+if {$spares_kept} {
+  source [file join $::env(BLOCK_DIR) spare_places.tcl]
+  set astray {}
+  dict for {name place} $spare_places {
+    lassign $place cell x y
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      lappend astray "$name missing"
+    } elseif {[[$inst getMaster] getName] ne $cell || [$inst getLocation] ne [list $x $y]} {
+      lappend astray "$name [[$inst getMaster] getName] at [$inst getLocation]"
+    }
+  }
+  verdict [expr {![llength $astray]}] \
+    "[dict size $spare_places] kept island cells in their kept places, [llength $astray] not: [lrange $astray 0 2]"
 }
 
 # revision ties
