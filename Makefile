@@ -575,6 +575,7 @@ handoff: final
 	$(MAKE) --no-print-directory ir-map
 	$(MAKE) --no-print-directory views
 	$(MAKE) --no-print-directory check-views
+	$(MAKE) --no-print-directory compare-lef
 	$(MAKE) --no-print-directory POWER_STAGE=$(LAYOUT) check-power
 	python3 scripts/gds_cells.py $(RESULTS_DIR)/$(LAYOUT).gds $(DESIGN) 8
 	@for spef in $(VIEW_SPEFS); do \
@@ -589,3 +590,22 @@ handoff: final
 	cp $(IR_MAP_FILES) $(HANDOFF_DIR)/
 	cd $(HANDOFF_DIR) && sha256sum $$(ls | grep -v SHA256SUMS) > SHA256SUMS
 	ls -l $(HANDOFF_DIR)
+
+# this layout's abstract against release 1.2's, which its own tree writes: outline and every pin's shapes; a copy
+# with one pin moved must fail
+PREVIOUS_LEF := $(PREVIOUS_DIR)/$(DESIGN)/views/$(DESIGN).lef
+
+$(PREVIOUS_LEF): $(PREVIOUS_LAYOUT)
+	$(MAKE) --no-print-directory -C $(PREVIOUS_DIR)/source lef > $(PREVIOUS_DIR)/lef.log 2>&1 || \
+	  { tail -20 $(PREVIOUS_DIR)/lef.log; exit 1; }
+
+.PHONY: compare-lef
+compare-lef: $(VIEW_LEF) $(PREVIOUS_LEF)
+	python3 scripts/compare_lef.py $(PREVIOUS_LEF) $(VIEW_LEF) > $(REPORTS_DIR)/compare_lef.rpt || (cat $(REPORTS_DIR)/compare_lef.rpt; exit 1)
+	cat $(REPORTS_DIR)/compare_lef.rpt
+	mkdir -p $(RESULTS_DIR)/cases
+	sed '0,/RECT  *\([0-9.]*\) /s//RECT  9\1 /' $(VIEW_LEF) > $(RESULTS_DIR)/cases/pin_moved.lef
+	@if python3 scripts/compare_lef.py $(PREVIOUS_LEF) $(RESULTS_DIR)/cases/pin_moved.lef > $(REPORTS_DIR)/compare_lef_pin_moved.rpt; then \
+	  echo "pin_moved: passed, but must fail"; exit 1; \
+	fi
+	@grep -h "FAIL" $(REPORTS_DIR)/compare_lef_pin_moved.rpt | sed "s/^/pin_moved: /"
