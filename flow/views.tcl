@@ -19,7 +19,7 @@ write_timing_model -corner $corner -library_name ${design}_$suffix $views/${desi
 
 # the model writer leaves out Liberty arcs that start at an output pin (the adders' CON to SN), which the block's
 # own timing and sign-off follow, so an input whose worst path runs through one reads too good through the model;
-# each such check is moved by what the port's slack loses to those arcs
+# each such check is moved by what the port's slack loses to those arcs; a clock port has no check in the model
 proc port_slacks {ports} {
   set slacks {}
   foreach port $ports {
@@ -35,12 +35,12 @@ proc port_slacks {ports} {
   return $slacks
 }
 
-set timed_inputs [port_slacks [all_inputs]]
+set timed_inputs [port_slacks [all_inputs -no_clocks]]
 set timed_outputs [port_slacks [all_outputs]]
 set_disable_timing -from CON -to SN [get_lib_cells -quiet {*/FAx1_* */HAxp5_*}]
 set shifts {}
 set expected 0
-dict for {port sides} [port_slacks [all_inputs]] {
+dict for {port sides} [port_slacks [all_inputs -no_clocks]] {
   dict for {side edges} $sides {
     dict for {edge slack} $edges {
       set lost [expr {$slack - [dict get $timed_inputs $port $side $edge]}]
@@ -87,7 +87,17 @@ foreach line $lines {
   lappend patched $line
 }
 if {[dict size $moved] != $expected} {
-  error "timing model: not every check to move was found in $model"
+  set missing {}
+  dict for {port checks} $shifts {
+    dict for {check edges} $checks {
+      dict for {edge lost} $edges {
+        if {![dict exists $moved "$port $check $edge"]} {
+          lappend missing "$port $check $edge [format %.2f $lost]"
+        }
+      }
+    }
+  }
+  error "timing model: [llength $missing] of $expected checks to move not found in $model: [lrange $missing 0 5]"
 }
 set target [open $model w]
 puts -nonewline $target [join $patched "\n"]
