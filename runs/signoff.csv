@@ -8,19 +8,21 @@ celestite_gsu,bench_miss_gather_cycles,18.5
 celestite_gsu,bench_miss_share_pct,10
 celestite_gsu,bench_partial_end_ns,1973.8
 celestite_gsu,bench_partial_start_ns,154.4
+celestite_gsu,bench_store_gap_cycles,6
 celestite_gsu,bench_wb_latency_cycles,4
 celestite_gsu,bench_workload_end_ns,3097.5
 celestite_gsu,bench_workload_start_ns,597.5
-celestite_gsu,cell_area_um2,8747.65
+celestite_gsu,bench_writeback_wait_cycles,87
+celestite_gsu,cell_area_um2,8892.55
 celestite_gsu,core_area_um2,19209.7
 celestite_gsu,die_area_um2,20450.1
 celestite_gsu,excepted_endpoints,6204
 celestite_gsu,exceptions,18
-celestite_gsu,hold_slack_ns,0.007492
+celestite_gsu,hold_slack_ns,0.008201
 celestite_gsu,max_delays_ns,11.25
 celestite_gsu,period_ns,1.25
-celestite_gsu,power_mw,36.6072
-celestite_gsu,setup_slack_ns,0.061159
-celestite_gsu,synth_cells,47373
+celestite_gsu,power_mw,37.7487
+celestite_gsu,setup_slack_ns,0.052494
+celestite_gsu,synth_cells,48606
 celestite_gsu,timed_endpoints,47885
-celestite_gsu,wire_length_um,495290
+celestite_gsu,wire_length_um,493025
