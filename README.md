@@ -249,4 +249,8 @@ contain. `build/` may be a link to a folder with room for about 3 GB.
 | `make handoff` | Database, GDS, views, power reports and IR map in build/handoff/; needs a sign-off run of the same layout for the IR map, and takes its parasitics from that run or from a parasitics run of its own |
 | `make model` | Both protocol models (outside CI) |
 | `make census` | Hold cells by origin and cell power by group at SS in reports/census.rpt, from a finished build's layout, the sign-off run's SS parasitics and the activity of `make check-power`; nothing is rebuilt, so `BUILD_DIR` can name another build |
+| `make previous-release` | Release 1.2's layout, built from its commit a95bcac in build/release_1_2/ (about 14 minutes); the start of the frozen check, the source of the kept spare places and the reference of `make change-count` |
+| `make check-spares-kept` | Every spare cell of release 1.2's layout still in its place, with the same cell, in this layout |
+| `make change-count` | The registers and outputs whose logic differs between release 1.2's synthesized netlist and this one's (about 10 minutes) |
+| `make port-terms` | Hold terms of input ports (data delay, capture against reference arrival, derates, hold time) and hold cells by interface on a stage database (`TERMS_DB`, `TERMS_PORTS`, `TERMS_CORNER`) |
 | `make correlation` | Each repair stage's own timing (clock tree, global route) against sign-off's extraction of the routed layout, end by end, in reports/correlation.rpt; the repair margins are set from it |
