@@ -392,7 +392,8 @@ The layout carries 488 spare cells for metal-only changes: 32 islands of 15
 cells (two each of INVx1, NAND2x1, NOR2x1, AOI21x1 and OAI21x1, and one each
 of XOR2x1, BUFx2, SDFHx1, TIEHIx1 and TIELOx1), and a tie cell of the other
 value beside each of the eight tie cells of the minor revision. They take
-51.7 µm\ :sup:`2`, 0.92% of the cells at placement. An island stands beside
+51.7 µm\ :sup:`2`, 0.85% of the placed cells. Release 1.3 keeps every one of
+them where release 1.2 placed it, and uses none. An island stands beside
 the port registers of each interface, amid the ``apb_clk`` registers and at
 the south mouth of each macro channel, and the rest are spread over the core
 by cell density. The Specification, section Spare cells, gives the rule and
@@ -431,21 +432,21 @@ holds this block's change. ``make eco`` runs it:
    cells added and resized, the nets rerouted and the stage's run time.
 
 Views, sign-off, the own checks and ``make handoff`` read ``7_eco`` when the
-block has a change file. Sign-off's ``[frozen]`` table compares it with the
-routed layout before fill (``5_route``) and checks that logic (apart from
-sizes and buffers), placement of every start cell, the clock tree, pins, pin
-order and the outline are unchanged. Fill is not counted, so the check
-covers the fill and the change, and it still has a start to compare with
-when the change has nothing to do; sign-off refuses a start that is the
-final layout itself. It counts the cells added, removed, resized and moved
-and the nets rerouted.
+block has a change file. Release 1.3 is new logic laid out anew, so
+sign-off's ``[frozen]`` table compares ``7_eco`` with release 1.2's final
+layout, which ``make previous-release`` rebuilds from its commit, and checks
+that the pins, their order and the outline are unchanged. ``make
+compare-lef`` holds the hand-off LEF to release 1.2's in the same way, and
+``make check-spares-kept`` every spare cell to its place in release 1.2.
+Releases 1.1 and 1.2 compared ``7_eco`` with their own routed layout
+before fill and also kept the logic, the placement and the clock tree.
 
 The change lifts every end at FF to +6 ps on sign-off's parasitics (+5 ps,
 and the 1 ps that the stage accepts against sign-off). On the release 1.1
 layout, whose stages repaired hold with a 10 ps margin, it added 19 buffers
 and rerouted 38 nets, and hold at FF went from +7.5 to +10.1 ps with setup
 unchanged. On the release 1.2 layout every end already had +7.4 ps or more,
-and the change added nothing.
+and the change added nothing, and so on the release 1.3 layout (+8.2 ps).
 
 Power and IR
 ------------
@@ -460,19 +461,19 @@ typical-only Liberty view and are estimates.
 ================================  ========  ==========================  ==========  ==========
 Figure                            Run       Limit                       SS          Typical
 ================================  ========  ==========================  ==========  ==========
-Full-load standard-cell power     workload                              11.93 mW    14.91 mW
-Idle standard-cell power          idle      15% of full load at SS      0.60 mW     0.53 mW
-                                                                        (5.0%)      (3.5%)
-Partial-load standard-cell power  partial   40% of full load at SS      3.18 mW     3.81 mW
-                                            (one context, load pipe 1   (26.7%)     (25.6%)
+Full-load standard-cell power     workload                              12.24 mW    15.11 mW
+Idle standard-cell power          idle      15% of full load at SS      0.79 mW     0.62 mW
+                                                                        (6.4%)      (4.1%)
+Partial-load standard-cell power  partial   40% of full load at SS      3.48 mW     4.04 mW
+                                            (one context, load pipe 1   (28.4%)     (26.7%)
                                             disabled)
-Macro power at full load          workload  at least 1.5 mW a macro at  21.94 mW    21.95 mW
+Macro power at full load          workload  at least 1.5 mW a macro at  21.80 mW    21.80 mW
                                             one access a cycle
-Static IR drop, VDD and VSS       sign-off  15.1 mV (2.4% of 0.63 V)    --          10.5 and
-                                  ir                                                9.8 mV
+Static IR drop, VDD and VSS       sign-off  15.1 mV (2.4% of 0.63 V)    --          11.6 and
+                                  ir                                                10.2 mV
 ================================  ========  ==========================  ==========  ==========
 
-The figures are from run record "Release 1.2": the own power check and
+The figures are from run record "Release 1.3": the own power check and
 sign-off's ir check on the release build. The macros' power is the same at both corners, because
 their only view is typical.
 

@@ -77,3 +77,63 @@ from the logs::
 
 The case with elements 3 and 4 counts 2 on this RTL too, because both
 faults come in one cycle.
+
+Release 1.3's RTL
+-----------------
+
+The fixes are in commit a532728 (specification, Faults and restart,
+Completion and writeback and Ordering rules; design review, rows F1 to F4).
+The same command on that commit's RTL with the same testbench passed: bench
+16 of 16 items, every run ending in BENCH PASS. Lines from the logs::
+
+  faults: scenario fault_behind_stalled_load: pass (fault answer at edge 1547, ld0 head elem 8, ld0 ready from edge 1560)
+  faults: scenario address_fault_count: pass (64-bit, elements 3 and 20, CNT_FAULT 2)
+  faults: scenario address_fault_count: pass (32-bit, elements 3 and 40, CNT_FAULT 2)
+  throughput: store gaps under writeback back-pressure: 433 steps judged, longest 1 inside a scatter and 6 between scatters
+  throughput: writeback rotation: 129 gathers, longest wait 87 cycles on ctx 4, bound 88, shortest step between first beats 12
+  throughput: FIGURE store_gap_cycles 6
+  throughput: FIGURE writeback_wait_cycles 87
+
+The throughput run was also run with 19 seeds outside sign-off: every one
+passed, with the longest writeback wait between 65 and 87 cycles against
+the bound of 88. The 87 comes when all eight contexts finish at once at the
+start, the case the bound is derived from.
+
+Faults planted in the changed logic
+-----------------------------------
+
+Eight deliberate bugs, one patch each in tests/faults/, are listed under
+``[[fault]]`` in the sign-off configuration, and the bench must catch each
+one: a load at or above its fault kept at the head of its queue, a
+withdrawn load not released from its context's count, the store row read
+waiting for room again, a displaced writeback row not read again, address
+faults counted only below the fault element, writeback picking the lowest
+context, a round-robin pointer that never moves, and the old minor
+revision. ``signoff run --only design,bench,coverage,mutants,faults`` on
+commit fec4b8e::
+
+  PASS  bench        16 of 16 items passed, 81 s
+  PASS  coverage     3 of 3 items passed, 131 s
+  PASS  mutants      2 of 2 items passed, 266 s
+          note: survivor 19 (all): rtl/gsu_issue.sv:214: bit 2 of 'fault_elem[rctx]' stuck at 1, in the logic of u_issue.replay_drop (Yosys's $bmux, pin Y, bit 2 of 6)
+          note: survivor 25 (all): rtl/gsu_issue.sv:162: '|slot_pending' stuck at 1, in the logic of u_issue.store_busy
+          note: survivor 103 (control): rtl/gsu_merge.sv:129: '!rst_n' inverted, in the logic of u_merge.g_response[2].u_gate.enable
+  PASS  faults       8 of 8 items passed, 202 s
+
+Coverage was 99.8% of lines and 99.4% of branches, and 28 of 30 and 19 of
+20 mutants were caught. Survivor 19 is new with the changed RTL. With it, a
+replay entry just above its fault sends a request into the load queue,
+where the queue's own fault check withdraws it, so no load reaches the port.
+What shows is that the entry then waits for load-queue credit, so the
+faulted gather's writeback waits for a stalled load pipe, where entries
+above the fault are freed without a request. The scenario
+``parked_above_fault`` of the faults run (commit 2fefe52) checks that: with
+both load pipes stalled 150 edges past the fill of the parked line, the
+gather's first beat must come before the pipes resume. It came 7 edges
+after the fill on the fixed RTL and 159 edges after it with the mutant put
+in by hand, where the run failed with::
+
+  parked_above_fault: ctx 3 with fault 2, fill at edge 4964, first beat at edge 5123, load pipes stalled to edge 5114
+
+Survivors 25 and 103 are the two gate mutants of run record "Mutant
+survivors", caught by ``make check-gates``.
