@@ -135,5 +135,5 @@ in by hand, where the run failed with::
 
   parked_above_fault: ctx 3 with fault 2, fill at edge 4964, first beat at edge 5123, load pipes stalled to edge 5114
 
-Survivors 25 and 103 are the two gate mutants of run record "Mutant
-survivors", caught by ``make check-gates``.
+Survivors 25 and 103 are the two gate mutants of run record "Surviving
+mutants and throughput under misses", caught by ``make check-gates``.
