@@ -74,7 +74,8 @@ def main():
     if judged != "pass":
         fail(f"the sign-off run in {ir_dir.parent} has ir {judged or 'not run'}")
     layout = hashlib.sha256(def_file.read_bytes()).hexdigest()
-    judged_layouts = [digest for name, digest in run.get("inputs", {}).items() if name.endswith(def_file.name)]
+    # the judged layout is the configuration's files.def, not another DEF that the run read (the frozen start)
+    judged_layouts = [digest for name, digest in run.get("inputs", {}).items() if name == f"build/{design}/{def_file.name}"]
     if judged_layouts != [layout]:
         fail(f"the sign-off run in {ir_dir.parent} judged another {def_file.name}: run it again on this layout")
     supply = supply_of(ir_dir / "VDD.log")

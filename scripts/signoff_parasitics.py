@@ -30,7 +30,8 @@ def main():
     if not def_file.is_file():
         fail(f"no layout {def_file}")
     layout = hashlib.sha256(def_file.read_bytes()).hexdigest()
-    judged_layouts = [digest for name, digest in run.get("inputs", {}).items() if name.endswith(def_file.name)]
+    # the judged layout is the configuration's files.def, not another DEF that the run read (the frozen start)
+    judged_layouts = [digest for name, digest in run.get("inputs", {}).items() if name == f"build/{design}/{def_file.name}"]
     if judged_layouts != [layout]:
         fail(f"the sign-off run in {run_dir} judged another {def_file.name}")
 
