@@ -16,7 +16,7 @@ celestite_gsu,bench_writeback_wait_cycles,87
 celestite_gsu,cell_area_um2,8892.55
 celestite_gsu,core_area_um2,19209.7
 celestite_gsu,die_area_um2,20450.1
-celestite_gsu,excepted_endpoints,6204
+celestite_gsu,excepted_endpoints,6226
 celestite_gsu,exceptions,18
 celestite_gsu,hold_slack_ns,0.008201
 celestite_gsu,max_delays_ns,11.25
@@ -24,5 +24,5 @@ celestite_gsu,period_ns,1.25
 celestite_gsu,power_mw,37.7487
 celestite_gsu,setup_slack_ns,0.052494
 celestite_gsu,synth_cells,48606
-celestite_gsu,timed_endpoints,47885
+celestite_gsu,timed_endpoints,47929
 celestite_gsu,wire_length_um,493025
