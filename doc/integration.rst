@@ -294,10 +294,11 @@ FF      ``apb_clk``   31 to 37 ps                       25 to 28 ps
 ======  ============  ================================  ==================
 
 The arrivals include the BUFx2_ASAP7_75t_R driver at the clock port and the
-5% derates. They were measured on the release 1.1 build. Sign-off's mean
-register arrival of ``core_clk`` at SS is 255.7 ps on release 1.2 against
-254.7 ps on release 1.1, and the Liberty views of release 1.2 carry their
-own insertion. The Liberty figures are the clock rise at the smallest input slew of the table.
+5% derates. They were measured on the release 1.1 build and not again.
+Sign-off's mean register arrival of ``core_clk`` at SS is 267.6 ps on
+release 1.3, 255.7 ps on release 1.2 and 254.7 ps on release 1.1, so the
+table reads about 13 ps early for release 1.3. The Liberty views of each
+release carry their own insertion. The Liberty figures are the clock rise at the smallest input slew of the table.
 
 The delay arcs of the Liberty views (clock to output) are written without
 the block's 5% derate, whereas the setup and hold arcs include it. The chip
@@ -351,30 +352,31 @@ reconvergence credit in the block's path.
 Interface      Direction  SS setup,   SS credit     SS setup,   FF hold,    FF credit     FF hold,
                           block (ps)                model (ps)  block (ps)                model (ps)
 =============  =========  ==========  ============  ==========  ==========  ============  ==========
-dispatch       input      191.7       0             191.6       45.8        0             45.7
-dispatch       output     212.1       15.5          195.6       110.9       9.1           101.5
-index          input      215.3       0             215.2       37.5        0             37.4
-index          output     225.1       15.5          208.9       79.2        9.1           69.8
-store data     input      259.5       0             259.4       12.6        0             12.5
-store data     output     199.3       15.5          183.1       89.2        9.1           79.8
-writeback      input      66.0        0             66.0        29.4        0             29.3
-writeback      output     407.1       15.5          391.3       38.6        9.1           29.6
-completion     input      152.4       0             152.3       42.9        0             42.8
-completion     output     283.3       15.5          267.4       87.2        9.1           78.0
-load pipe 0    input      61.2        0             61.2        20.0        0             19.9
-load pipe 0    output     376.6       15.5          360.7       47.8        9.1           38.8
-load pipe 1    input      89.3        0             89.2        16.5        0             16.4
-load pipe 1    output     285.5       15.5          269.7       59.3        9.1           50.1
-store pipe     input      72.9        0             72.8        12.7        0             12.6
-store pipe     output     285.9       15.5          269.7       39.9        9.1           30.9
-fill           input      380.9       0             380.9       27.1        0             27.0
-APB            input      4,617.1     0             4,617.1     7.4         0             7.2
-APB            output     3,848.5     0             3,848.0     56.2        3.6           52.8
+dispatch       input      242.9       0             242.8       21.9        0             21.8
+dispatch       output     191.5       19.8          171.0       91.2        8.5           82.3
+index          input      257.0       0             256.9       20.0        0             19.9
+index          output     226.3       19.8          205.9       71.2        11.9          59.0
+store data     input      244.5       0             244.4       26.5        0             26.4
+store data     output     304.0       19.8          283.5       108.0       8.5           99.3
+writeback      input      64.1        0             64.1        26.8        0             26.7
+writeback      output     373.5       14.5          358.4       41.4        8.6           32.9
+completion     input      186.9       0             185.9       45.4        0             46.1
+completion     output     279.6       14.5          264.8       103.2       8.6           94.6
+load pipe 0    input      54.1        0             54.1        26.6        0             26.5
+load pipe 0    output     387.3       14.5          372.5       39.3        8.6           30.8
+load pipe 1    input      60.2        0             60.3        29.0        0             28.9
+load pipe 1    output     314.3       14.5          299.2       50.5        8.6           41.9
+store pipe     input      116.5       0             116.5       33.7        0             33.6
+store pipe     output     322.8       14.5          307.6       36.4        8.5           27.9
+fill           input      386.6       0             386.5       27.4        0             27.3
+APB            input      4,564.3     0             4,564.3     8.1         0             7.9
+APB            output     3,822.4     0             3,821.9     57.6        3.7           54.1
 =============  =========  ==========  ============  ==========  ==========  ============  ==========
 
-Inputs agree within 0.2 ps. Outputs read up to 16 ps worse through the
-models than in the block at SS, and 3 to 9 ps worse at FF. Once the credit
-is taken off the block's figure, every port agrees within 0.90 ps. The
+Inputs agree within 1.1 ps (``cmp_ready``, within 0.2 ps for the others).
+Outputs read up to 21 ps worse through the models than in the block at SS,
+and 3 to 12 ps worse at FF. Once the credit
+is taken off the block's figure, every port agrees within 1.06 ps. The
 credit arises because the budgets count from a register inside the block,
 whose clock shares the tree's trunk with the registers that drive the
 outputs, and the block's own timing gives back the derate on that shared
@@ -382,7 +384,7 @@ part of the tree. A neighbour on the chip's tree shares only the path up to
 the clock pin, so the model cannot give that credit, and the chip sees the
 outputs that much later. The difference is on the safe side. On input paths
 the block's timing gives no such credit. The results are from the release
-build (run record "Release 1.2"), and the method from run record "Hand-off
+build (run record "Release 1.3"), and the method from run record "Hand-off
 views and the integration check".
 
 Spare cells and engineering changes

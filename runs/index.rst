@@ -221,3 +221,53 @@ figure.
      - 0
      - 47,373
      - --
+   * - 020
+     - e8d758c RTL, 6d01469 bench
+     - testbench on release 1.2's RTL with the fault checks (fails), then on release 1.3's RTL (passes)
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+   * - 021
+     - 4_cts of 019 and 016
+     - global-route stage alone, reference register picked before and after the wires
+     - 0 (+59.6)
+     - 0
+     - +8.3
+     - --
+     - --
+     - --
+     - --
+   * - 022a
+     - a532728 RTL, 5870bdc flow
+     - release 1.3 trial, flow to the change stage; frozen pins and pin order, scan check and floorplan checks failed
+     - 0 (+56.0)
+     - 0
+     - +9.1
+     - --
+     - 0
+     - 48,614
+     - 9,137
+   * - 022b
+     - d3e303d
+     - release 1.3 trial with release 1.2's pins, sign-off without the audit, own checks, record
+     - 0 (+52.5)
+     - 0
+     - +8.2
+     - --
+     - 0
+     - 48,606
+     - 9,137
+   * - 022
+     - 330b528
+     - release 1.3 from a fresh clone: flow, ECO (no change), sign-off (fails the record check only), own checks, make handoff, record run
+     - 0 (+52.5)
+     - 0
+     - +8.2
+     - --
+     - 0
+     - 48,606
+     - 9,137

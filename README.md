@@ -7,54 +7,110 @@ to each of the load-store unit's two load pipes and its store pipe, parks
 misses in a replay queue until their line is filled, merges the
 out-of-order returns into its data banks and writes each gathered vector back
 to the register file as eight 256-bit beats. Eight contexts run at once. The
-block is flat, in ASAP7, clocked at 800 MHz, with about 47,400 standard cells
+block is flat, in ASAP7, clocked at 800 MHz, with about 48,600 standard cells
 and eight SRAM macros (four 128x64 address banks and four 64x64 data banks).
 APB on its own clock gives the enables, fault status, event counters and the
-block's revision, which identifies the logic (releases 1.1 and 1.2 read 1.1).
+block's revision, which identifies the logic (releases 1.1 and 1.2 read 1.1,
+release 1.3 reads 1.2).
 
-![Routed layout of release 1.2: address banks in the west half and data banks in the east half of the macro band](runs/layout.png)
+![Routed layout of release 1.3: address banks in the west half and data banks in the east half of the macro band](runs/layout.png)
 
-Release 1.2 (commit a95bcac) is signed off: `make signoff SIGNOFF_FLAGS=--release` on a fresh clone of that commit, alone on the machine, ended in SIGNOFF PASS, with [frozen] and lock passing, and every own check passed on the same build. Releases 1.1 (commit 362865c) and 1.0 (commit 44e269c) stay buildable. See [Releases](#releases) and [Status](#status).
+Release 1.3 (commit 330b528) is not signed off yet. Its release run, `make signoff SIGNOFF_FLAGS=--release` on a fresh clone alone on the machine, passed 30 checks, [frozen] and lock among them, and failed only the record check: runs/signoff.csv still held release 1.2's count of endpoints under timing exceptions (6,204 against 6,226). The record has been renewed from the release build (commit 6e13bfc), and the release run on that commit remains to be made. Every own check, `make handoff`, `make check-views` and `make compare-lef` passed on the release build. Release 1.2 (commit a95bcac) is the last signed-off release. Releases 1.2 (commit a95bcac), 1.1 (commit 362865c) and 1.0 (commit 44e269c) stay buildable. See [Releases](#releases) and [Status](#status).
 
 ## Targets and results
 
-Figures come from the release 1.2 build of commit a95bcac (run record 019,
-"Release 1.2") unless the row says otherwise. Power and timing targets are
+Figures come from the release 1.3 build of commit 330b528 (run record 022,
+"Release 1.3") unless the row says otherwise. Power and timing targets are
 the specification's at SS (0.63 V, 100 C, 5% OCV); hold is judged at every
 corner. The run records are in runs/ (table: runs/index.rst).
 
 | Target | Limit | Measured | Where |
 | --- | --- | --- | --- |
-| Clock, setup at SS (5% OCV, 40 ps uncertainty) | core_clk 1.25 ns, apb_clk 10 ns | met, worst setup slack +61.2 ps (the ECO and the repair margins keep +40 ps) | sign-off slack |
-| Hold at SS, TT and FF (8 ps uncertainty) | slack at least 0 | met, worst +28.8, +13.3 and +7.5 ps in both modes | sign-off slack |
+| Clock, setup at SS (5% OCV, 40 ps uncertainty) | core_clk 1.25 ns, apb_clk 10 ns | met, worst setup slack +52.5 ps, `ld0_req_ready` into a context's count of requests in flight (the repair margins keep +40 ps) | sign-off slack |
+| Hold at SS, TT and FF (8 ps uncertainty) | slack at least 0 | met, worst +28.8, +13.6 and +8.2 ps in both modes | sign-off slack |
 | Port budgets from the mean clock arrival | 500 ps north, 560 ps south, 5 ns APB | met in func and shift | sign-off sdc and slack |
-| Clock insertion delay, every mode, SS | 350 ps | core_clk 296 ps, apb_clk 65 ps, in func and shift | own check |
+| Clock insertion delay, every mode, SS | 350 ps | core_clk 305 ps, apb_clk 65 ps, in func and shift | own check |
 | SLVT share | 32% of cells | 0.0% | own check |
-| Idle standard-cell power | 15% of full load at SS | SS 5.0% (0.597 of 11.932 mW); typical 3.5% (0.525 of 14.905 mW) | own check on the routed netlist's activity |
-| One context on one load pipe | 40% of full load at SS | SS 26.7% (3.180 mW); typical 25.6% (3.811 mW) | own check |
+| Idle standard-cell power | 15% of full load at SS | SS 6.4% (0.787 of 12.237 mW); typical 4.1% (0.619 of 15.114 mW) | own check on the routed netlist's activity |
+| One context on one load pipe | 40% of full load at SS | SS 28.4% (3.478 mW); typical 26.7% (4.037 mW) | own check |
 | No SRAM enabled in an idle cycle | none | none at 400 edges; no macro clock toggles | own check |
-| Static IR drop per rail at full-load power | 2.4% of 0.63 V = 15.1 mV (3% at 1.25 times) | VDD 10.5 mV, VSS 9.8 mV (1.50% and 1.40% of the typical corner's 0.70 V, at typical power) | sign-off ir at the worst bump alignment; sweep in run 005 |
-| Outline, fixed at RTL freeze | die at most 20,451 µm² | 20,450.1 µm² (core 169.398 x 113.400 µm, 52.0% start utilization) | sign-off goals; floorplan check |
+| Static IR drop per rail at full-load power | 2.4% of 0.63 V = 15.1 mV (3% at 1.25 times) | VDD 11.6 mV, VSS 10.2 mV (1.66% and 1.46% of the typical corner's 0.70 V, at typical power) | sign-off ir at the worst bump alignment; sweep in run 005 |
+| Outline, fixed at RTL freeze | die at most 20,451 µm² | 20,450.1 µm² (core 169.398 x 113.400 µm), the outline, pins and pin order of release 1.2; 52.7% start utilization with release 1.3's logic (52.0% at RTL freeze) | sign-off goals and frozen; floorplan check; `make compare-lef` |
 | Gather throughput | 32 elements in 16 cycles with L1 hits | 16 cycles | testbench figure gather_issue_cycles |
 | Gather throughput under misses | none (figure at REPLAY_DEPTH 16) | 18.5 cycles a 32-element gather with 10% of lines missing and fills 40 cycles after the request | testbench figure miss_gather_cycles, run 011 |
 | Last return to first writeback beat | 6 cycles | 4 cycles | testbench figure wb_latency_cycles |
-| Size | about 48,000 cells (plan) | 47,373 cells with REPLAY_DEPTH = 16; 56,670 placed with buffers and hold cells (58,156 in release 1.1) | sign-off size and placement, runs 001 and 019 |
-| Routing | signal M1 to M7, power on M8 and M9 | signal on M2 to M7, 495,290 µm, 0 router violations | sign-off routing |
+| Size | about 48,000 cells (plan) | 48,606 cells with REPLAY_DEPTH = 16 (47,373 in release 1.2); 57,680 placed with buffers and hold cells | sign-off size and placement, runs 001 and 022 |
+| Routing | signal M1 to M7, power on M8 and M9 | signal on M2 to M7, 493,025 µm, 0 router violations | sign-off routing |
 | DRC and LVS | no class beyond a stock block's | pass | sign-off drc and lvs |
-| Testbench, coverage, mutants | every run passes; 90% of lines and branches; 26 of 30 and 14 of 20 | 12 runs pass; 99.8% of lines and 99.4% of branches; 29 of 30 and 19 of 20 | sign-off |
+| Testbench, coverage, mutants | every run passes; 90% of lines and branches; 26 of 30 and 14 of 20 | 12 runs pass; 99.8% of lines and 99.4% of branches; 29 of 30 and 19 of 20; the 8 faults planted in the changed logic are caught | sign-off bench, coverage, mutants and faults |
 | Gate-level simulation | every run from three random starts and all ones | 24 of 24 (both netlists) | sign-off gatesim |
-| Scan | 17 chains, shift at 100 MHz | 17 chains in clock-tree order, 11,420 scan flops, every chain flushed; shift setup +950.5 ps; spare flops off the chains | own check; runs 013 and 018 |
-| Hold cells | shift paths at most a quarter of release 1.1's (aim of release 1.2) | 2,919 cells, 244.4 µm² (4,592 and 367.2 µm² in release 1.1): 24 on shift paths (2,602), 2,855 on input ports (1,977) | make census; run 019 |
-| Spare cells for metal-only changes | about 1% of the placed cells, an island at each interface, the APB domain and each macro pair | 488 cells in 32 islands and 8 revision spares, 51.7 µm², 0.86% of the 56,670 placed cells | floorplan and spare checks |
-| Revision register | ID at 0x00C reads the logic's revision, minor bits settable by metal | 0x47530101 (1.1, the logic of release 1.1); each minor bit read from its own tie cell alone | testbench; own revision-tie check |
-| Engineering change on the routed database | [frozen] logic, placement, clock tree, pins, pin order, outline, from the routed layout before fill | frozen passes: 0 cells added, resized or moved and 0 nets rerouted, since every FF end had +7.4 ps before the change | sign-off frozen; run 019 |
-| Hand-off views | LEF and Liberty agree with the block | pins on their edges; every port within 0.90 ps once the clock credit is taken off; SPEF is sign-off's extraction | own view check |
+| Scan | 17 chains, shift at 100 MHz | 17 chains in clock-tree order, 11,431 scan flops, every chain flushed; shift setup +950.7 ps; spare flops off the chains | own check; runs 013 and 018 |
+| Hold cells | shift paths at most a quarter of release 1.1's (aim of release 1.2) | 2,406 cells, 207.1 µm² (2,919 and 244.4 µm² in release 1.2): 18 on shift paths, 2,379 on input ports (2,855), 9 other | make census; runs 021 and 022 |
+| Spare cells for metal-only changes | about 1% of the placed cells, an island at each interface, the APB domain and each macro pair | release 1.2's 488 cells (32 islands and 8 revision spares, 51.7 µm²) in their places, 0.85% of the 57,680 placed cells; none used by release 1.3 | floorplan, spare and kept-spare checks |
+| Revision register | ID at 0x00C reads the logic's revision, minor bits settable by metal | 0x47530102 (1.2, the logic of release 1.3); each minor bit read from its own tie cell alone | testbench; own revision-tie check |
+| Engineering change | [frozen] against release 1.2's final layout: pins, pin order, outline | frozen passes with 0 pin, order and outline changes; the ECO stage found every FF end above its target and changed nothing | sign-off frozen; run 022 |
+| Hand-off views | LEF and Liberty agree with the block | pins on their edges; every port within 1.06 ps once the clock credit is taken off; SPEF is sign-off's extraction; LEF outline and pins equal release 1.2's | own view check; `make compare-lef` |
 
 ## Releases
 
 Each release is named by the commit that its release run was made on. A
 release's run record in runs/ gives the verdict, the report lines and the
 times.
+
+### Release 1.3, commit 330b528
+
+A functional engineering change: logic revision 1.2 fixes four faults at
+the ports that a read of release 1.2's RTL found against the Interface
+specification (design review, rows F1 to F4; run record 020), laid out anew
+on release 1.2's floorplan with its outline, pins, pin order and spare
+cells. The testbench was changed for this release: every fault has a check
+that failed on release 1.2's RTL and passes now, and eight faults planted in
+the changed logic are caught by sign-off's faults check. The global-route
+stage now picks the input ports' reference register on its own wires, which
+removed about a fifth of the input-port hold cells (run 021).
+
+What changed at the ports:
+
+- No load at or above a known fault is offered after the block sets the
+  fault element, whatever `ldN_req_ready` does (the second edge after the
+  fault response by the design; the interface allows the seventh).
+- `wb_ready` low no longer holds the store pipe. The longest gap between
+  stores beside a held writeback fell from 31 to 6 edges in the test.
+- `CNT_FAULT` counts every active element's address fault once, also above
+  an earlier fault of the op.
+- Completed ops are written back round-robin; a completed gather waited at
+  most 87 cycles in the test (1,522 in release 1.2).
+- `ID` reads 0x47530102.
+- Timing at the ports moved with the new layout; pins, their order and the
+  outline did not (`make compare-lef`, sign-off frozen).
+
+Verdict: SIGNOFF FAIL on the record check alone (30 passed; not
+applicable: antenna, rebuilt, levels; `excepted_endpoints: 6226, recorded
+as 6204`), from `make signoff SIGNOFF_FLAGS=--release` on a fresh clone of
+330b528, alone on the machine (89 minutes). The record had been made from a
+trial build with the constraint audit left out, so it kept release 1.2's
+count, and sign-off does not record in a release run. A whole run with
+`--record` on the release build renewed it (commit 6e13bfc; SIGNOFF PASS without the release bars, 30 passed).
+The own checks, `make handoff` (with the IR-map and SPEF scripts of commit
+09f046a, which the release commit lacks), `make check-views` and `make
+compare-lef` passed on the release build. Release 1.3 is signed off only
+once a release run on commit 6e13bfc passes.
+
+Against release 1.2 (run record 022): 48,606 cells against 47,373 after
+synthesis and 57,680 placed against 56,670, cell area 8,892.6 against
+8,747.7 µm² (+1.7%), hold cells 2,406 against 2,919, worst setup +52.5
+against +61.2 ps and hold at FF +8.2 against +7.5 ps. Full-load power at SS
+rose from 11.932 to 12.237 mW on the own check, and the idle ratio from 5.0%
+to 6.4%: the tree stage's setup repair, which now meets a path from
+`ld0_req_ready` through the load withdrawal into each context's count of
+requests in flight, left 13,438 low-threshold cells against 3,836. The
+target table above is this release's.
+
+To build release 1.2 again, clone the repository, check out commit a95bcac,
+make build/ a link to an empty folder, and run `make signoff
+SIGNOFF_FLAGS=--release` (or `make final views` for the layout and views
+alone), with the sign-off command installed. `make previous-release` on
+this commit builds the same layout in build/release_1_2/.
 
 ### Release 1.2, commit a95bcac
 
@@ -82,8 +138,8 @@ Against release 1.1, hold cells fell from 4,592 (367.2 µm²) to 2,919
 (244.4 µm²) and shift-path hold cells from 2,602 to 24, while input-port
 hold cells rose from 1,977 to 2,855 for a reason not found. Cell area fell
 by 1.0% and full-load power at SS stayed within 0.1% (11.932 against
-11.928 mW), so the power recovery was not reached. The target table above
-is this release's.
+11.928 mW), so the power recovery was not reached. Its target figures
+are in run record 019.
 
 ### Release 1.1, commit 362865c
 
@@ -152,42 +208,55 @@ of that commit, so nothing of release 1.1 enters the build.
 
 ## Status
 
-The figures below are from the release 1.2 build of commit a95bcac (run
-record 019).
+The figures below are from the release 1.3 build of commit 330b528 (run
+record 022).
 
 Closed:
 
-- Every check of the whole sign-off run with the release bars, [frozen]
-  and lock among them, every own check, and the outline goal.
-- Hold at FF: +7.5 ps in both modes on an APB input that needs no repair;
-  the ECO stage lifts any end under +6 ps on sign-off's parasitics and had
-  nothing to do on this layout.
-- Setup at SS: +61.2 ps, with the repair margin set from the measured
-  correlation so that sign-off keeps +40 ps; the APB counter increment into
-  `count[31]` is at +64.4 ps.
-- Scan chains in clock-tree order: 24 hold cells on shift paths against
-  2,602 (run 018).
-- The power ratios at SS, with typical beside them (run 009 for the method).
-- Spare cells, the ID register and the ECO stage with its [frozen] table.
+- Every check of the release run but the record: 30 passed, [frozen]
+  (pins, pin order and outline against release 1.2) and lock among them,
+  and every own check.
+- The four interface faults of release 1.2 (design review, F1 to F4): each
+  check failed on release 1.2's RTL and passes on release 1.3's (run 020),
+  and the eight faults planted in the changed logic are caught.
+- Setup at SS: +52.5 ps, above the 40 ps that the repair margins keep; the
+  worst path runs from `ld0_req_ready` through the load withdrawal into a
+  context's count of requests in flight.
+- Hold at FF: +8.2 ps in both modes on an APB input that needs no repair;
+  the ECO stage lifts any end under +6 ps and had nothing to do.
+- The outline, pins, pin order and the 488 spare cells of release 1.2 are
+  kept ([frozen] against release 1.2's final layout, `make compare-lef`,
+  `make check-spares-kept`).
+- The input-port hold cells of release 1.2: their rise came from the
+  global-route stage picking the reference register before its wires,
+  which is fixed (run 021); release 1.3 has 2,379 against 2,855.
+- The power ratios, insertion delay, SLVT share, idle macros and IR at
+  their targets; scan chains in clock-tree order with the new flops on them.
 - The hand-off views and their check against the block (`make handoff`,
-  `make check-views`). The hand-off SPEF is sign-off's extraction of the
-  delivered layout, and the Liberty views are written from it. The view
-  check's misses on `st_req_ready` in trial layouts came from the adder
-  arcs that the model writer leaves out, which `make lib` now makes up for
-  (run 017).
+  `make check-views`); the hand-off SPEF is sign-off's extraction.
 
 Open or resting on estimates:
 
-- Full-load power at SS did not fall (11.932 against 11.928 mW) and cell
-  area fell by 1.0% only, although hold cells fell by 1,673: the setup
-  margin resized more cells and the chains in tree order need 3.4% more
-  wire.
-- Input-port hold cells rose from 1,977 to 2,855 with the new chain order,
-  mostly on `idx_data`, and the cause was not found. They follow from the
-  specification's minimum input delay of 0 and the derates (run 012).
-- The frozen check starts from the routed layout before fill, because
-  sign-off refuses a start equal to the final layout and this layout's ECO
-  changed nothing. Its figures therefore cover the fill step and the ECO.
+- Release 1.3 is not signed off: its release run failed the record check
+  on a stale audit figure, the record is renewed (commit 6e13bfc), and the
+  release run on that commit has not been made.
+- Full-load power at SS rose by 2.6% (12.237 against 11.932 mW) and idle
+  from 5.0% to 6.4% of it: the tree stage's setup repair meets the new path
+  from `ld0_req_ready` into the count of requests in flight by swapping
+  cells to the low threshold (13,438 low-threshold cells against 3,836),
+  whose leakage shows in idle. Registering the withdrawn loads' release
+  would take the port off that path; it was not tried.
+- The rest of the input-port hold cells follow from the specification's
+  minimum input delay of 0 and the derates (run 012). About 480 more than
+  in release 1.1 come from north-edge capture registers that read later on
+  the global routes of the chains in tree order; that part was not mended.
+- The spare islands are kept where release 1.2 placed them, so four stand
+  5.2 to 11.0 µm from the port registers that they serve in the new
+  placement, against the 5 µm that the floorplan check holds a layout of
+  its own to.
+- The load withdrawal's second edge after the fault response is the
+  design's figure; the testbench checks the seventh edge that the interface
+  allows.
 - The macros have a typical-only timing and power view with a 10% derate,
   so paths through them, the macro power and the IR figures that include it
   are estimates.
@@ -202,17 +271,16 @@ Open or resting on estimates:
   SPEF files of the hand-off hold the same values.
 - The equivalence and RTL checks compare the functional mode only; the scan
   path rests on the scan-shift simulation through every chain.
-- The spare flops hang on the core_clk tree and add clock power in idle
-  (idle ratio 5.0% at SS against 4.4% in release 1.0).
+- The spare flops hang on the core_clk tree and add clock power in idle.
 - No metal-only change has been made with the spares yet. The revision-tie
-  check and the floorplan checks hold what such a change needs, and the
-  equivalence checker proved a netlist with the eight revision ties swapped
-  equal to RTL with minor revision 0xFE only on a trial copy.
+  check and the floorplan checks hold what such a change needs.
 
 **RTL freeze** is at commit aa11bcf. The outline was fixed from that
 netlist (core 169.398 x 113.400 µm, 420 rows, 52.0% start utilization).
-The one RTL change since is the ID register of release 1.1 (commit
-53fe35c), from the release 1.0 review (design review, row R1).
+The RTL changes since are the ID register of release 1.1 (commit 53fe35c),
+from the release 1.0 review (design review, row R1), and the fixes of
+release 1.3 (commit a532728), from the read of release 1.2's RTL (rows F1
+to F4).
 
 ## Layout of the repository
 
@@ -244,9 +312,9 @@ contain. `build/` may be a link to a folder with room for about 3 GB.
 | `make final` | Synthesis, floorplan, power grid, scan with the spare cells, placement, clock tree, routing, fill, the ECO and GDS (about 4 minutes on 8 threads for the flow, and about 8 for the sign-off parasitics run that the ECO reads) |
 | `make eco` | The engineering-change stage on the routed database: sign-off's parasitics of 6_final, the block's change in flow/celestite_gsu/eco.tcl, and 7_eco with its figures in reports/eco_figures.rpt |
 | `make views` | LEF abstract, SS and FF Liberty, netlist, sign-off's SPEF at SS, TT and FF, and both modes' SDC in build/celestite_gsu/views/ |
-| `make signoff` | Every stage, the whole sign-off run, then the views and the own checks (`make own-checks`); `SIGNOFF_FLAGS=--release` applies the release bars |
+| `make signoff` | Every stage, with release 1.2's layout built beside for the frozen check, the whole sign-off run, then the views, the own checks (`make own-checks`) and the IR map; `SIGNOFF_FLAGS=--release` applies the release bars |
 | `make check-views` | The LEF and both Liberty views in an integration top, against the routed block's own timing |
-| `make handoff` | Database, GDS, views, power reports and IR map in build/handoff/; needs a sign-off run of the same layout for the IR map, and takes its parasitics from that run or from a parasitics run of its own |
+| `make handoff` | Database, GDS, views, power reports and IR map in build/handoff/, after the view check and the LEF comparison with release 1.2; needs a sign-off run of the same layout for the IR map, and takes its parasitics from that run or from a parasitics run of its own |
 | `make model` | Both protocol models (outside CI) |
 | `make census` | Hold cells by origin and cell power by group at SS in reports/census.rpt, from a finished build's layout, the sign-off run's SS parasitics and the activity of `make check-power`; nothing is rebuilt, so `BUILD_DIR` can name another build |
 | `make previous-release` | Release 1.2's layout, built from its commit a95bcac in build/release_1_2/ (about 14 minutes); the start of the frozen check, the source of the kept spare places and the reference of `make change-count` |
