@@ -32,5 +32,9 @@ views_check_cmd = CHECK_ROLE=$(1) CHECK_CORNER=$(2) CHECK_WORK=$(3) CHECK_LEF=$(
   CHECK_DB=$(RESULTS_DIR)/$(LAYOUT).odb CHECK_SPEF=$(VIEWS_DIR)/$(DESIGN)_$(if $(filter slow,$(2)),ss,ff).spef TOP_SDC_FILE=tests/views/integration_top.sdc \
   timeout $(CHECK_TIMEOUT) $(PNR_TOOL) -no_init -no_splash -threads $(CHECK_THREADS) -exit scripts/check_views.tcl
 
+# reference arrivals and Liberty insertion: corner $(1), hand-off constraints $(2), view suffix $(3)
+arrivals_cmd = ARRIVAL_CORNER=$(1) ARRIVAL_SDC=$(2) ARRIVAL_DB=$(RESULTS_DIR)/$(LAYOUT).odb ARRIVAL_SPEF=$(VIEWS_DIR)/$(DESIGN)_$(3).spef \
+  ARRIVAL_LIB=$(VIEWS_DIR)/$(DESIGN)_$(3).lib timeout $(CHECK_TIMEOUT) $(PNR_TOOL) -no_init -no_splash -threads $(CHECK_THREADS) -exit scripts/reference_arrivals.tcl
+
 # testbench run with every clock gate watched: rtl files $(1), plusargs $(2)
 gates_cmd = $(sim_cmd) $(1) $(BENCH_FILES) tb/gsu_gate_watch.sv --top gsu_tb $(2) +watch_gates
