@@ -416,6 +416,23 @@ check-views: $(VIEW_LEF) $(VIEW_LIBS) $(VIEWS_DIR)/$(DESIGN)_ss.spef $(VIEWS_DIR
 	fi; \
 	grep -h "FAIL$$" $$cases/arc_changed.rpt | sed "s/^/arc_changed: /"
 
+# the reference arrivals and the clock pins' Liberty insertion that the integration notes give the chip, one corner a
+# session; constraints without a reference pin must fail
+ARRIVALS_DIR := $(CHECKS_DIR)/arrivals
+
+.PHONY: reference-arrivals
+reference-arrivals: $(RESULTS_DIR)/$(LAYOUT).odb $(VIEW_LIBS) $(VIEWS_DIR)/$(DESIGN)_ss.spef $(VIEWS_DIR)/$(DESIGN)_ff.spef $(VIEWS_DIR)/$(DESIGN)_func.sdc
+	rm -rf $(ARRIVALS_DIR) && mkdir -p $(ARRIVALS_DIR)
+	$(call arrivals_cmd,slow,$(VIEWS_DIR)/$(DESIGN)_func.sdc,ss) > $(ARRIVALS_DIR)/slow.log 2>&1 || (tail -20 $(ARRIVALS_DIR)/slow.log; exit 1)
+	$(call arrivals_cmd,fast,$(VIEWS_DIR)/$(DESIGN)_func.sdc,ff) > $(ARRIVALS_DIR)/fast.log 2>&1 || (tail -20 $(ARRIVALS_DIR)/fast.log; exit 1)
+	grep -h "^reference_arrival \|^liberty_insertion " $(ARRIVALS_DIR)/slow.log $(ARRIVALS_DIR)/fast.log > $(REPORTS_DIR)/reference_arrivals.rpt
+	cat $(REPORTS_DIR)/reference_arrivals.rpt
+	@sed -E 's/ -reference_pin \[get_pins \{[^}]+\}\]//' $(VIEWS_DIR)/$(DESIGN)_func.sdc > $(ARRIVALS_DIR)/no_reference.sdc; \
+	if $(call arrivals_cmd,slow,$(ARRIVALS_DIR)/no_reference.sdc,ss) > $(ARRIVALS_DIR)/no_reference.log 2>&1; then \
+	  echo "no_reference: passed, but must fail"; exit 1; \
+	fi; \
+	grep -h "FAIL$$" $(ARRIVALS_DIR)/no_reference.log | sed "s/^/no_reference: /"
+
 include $(TOOLS_DIR)/power.mk
 
 # power at idle and partial load against full load, from gate-level runs of the bench
