@@ -120,9 +120,9 @@ Signal              Use
                     mode.
 ==================  ==============================================================
 
-The routed design has 11,420 scan flops. Each ``core_clk`` chain holds 710
-flops and chain 16 holds 60, so a shift load takes 710 cycles, or 7.1 µs at
-100 MHz. ``scan_en`` is distributed by a buffer tree of four levels from the
+The routed design of release 1.3 has 11,431 scan flops. Each ``core_clk``
+chain holds 710 or 711 flops and chain 16 (``apb_clk``) holds 60, so a shift
+load takes 711 cycles, or 7.11 µs at 100 MHz. ``scan_en`` is distributed by a buffer tree of four levels from the
 west pin (run record "Scan enable tree"), and reached the last SE pin about
 370 ps after the pin at SS on the release 1.1 layout. The tree is built
 again on the chains of the clock-tree stage, and its arrival was not
@@ -287,18 +287,20 @@ earliest sinks are the macro clock pins.
 ======  ============  ================================  ==================
 Corner  Clock         Reference arrival, early to late  Liberty insertion
 ======  ============  ================================  ==================
-SS      ``core_clk``  234 to 281 ps                     149 to 265 ps
-SS      ``apb_clk``   52 to 64 ps                       40 to 44 ps
-FF      ``core_clk``  145 to 173 ps                     93 to 165 ps
-FF      ``apb_clk``   31 to 37 ps                       25 to 28 ps
+SS      ``core_clk``  242.5 to 290.0 ps                 142.6 to 273.0 ps
+SS      ``apb_clk``   52.2 to 63.9 ps                   39.0 to 42.8 ps
+FF      ``core_clk``  150.1 to 177.6 ps                 89.1 to 171.4 ps
+FF      ``apb_clk``   30.2 to 36.0 ps                   24.3 to 27.0 ps
 ======  ============  ================================  ==================
 
-The arrivals include the BUFx2_ASAP7_75t_R driver at the clock port and the
-5% derates. They were measured on the release 1.1 build and not again.
-Sign-off's mean register arrival of ``core_clk`` at SS is 267.6 ps on
-release 1.3, 255.7 ps on release 1.2 and 254.7 ps on release 1.1, so the
-table reads about 13 ps early for release 1.3. The Liberty views of each
-release carry their own insertion. The Liberty figures are the clock rise at the smallest input slew of the table.
+The reference registers are ``u_merge.g_write[1].data[0]$_DFFE_PP_`` for
+``core_clk`` and ``u_apb.u_slave.prdata[11]$_DFFE_PP_`` for ``apb_clk``, as
+the hand-off constraints name them. The arrivals include the
+BUFx2_ASAP7_75t_R driver at the clock port and the 5% derates, on the
+hand-off SPEF of the corner. They were measured by ``make
+reference-arrivals`` on the release 1.3 build of commit 47bd106 (run record
+"Release run of release 1.3"); on the release 1.1 build the table read 234
+to 281 ps for ``core_clk`` at SS. The Liberty figures are the clock rise at the smallest input slew of the table.
 
 The delay arcs of the Liberty views (clock to output) are written without
 the block's 5% derate, whereas the setup and hold arcs include it. The chip

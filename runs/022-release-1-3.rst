@@ -102,8 +102,8 @@ release run passing again, and wrote 6,226 excepted and 47,929 timed
 endpoints where the record held 6,204 and 47,885. The renewed record is
 commit 6e13bfc. This run has no release bars, so it signs nothing off.
 
-The release run of the renewed record has not been made, so release 1.3 is
-not signed off. With ``make signoff`` stopped by the sign-off failure, ``make
+The release run of the renewed record was made in a later session, on
+commit 47bd106, and passed (run record "Release run of release 1.3"). With ``make signoff`` stopped by the sign-off failure, ``make
 views own-checks ir-map`` was run by hand on the release build: every own
 check passed, and the IR map and the views' SPEF first refused the run
 because it had read two DEF files named ``7_eco.def`` (the frozen start is
@@ -185,8 +185,8 @@ Failed or unchecked
 -------------------
 
 - The release run ended in SIGNOFF FAIL on the record check alone, as
-  above, so release 1.3 is not signed off. The renewed record is committed,
-  and a release run on that commit is the step that remains.
+  above. The release run on commit 47bd106, with the renewed record,
+  passed (run record "Release run of release 1.3").
 - The IR map and the views' SPEF refused the sign-off run because it read
   two DEF files of one name. The release commit has that fault; the
   hand-off ran with the mended scripts of commit 09f046a copied into the
@@ -196,13 +196,14 @@ Failed or unchecked
 - The spare islands stand where release 1.2 put them, four of them 5.2 to
   11.0 µm from the port registers that they serve, which the floorplan
   check now reports without judging.
-- ``make correlation`` was not run on this layout; the repair margins are
-  release 1.2's.
+- ``make correlation`` was not run on this build; it ran on the build of
+  commit 47bd106 (run record "Release run of release 1.3").
 - The second edge after the fault response for the load withdrawal is the
   design's figure; the testbench checks the seventh edge.
 - The reference arrivals in the integration notes are release 1.1's; the
   mean register arrival of ``core_clk`` at SS is 267.6 ps here, against
-  255.7 ps in release 1.2.
+  255.7 ps in release 1.2. They were measured on the build of commit
+  47bd106 (run record "Release run of release 1.3").
 - The frozen check now keeps only the block's outside, so the ECO stage's
   own freeze of logic, placement and clock tree is not judged in this
   release; the ECO changed nothing.

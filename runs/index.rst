@@ -271,3 +271,13 @@ figure.
      - 0
      - 48,606
      - 9,137
+   * - 023
+     - 47bd106
+     - release 1.3 from a fresh clone: flow, ECO (no change), sign-off with the release bars (SIGNOFF PASS, 31 passed), own checks, make handoff, reference arrivals, correlation
+     - 0 (+52.5)
+     - 0
+     - +8.2
+     - --
+     - 0
+     - 48,606
+     - 9,137

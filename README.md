@@ -15,12 +15,13 @@ release 1.3 reads 1.2).
 
 ![Routed layout of release 1.3: address banks in the west half and data banks in the east half of the macro band](runs/layout.png)
 
-Release 1.3 (commit 330b528) is not signed off yet. Its release run, `make signoff SIGNOFF_FLAGS=--release` on a fresh clone alone on the machine, passed 30 checks, [frozen] and lock among them, and failed only the record check: runs/signoff.csv still held release 1.2's count of endpoints under timing exceptions (6,204 against 6,226). The record has been renewed from the release build (commit 6e13bfc), and the release run on that commit remains to be made. Every own check, `make handoff`, `make check-views` and `make compare-lef` passed on the release build. Release 1.2 (commit a95bcac) is the last signed-off release. Releases 1.2 (commit a95bcac), 1.1 (commit 362865c) and 1.0 (commit 44e269c) stay buildable. See [Releases](#releases) and [Status](#status).
+Release 1.3 (commit 47bd106) is signed off: its release run, `make signoff SIGNOFF_FLAGS=--release` on a fresh clone alone on the machine, ended in SIGNOFF PASS (31 passed, [frozen], lock and record among them; run record 023), and every own check, `make handoff`, `make check-views` and `make compare-lef` passed on its build. Its design and layout flow are those of commit 330b528, whose own release run failed only the record check (run record 022), with the record renewed and the IR-map and SPEF scripts mended; the sign-off figures of the two builds are equal. Releases 1.2 (commit a95bcac), 1.1 (commit 362865c) and 1.0 (commit 44e269c) stay buildable. See [Releases](#releases) and [Status](#status).
 
 ## Targets and results
 
-Figures come from the release 1.3 build of commit 330b528 (run record 022,
-"Release 1.3") unless the row says otherwise. Power and timing targets are
+Figures come from the release 1.3 build of commit 47bd106 (run record 023,
+"Release run of release 1.3"), whose figures equal those of the build of
+commit 330b528 (run record 022), unless the row says otherwise. Power and timing targets are
 the specification's at SS (0.63 V, 100 C, 5% OCV); hold is judged at every
 corner. The run records are in runs/ (table: runs/index.rst).
 
@@ -57,7 +58,7 @@ Each release is named by the commit that its release run was made on. A
 release's run record in runs/ gives the verdict, the report lines and the
 times.
 
-### Release 1.3, commit 330b528
+### Release 1.3, commit 47bd106
 
 A functional engineering change: logic revision 1.2 fixes four faults at
 the ports that a read of release 1.2's RTL found against the Interface
@@ -84,17 +85,24 @@ What changed at the ports:
 - Timing at the ports moved with the new layout; pins, their order and the
   outline did not (`make compare-lef`, sign-off frozen).
 
-Verdict: SIGNOFF FAIL on the record check alone (30 passed; not
-applicable: antenna, rebuilt, levels; `excepted_endpoints: 6226, recorded
-as 6204`), from `make signoff SIGNOFF_FLAGS=--release` on a fresh clone of
-330b528, alone on the machine (89 minutes). The record had been made from a
-trial build with the constraint audit left out, so it kept release 1.2's
-count, and sign-off does not record in a release run. A whole run with
-`--record` on the release build renewed it (commit 6e13bfc; SIGNOFF PASS without the release bars, 30 passed).
-The own checks, `make handoff` (with the IR-map and SPEF scripts of commit
-09f046a, which the release commit lacks), `make check-views` and `make
-compare-lef` passed on the release build. Release 1.3 is signed off only
-once a release run on commit 6e13bfc passes.
+Verdict: SIGNOFF PASS (31 passed; not applicable: antenna, rebuilt,
+levels), from `make signoff SIGNOFF_FLAGS=--release` on a fresh clone of
+47bd106 with an empty build folder, alone on the machine (115 minutes; run
+record 023). [frozen] found 0 pin, pin order and outline changes against
+release 1.2's final layout, the lock compared the limits, and the record
+check found every figure as recorded. Every own check, `make handoff`,
+`make check-views` and `make compare-lef` passed on the same build.
+
+Commit 47bd106 differs from commit 330b528 in the record, two hand-off
+scripts and the documents alone. The release run on 330b528 (run record 022) failed only the
+record check (`excepted_endpoints: 6226, recorded as 6204`): the record had
+been made from a trial with the constraint audit left out. A whole run with
+`--record` on that build renewed it (commit 6e13bfc), and the IR map and the
+views' SPEF were mended to read the judged layout alone (commit 09f046a).
+The two release builds give the same sign-off figures. The commits after
+47bd106 add the `make reference-arrivals` measurement and change documents;
+they change neither the design, the constraints, the flow scripts nor the
+sign-off configuration.
 
 Against release 1.2 (run record 022): 48,606 cells against 47,373 after
 synthesis and 57,680 placed against 56,670, cell area 8,892.6 against
@@ -208,14 +216,15 @@ of that commit, so nothing of release 1.1 enters the build.
 
 ## Status
 
-The figures below are from the release 1.3 build of commit 330b528 (run
-record 022).
+The figures below are from the release 1.3 build of commit 47bd106 (run
+record 023) and, where that record does not give them, from the build of
+commit 330b528 (run record 022), whose sign-off figures are the same.
 
 Closed:
 
-- Every check of the release run but the record: 30 passed, [frozen]
-  (pins, pin order and outline against release 1.2) and lock among them,
-  and every own check.
+- Release 1.3 is signed off: the release run on commit 47bd106 ended in
+  SIGNOFF PASS, 31 passed, [frozen] (pins, pin order and outline against
+  release 1.2), lock and record among them, and every own check passed.
 - The four interface faults of release 1.2 (design review, F1 to F4): each
   check failed on release 1.2's RTL and passes on release 1.3's (run 020),
   and the eight faults planted in the changed logic are caught.
@@ -234,12 +243,23 @@ Closed:
   their targets; scan chains in clock-tree order with the new flops on them.
 - The hand-off views and their check against the block (`make handoff`,
   `make check-views`); the hand-off SPEF is sign-off's extraction.
+- The integration notes' reference arrivals and Liberty insertion are
+  measured on the release build (`make reference-arrivals`, run 023)
+  instead of carried from release 1.1.
+- `make correlation` was run again on the release build (run 023): the
+  global-route estimate read hold ends under 15 ps at most 2.2 ps better
+  than sign-off, against the 2 ps that the hold margin counts; the ECO
+  stage, on sign-off's extraction, lifts any end left under 6 ps and found
+  none.
 
 Open or resting on estimates:
 
-- Release 1.3 is not signed off: its release run failed the record check
-  on a stale audit figure, the record is renewed (commit 6e13bfc), and the
-  release run on that commit has not been made.
+- The setup margin (34 ps) was derived from the global-route estimate
+  reading near-critical ends at least 6 ps slower than sign-off on release
+  1.1. On releases 1.2 and 1.3 that figure is 3.2 ps (run 023), so an end
+  repaired to exactly 34 ps could read about 37 ps at sign-off, under the
+  40 ps that the margin is for. No end sat under 40 ps at global route on
+  release 1.3, and sign-off read +52.5 ps; the margin was not changed.
 - Full-load power at SS rose by 2.6% (12.237 against 11.932 mW) and idle
   from 5.0% to 6.4% of it: the tree stage's setup repair meets the new path
   from `ld0_req_ready` into the count of requests in flight by swapping
@@ -321,4 +341,5 @@ contain. `build/` may be a link to a folder with room for about 3 GB.
 | `make check-spares-kept` | Every spare cell of release 1.2's layout still in its place, with the same cell, in this layout |
 | `make change-count` | The registers and outputs whose logic differs between release 1.2's synthesized netlist and this one's (about 10 minutes) |
 | `make port-terms` | Hold terms of input ports (data delay, capture against reference arrival, derates, hold time) and hold cells by interface on a stage database (`TERMS_DB`, `TERMS_PORTS`, `TERMS_CORNER`) |
+| `make reference-arrivals` | The clock arrival, early and late, at each clock's port-budget reference register and the Liberty views' clock insertion, at SS and FF, on the hand-off files, in reports/reference_arrivals.rpt |
 | `make correlation` | Each repair stage's own timing (clock tree, global route) against sign-off's extraction of the routed layout, end by end, in reports/correlation.rpt; the repair margins are set from it |
