@@ -15,3 +15,8 @@ power_ratio_cmd = POWER_DB=$(1) POWER_SPEF=$(POWER_SPEF) POWER_ACTIVITY=$(2) POW
 # hold cells by origin and power by group at the slow corner: database $(1), parasitics $(2), activity folder $(3), report $(4)
 census_cmd = CENSUS_DB=$(1) CENSUS_SPEF=$(2) CENSUS_ACTIVITY=$(3) CENSUS_REPORT=$(4) \
   timeout $(POWER_TIMEOUT) $(PNR_TOOL) -no_init -no_splash -threads $(POWER_THREADS) -exit scripts/census.tcl
+
+# low-threshold cells by stage: results folder $(1), work folder $(2), report $(3), repair margin $(4), mode $(5),
+# stage $(6); the ends mode times the tree stage's start, the stage mode lists one database's cells
+origin_cmd = ORIGIN_RESULTS=$(1) ORIGIN_WORK=$(2) ORIGIN_REPORT=$(3) ORIGIN_MARGIN=$(4) ORIGIN_MODE=$(5) ORIGIN_STAGE=$(6) \
+  timeout $(POWER_TIMEOUT) $(PNR_TOOL) -no_init -no_splash -threads 2 -exit scripts/vt_origin.tcl

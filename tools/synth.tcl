@@ -50,5 +50,6 @@ report_design_area > $reports/synth_area.rpt
 report_checks -path_count 20 > $reports/synth_checks.rpt
 report_wns > $reports/synth_wns.rpt
 report_tns > $reports/synth_tns.rpt
+report_estimate -path_count 4 > $reports/synth_estimate.rpt
 
 write_netlist $results/1_synth.v
