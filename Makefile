@@ -493,6 +493,28 @@ census:
 	fi
 	@grep -h "FAIL$$" $(CENSUS_REPORT).no_spef.log | sed "s/^/no_spef: /"
 
+# low-threshold cells at each stage of an existing build, what each stage moved, and how many lie in the fan-in cones
+# of the ends that the tree stage found under the repair margin before its repair; nothing is rebuilt
+ORIGIN_DIR ?= $(RESULTS_DIR)/vt_origin
+ORIGIN_REPORT ?= $(REPORTS_DIR)/vt_origin.rpt
+ORIGIN_MARGIN ?= $(shell sed -n 's/^set setup_margin //p' $(BLOCK_DIR)/clock.tcl)
+ORIGIN_STAGES := 2_1_floorplan 3_1_global 3_3_repair 3_place 4_1_tree 4_cts 5_1_global 5_grt 5_route 6_final 7_eco
+
+.PHONY: vt-origin
+vt-origin:
+	rm -rf $(ORIGIN_DIR) && mkdir -p $(ORIGIN_DIR)/missing
+	$(call origin_cmd,$(RESULTS_DIR),$(ORIGIN_DIR),$(ORIGIN_REPORT),$(ORIGIN_MARGIN),ends) > $(ORIGIN_DIR)/ends.log 2>&1 || (tail -20 $(ORIGIN_DIR)/ends.log; exit 1)
+	for stage in $(ORIGIN_STAGES); do \
+	  $(call origin_cmd,$(RESULTS_DIR),$(ORIGIN_DIR),$(ORIGIN_REPORT),$(ORIGIN_MARGIN),stage,$$stage) > $(ORIGIN_DIR)/$$stage.log 2>&1 || \
+	    { tail -20 $(ORIGIN_DIR)/$$stage.log; exit 1; }; \
+	done
+	$(call origin_cmd,$(RESULTS_DIR),$(ORIGIN_DIR),$(ORIGIN_REPORT),$(ORIGIN_MARGIN),summary) > $(ORIGIN_DIR)/summary.log 2>&1 || (tail -20 $(ORIGIN_DIR)/summary.log; exit 1)
+	cat $(ORIGIN_REPORT)
+	@if $(call origin_cmd,$(ORIGIN_DIR)/missing,$(ORIGIN_DIR)/missing,$(ORIGIN_DIR)/missing/vt_origin.rpt,$(ORIGIN_MARGIN),ends) > $(ORIGIN_DIR)/missing.log 2>&1; then \
+	  echo "missing: passed without the stage databases, but must fail"; exit 1; \
+	fi
+	@grep -h "FAIL$$" $(ORIGIN_DIR)/missing.log | sed "s/^/missing: /"
+
 # hold terms of input ports against the reference register, one line per port, and the hold cells below the
 # ports by interface; any layout database of a build, read as it is, on the placement or global-route estimate,
 # in the functional mode or with the test inputs free as the layout stages time them

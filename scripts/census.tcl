@@ -282,7 +282,7 @@ foreach cell [get_cells *] {
     set group macros
   } elseif {$clocked} {
     set group clock
-    dict incr member_count [regsub {_ASAP7_75t_.*} [$master getName] {}]
+    dict incr member_count [regsub {_ASAP7_75t_} [$master getName] {_}]
   } elseif {[$master isSequential]} {
     set group registers
   } else {
@@ -298,8 +298,53 @@ if {[llength $hold_cells_sta] != [dict size $hold_insts]} {
 }
 say ""
 say "power groups: clock [llength [dict get $members clock]] cells\
-  ([join [lmap {master count} $member_count { format "%s %d" $master $count }] {, }]),\
+  ([join [lmap {master count} [lsort -stride 2 $member_count] { format "%s %d" $master $count }] {, }]),\
   registers [llength [dict get $members registers]], logic [llength [dict get $members logic]], macros [llength [dict get $members macros]]"
+
+# threshold of the cells outside the clock network
+set thresholds [dict create L 0 R 0]
+foreach group {registers logic} {
+  foreach cell [dict get $members $group] {
+    if {[regexp {_ASAP7_75t_([LR])$} [get_property $cell ref_name] -> flavour]} {
+      dict incr thresholds $flavour
+    }
+  }
+}
+say "low-threshold cells outside the clock network: [dict get $thresholds L], regular-threshold: [dict get $thresholds R]"
+
+# clock wire: the nets that the clock cells and clock ports drive
+set dbu [$block getDbUnitsPerMicron]
+set clock_nets [dict create]
+foreach port [get_ports -quiet {core_clk apb_clk}] {
+  dict set clock_nets [get_full_name [get_nets -of_objects $port]] 1
+}
+foreach cell [dict get $members clock] {
+  foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
+    set net [get_nets -quiet -of_objects $pin]
+    if {[llength $net]} {
+      dict set clock_nets [get_full_name $net] 1
+    }
+  }
+}
+set clock_wire 0.0
+set clock_wire_cap 0.0
+foreach name [dict keys $clock_nets] {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    fail "clock net $name not in the database"
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    set clock_wire [expr {$clock_wire + [$wire getLength] / double($dbu)}]
+  }
+  with_output_to_variable text { report_net -digits 4 $name }
+  if {![regexp {Wire capacitance:\s+([0-9.eE+-]+)\s} $text -> cap] || ![string is double -strict $cap]} {
+    fail "no wire capacitance for clock net $name"
+  }
+  set clock_wire_cap [expr {$clock_wire_cap + $cap}]
+}
+say [format "clock nets %d: routed wire %.0f um, wire capacitance %.1f fF on the sign-off extraction" \
+  [dict size $clock_nets] $clock_wire $clock_wire_cap]
 
 # the timer's group table; a line that it cannot read stops the run
 proc timer_groups {} {
