@@ -245,7 +245,7 @@ module gsu_writeback
 
   always_ff @(posedge unit_clk)
     if (rst_n) begin
-      assert (!(skid_load && skid_valid && !beat_from_skid)) else $error("writeback skid overrun");
+      assert (!(read_q && held == 2'd3 && !beat_taken)) else $error("writeback read onto a held row");
       assert (!(read_next && row_grant)) else $error("data-bank read port granted twice");
       assert (!(displaced && read_next)) else $error("writeback read past a displaced row");
       assert (busy || (held == 2'd0 && !read_q)) else $error("writeback row held while not busy");
