@@ -220,6 +220,10 @@ patch = "tests/faults/writeback_row_lost.patch"
 fails = "bench"
 
 [[fault]]
+patch = "tests/faults/writeback_read_no_room.patch"
+fails = "bench"
+
+[[fault]]
 patch = "tests/faults/fault_count_cut.patch"
 fails = "bench"
 
