@@ -187,10 +187,22 @@ The load-store unit must do the following.
 
 ``ldN_req_ready`` and ``st_req_ready`` may be held low at any time. A load or
 store request may be withdrawn without a transfer when its context faults
-below it. A load at or above a fault is withdrawn at the edge after the
-block sets the fault element, whatever ``ldN_req_ready`` does. By the design
-that is the second edge after the fault response, and the testbench holds
-every such load to the seventh edge that the Interface specification allows.
+below it. A load at or above a fault that is presented is withdrawn at the
+edge after the block sets the fault element, whatever ``ldN_req_ready`` does.
+By the design that is the second edge after the fault response, and the
+testbench holds every such load to the seventh edge that the Interface
+specification allows. No load at or above the fault is presented after that
+edge.
+
+A load at or above the fault that is still queued behind a presented load of
+another context or below the fault is withdrawn only when the pipe takes the
+load ahead of it, and the faulting context's completion report waits for
+that. Suppose ld0 presents a context 1 load with ``ld0_req_ready`` low and
+holds context 0's elements 8, 9 and 12 behind it, and ld1 answers context
+0's element 2 with a fault. None of the three is presented, but context 0
+reports only after ld0 has taken the context 1 load. Do not make
+``ldN_req_ready`` wait for a completion report, since that report may be
+waiting for the ready.
 
 Dispatch and register file
 --------------------------

@@ -323,14 +323,54 @@ lower and takes its code. From the cycle the fault element is set, elements
 below it still issue and complete, and elements at or above it are no longer
 selected, their replay entries are freed when they next become ready, and
 their responses are dropped.
-A load or store at or above the fault element that waits in a pipe's request
-register or its skid registers is withdrawn at the next edge, whatever the
-pipe's ready does, and released from the context's count of requests in
-flight. By the design a load is therefore offered at most up to the second
-edge after the fault response, against the seventh that the Interface
-specification allows and the testbench checks. For a scatter, a squash with the context and the fault element is
-also sent. A later, lower fault sends another
-squash. One squash leaves per cycle, the lower context first.
+
+A request at or above its context's fault element is withdrawn from its
+pipe's queue whatever the pipe's ready does, and is released from the
+context's count of requests in flight at the edge at which it is withdrawn.
+The fault compare is made only on the request register and on the entry that
+is about to enter it, which is the oldest skid entry or, with the skid
+registers empty, a request just formed from the address-bank output. A
+request formed while the request register is held or skid entries wait is
+written into the skid registers without the compare. Where a request waits
+decides when it is withdrawn.
+
+======================  ===================================================
+Request waits in        Withdrawn at
+======================  ===================================================
+request register        the edge after the fault element is set, unless
+                        the pipe takes it at that edge
+skid registers          the edge at which it would move into the request
+                        register, without being presented
+======================  ===================================================
+
+Skid entries move one an edge, and only while the request register is
+empty, taken or withdrawn. From the edge after the fault element is set, no
+request at or above it is presented. By the design a load is therefore
+offered at most up to the second edge after the fault response, against the
+seventh that the Interface specification allows and the testbench checks.
+
+A load in the skid registers behind a request that is below the fault or of
+another context stays there, unpresented, until the pipe has taken the
+requests ahead of it. The context's count of requests in flight waits with
+it, and so do the context's completion, writeback and report. Take the case
+in which ld0 holds a context 1 load in its request register and context 0's
+elements 8, 9 and 12 in its skid registers, with ``ld0_req_ready`` low, when
+ld1 answers context 0's element 2 with a fault. None of elements 8, 9 and
+12 is ever presented. They are withdrawn at the edge at which ld0 takes the
+context 1 load and at the two edges after it, and context 0 completes at the
+earliest in the cycle after the last of them.
+
+Stores do not wait in this way. They enter the store queue in element
+order, and all stores of one scatter enter before those of the next. A
+scatter faults either on the answer to a store already taken, which leaves
+only its higher stores in the queue, or on an address fault, which lies
+above every store that it has issued. A store at or above a fault therefore
+never waits behind one that is not, and such stores are withdrawn without
+waiting for ``st_req_ready``.
+
+For a scatter, a squash with the context and the fault element is also
+sent. A later, lower fault sends another squash. One squash leaves per
+cycle, the lower context first.
 
 The completion report carries the fault element and its code, and dispatch
 restarts the op from that element. A fault on element 0 of a gather still
