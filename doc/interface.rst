@@ -9,11 +9,11 @@ output comes from a register. A ready input reaches the output registers of
 its interface through a few gates, so that a registered valid can transfer in
 every cycle. A valid/ready transfer takes place at a rising edge of ``core_clk``
 at which both valid and ready are high. Once valid is high it stays high, with
-its payload unchanged, until the transfer, with two exceptions: a store
-request at or above a new fault element is withdrawn (see `Faults and
-restart`_), and every valid falls when the core domain enters reset. Payload
-bits are undefined while valid is low. Each ready is a register output gated
-by the domain reset.
+its payload unchanged, until the transfer. There are two exceptions. A load
+or store request at or above a new fault element of its context is withdrawn
+(see `Faults and restart`_), and every valid falls when the core domain
+enters reset. Payload bits are undefined while valid is low. Each ready is a
+register output gated by the domain reset.
 
 Element numbers are 6 bits. A vector is 2,048 bits, so an op holds 32
 elements of 64 bits or 64 elements of 32 bits. Addresses are 48-bit byte
@@ -257,6 +257,10 @@ The two load pipes have the same ports. ``ldN`` stands for ``ld0`` or
      - 4
      - Fault code, 1 to 14, with status 3.
 
+A load request at or above a new fault element of its context is withdrawn
+without a transfer, as `Faults and restart`_ describes. Every other load
+request stays valid until it is taken or the core domain enters reset.
+
 With both load pipes enabled, pipe *p* serves the elements whose data word
 has bit 1 equal to *p*. The data word is the element number for 64-bit
 elements and the element number divided by two for 32-bit elements. With one
@@ -405,10 +409,14 @@ below the fault element still complete. Elements at or above it are no
 longer selected and have later responses dropped. A load of such an element
 that was already selected or queued for its port may still be sent, up to the
 seventh edge after the fault response. A pending load request at or above a
-known fault may also be withdrawn. This release withdraws every such load
-that the port has not taken at the edge after it sets the fault element,
-whether ``ldN_req_ready`` is high or low. Replay entries of such
-elements are freed without a request when they next become ready.
+known fault may also be withdrawn. This release withdraws a presented load
+at or above the fault at the edge after it sets the fault element, whether
+``ldN_req_ready`` is high or low, and presents none after that edge. A load
+at or above the fault that is queued behind a presented load of another
+context or below the fault is withdrawn without being presented once the
+port takes the load ahead of it. Until then the faulting context's
+completion report waits. Replay entries of such elements are freed without a
+request when they next become ready.
 A store at or above it that has not yet been taken is withdrawn, and a squash
 from the fault element is sent for a scatter. The completion report gives the
 fault element and code, and dispatch restarts the op with ``disp_start`` set
