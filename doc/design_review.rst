@@ -461,3 +461,63 @@ in the testbench before its fix (run record "Interface faults of release
      - Round-robin pick, from the context above the one served last.
        Scatters still take part only in dispatch order.
      - throughput (``writeback_rotation``, ``writeback_wait_cycles``)
+
+Release 1.3 logic read
+----------------------
+
+A read of the logic that release 1.3 changed (rows F1 to F4) found three
+further points. None of them changes the synthesized logic. Two correct the
+documents to the logic as built, and one replaces an assertion that could
+not fire.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 29 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R13a
+     - ld0 holds a context 1 load in its request register and context 0's
+       elements 8, 9 and 12 in its skid registers, with ``ld0_req_ready``
+       low, and ld1 answers context 0's element 2 with a fault. The
+       Specification withdrew every load at or above the fault in the
+       request and skid registers at the next edge, but a skid entry is
+       compared only as it moves into the request register. None of the
+       three is offered, yet context 0's report waits until ld0 takes the
+       context 1 load.
+     - medium
+     - None in the logic. The Specification (Faults and restart) and the
+       integration notes describe the withdrawal as built and give this
+       case. A skid entry at or above the fault is withdrawn, never
+       presented, at the edge at which it would enter the request register,
+       and the context's report waits for it.
+     - No testbench run holds another context's load ahead of the
+       withdrawn ones. faults (``fault_behind_stalled_load``) covers a
+       request register at or above the fault.
+   * - R13b
+     - The writeback assertion "writeback skid overrun" looks for a skid
+       load into a full skid that does not empty at the same edge. A skid
+       load now requires a skid that is free or empties at that edge, so
+       the assertion cannot fire. A writeback read that lands while the
+       beat, the skid and the macro output all hold rows and none moves on
+       goes unchecked, and that read would lose a row.
+     - medium
+     - The assertion "writeback read onto a held row" fires when a
+       writeback read lands while all three hold rows and the beat is not
+       taken. It adds no logic.
+     - faults (``writeback_read_no_room``, a read made with no room, fails
+       the workload, throughput and core_reset runs on this assertion)
+   * - R13c
+     - The Interface specification's opening paragraph gave a store's
+       withdrawal as the only exception to valid stability besides reset,
+       while the Specification (Faults and restart) withdraws loads too. A
+       check of valid stability on ``ldN_req`` written from that paragraph
+       fails at every withdrawn load.
+     - medium
+     - The opening paragraph names the withdrawal of a load or a store at
+       or above a new fault element, the section Load pipes states it for
+       loads, and the section Faults and restart gives it as built.
+     - Documents only
