@@ -225,7 +225,10 @@ as stated here.
   squash of a lower context, the report must check for it.
 * A load request already in the request register at a fault stays valid
   until taken and its answer is dropped. Loads in the select and bank-read
-  stages at or above the fault are killed.
+  stages at or above the fault are killed. This is the interface of release
+  1.2. Since release 1.3 the block withdraws such a load at the edge after
+  the fault element is set (Specification, Faults and restart), which the
+  models do not cover.
 * A store offered on ``st_req`` at or above a new fault stays valid until
   taken, and the squash is sent at that edge or later (see `Findings`_).
 * A miss answer that arrives when the only free entry is being freed at the
