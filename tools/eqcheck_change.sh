@@ -26,8 +26,13 @@ report_json: 'change.report.json'
 log_file: 'change.log'
 YAML
 
-# the netlists differ by design, so only a run that ends without its diagnosis fails
+# netlists that differ end with a diagnosis; equal ones with the verdict and exit 0; anything else fails
 cd "$work"
-$EQ_TOOL --config change.yaml > change.out 2>&1 || true
+status=0
+$EQ_TOOL --config change.yaml > change.out 2>&1 || status=$?
+if [ $status -eq 0 ] && grep -q "Verdict: EQUIVALENT (exit 0)" change.log; then
+  echo "change: no point differs (equivalent, register by register)"
+  exit 0
+fi
 grep -h "diagnosis:" change.log | sed 's/^.*diagnosis: /change: /' | cut -c1-400
 grep -q "diagnosis: points that differ" change.log
