@@ -64,8 +64,8 @@ $(STAMPS_DIR)/pdn.sha: $(RESULTS_DIR)/2_1_floorplan.odb $(FLOW_DIR)/pdn.tcl $(FL
 $(STAMPS_DIR)/scan.sha: $(RESULTS_DIR)/2_2_pdn.odb $(FLOW_DIR)/scan.tcl $(FLOW_COMMON) FORCE
 $(STAMPS_DIR)/place.sha: $(RESULTS_DIR)/2_3_scan.odb $(FLOW_DIR)/place.tcl $(FLOW_DIR)/stitch.tcl $(FLOW_DIR)/scan_chains.tcl $(FLOW_DIR)/spares.tcl $(FLOW_COMMON) FORCE
 $(STAMPS_DIR)/image.sha: $(RESULTS_DIR)/3_place.def $(FLOW_DIR)/image.tcl $(FLOW_COMMON) FORCE
-$(STAMPS_DIR)/cts.sha: $(RESULTS_DIR)/3_place.odb $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/scan_chains.tcl $(FLOW_COMMON) FORCE
-$(STAMPS_DIR)/grt.sha: $(RESULTS_DIR)/4_cts.odb $(FLOW_DIR)/grt.tcl $(FLOW_COMMON) FORCE
+$(STAMPS_DIR)/cts.sha: $(RESULTS_DIR)/3_place.odb $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/recover.tcl $(FLOW_DIR)/scan_chains.tcl $(FLOW_COMMON) FORCE
+$(STAMPS_DIR)/grt.sha: $(RESULTS_DIR)/4_cts.odb $(FLOW_DIR)/grt.tcl $(FLOW_DIR)/recover.tcl $(FLOW_COMMON) FORCE
 $(STAMPS_DIR)/route.sha: $(RESULTS_DIR)/5_grt.odb $(FLOW_DIR)/route.tcl $(FLOW_COMMON) FORCE
 $(STAMPS_DIR)/finish.sha: $(RESULTS_DIR)/5_route.odb $(FLOW_DIR)/finish.tcl $(SHIFT_SDC_FILE) $(FLOW_COMMON) FORCE
 $(STAMPS_DIR)/routed_parasitics.sha: $(RESULTS_DIR)/6_final.def $(wildcard signoff/$(DESIGN)*.toml) FORCE
@@ -265,7 +265,13 @@ check-spares-kept: $(RESULTS_DIR)/$(LAYOUT).def $(PREVIOUS_LAYOUT)
 # the registers and outputs whose logic differs from release 1.3's, on the two synthesized netlists
 .PHONY: change-count
 change-count: $(RESULTS_DIR)/1_synth.v $(PREVIOUS_LAYOUT)
-	$(call change_cmd,$(PREVIOUS_DIR)/$(DESIGN)/1_synth.v,$(RESULTS_DIR)/1_synth.v,$(RESULTS_DIR)/change) | tee $(REPORTS_DIR)/change_count.rpt
+	$(call change_cmd,$(PREVIOUS_DIR)/$(DESIGN)/1_synth.v,$(RESULTS_DIR)/1_synth.v,$(RESULTS_DIR)/change) > $(REPORTS_DIR)/change_count.rpt || \
+	  (cat $(REPORTS_DIR)/change_count.rpt; exit 1)
+	cat $(REPORTS_DIR)/change_count.rpt
+	@if $(call change_cmd,$(RESULTS_DIR)/1_synth.v,$(RESULTS_DIR)/missing.v,$(RESULTS_DIR)/change_missing) > /dev/null 2>&1; then \
+	  echo "missing: passed without the newer netlist, but must fail"; exit 1; \
+	fi
+	@echo "missing: failed without the newer netlist, as it must"
 
 # the block settings of kept spare and pin places, generated from release 1.3's layout
 kept-places: $(PREVIOUS_LAYOUT)

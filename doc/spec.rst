@@ -474,6 +474,14 @@ Bank clock gate                             55 ps
 Total, against 350 ps                       335 ps
 ==========================================  ===========
 
+The leaves of the tree aim at a clock slew of 45 ps at the register pins at
+the slow corner, the largest that release 1.2's tree reached. Left to its
+own aim, the tree builder sharpens it while the placement misses setup
+(35.7 ps behind release 1.3's placement, 37.5 ps behind release 1.2's) and
+builds the tree from larger buffers. Release 1.3's tree had 111 BUFx16f and
+197 BUFx12f where release 1.2's had 63 and 112, for 0.23 mW more clock power
+at full load.
+
 No register or macro pin is more than two gates from the clock port. A third
 gate in series, as a register-level gate below a bank gate, would take the
 path to about 390 ps, so synthesis infers register-level gates only where no
@@ -949,6 +957,31 @@ hold             own timing and sign-off's before it starts
 The placement estimate of the tree stage scatters more widely than the
 global-route one, so the tree stage takes the same margins and the
 global-route stage repairs what it leaves.
+
+Threshold voltages
+~~~~~~~~~~~~~~~~~~
+
+Registers, logic and repair cells are regular-threshold (RVT) cells unless a
+path needs the faster low-threshold (LVT) twin, and the clock tree and clock
+gates are LVT. At the slow corner an LVT cell leaks several times as much as
+its RVT twin, so every LVT cell outside the clock network must be paid for
+by an end that needs it. Synthesis maps to both thresholds, and the timed
+placement and the port buffers add LVT cells. A repair that sizes all cells
+together for slack and area leaves LVT cells on paths with slack to spare,
+because an LVT twin costs no area.
+
+The setup repair of the tree stage therefore sizes, buffers and rebuilds
+logic but swaps no threshold. Every LVT cell outside the clock network is
+then tried on its RVT twin, from the most slack down, and keeps the twin
+where no end falls below the setup margin and no end already below it loses
+time. The global-route stage repairs hold first, because a setup repair that
+starts from ends that miss hold is taken back whole, then repairs setup with
+threshold swaps allowed, and tries the cells that this repair moved to LVT
+in the same way. Cells are tried in groups where the slack is ample and one
+by one near the margin. On release 1.3's logic the tree stage returns about
+9,000 cells and the global-route stage about 6,000 to RVT, and the final
+netlist holds about 3,500 LVT cells outside the clock network (run record
+"Release 1.4").
 
 Replay depth
 ~~~~~~~~~~~~

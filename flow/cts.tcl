@@ -1,6 +1,7 @@
 set stage_input 3_place.odb
 set stage_corners {slow fast}
 source $::env(FLOW_DIR)/setup.tcl
+source $::env(FLOW_DIR)/recover.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 set block [ord::get_db_block]
@@ -33,7 +34,7 @@ foreach gate $macro_gates {
 }
 puts "cts: [llength $macro_gates] macro port gates held off the tree"
 
-clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_slew $clock_leaf_slew
 set ::clock_tree_built 1
 estimate_parasitics -placement
 
@@ -187,7 +188,11 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
 repair_design
-repair_timing -setup -setup_margin $setup_margin
+
+# sizes, buffers and logic alone, since a threshold swap costs no area and the repair would leave low-threshold
+# cells on paths that have slack; the thresholds follow the slack that this repair leaves
+repair_timing -setup -setup_margin $setup_margin -skip_vt_swap
+recover_threshold [dict keys [low_threshold_cells]] $setup_margin
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin
 set_dont_use $hold_cells
