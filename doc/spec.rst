@@ -941,13 +941,24 @@ between their estimates and sign-off's extraction, end by end, which
 ``make correlation`` measures on a routed build. On the release 1.1 layout
 the global-route estimate read the hold ends that it had repaired at most
 2 ps better than sign-off did (99% within 1.75 ps) and the setup ends within
-60 ps of the worst at least 6 ps worse.
+60 ps of the worst at least 6 ps worse, which gave a setup margin of 34 ps.
+On releases 1.2 and 1.3 the setup ends at 40 to 60 ps read at least 3.2 ps
+worse (first percentile). The threshold recovery of release 1.4 leaves many
+more ends near the margin, and the estimate then reads some of them faster
+than sign-off does: on the trial build with a margin of 41 ps, the first
+percentile of the 359 ends at 40 to 60 ps read 3.0 ps better at global route
+than at sign-off (the lowest 10.8 ps, on ``u_issue.chosen_ctx``). The setup
+margin is therefore 43 ps. On release 1.4's own build, made with it, the
+first percentile of the 127 such ends reads 1.6 ps better (the lowest 3.4
+ps), so an end repaired to exactly 43 ps reads at least 41.4 ps at the first
+percentile (run record "Release 1.4").
 
 =======  ======  ======================================================
 Check    Margin  Derivation
 =======  ======  ======================================================
-Setup    34 ps   The 40 ps that sign-off must show at SS, less the 6 ps
-                 by which the estimate reads near-critical ends slower
+Setup    43 ps   The 40 ps that sign-off must show at SS, plus the 3 ps
+                 by which the estimate reads near-critical ends faster
+                 (first percentile)
 Hold     7 ps    The engineering change's 5 ps at FF, plus the 2 ps by
                  which the estimate reads repaired ends faster
 ECO      6 ps    5 ps, plus the 1 ps that the change accepts between its

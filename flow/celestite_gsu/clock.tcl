@@ -18,7 +18,8 @@ set macro_spine_buffer BUFx16f_ASAP7_75t_L
 set macro_pin_buffer BUFx6f_ASAP7_75t_L
 
 # repair targets after the tree, in ps, from make correlation on the routed layout. Setup: the 40 ps that sign-off
-# must show, less the 3 ps by which the global-route estimate read the near-critical ends slower at least. Hold: the
+# must show, plus the 3 ps by which the global-route estimate read the near-critical ends faster (first
+# percentile of the ends at 40 to 60 ps); the threshold recovery leaves many ends near it. Hold: the
 # engineering change's 5 ps, plus the 2 ps by which that estimate read the ends it had repaired faster at most
-set setup_margin 37
+set setup_margin 43
 set hold_margin 7
