@@ -989,10 +989,10 @@ time. The global-route stage repairs hold first, because a setup repair that
 starts from ends that miss hold is taken back whole, then repairs setup with
 threshold swaps allowed, and tries the cells that this repair moved to LVT
 in the same way. Cells are tried in groups where the slack is ample and one
-by one near the margin. On release 1.3's logic the tree stage returns about
-9,000 cells and the global-route stage about 6,000 to RVT, and the final
-netlist holds about 3,500 LVT cells outside the clock network (run record
-"Release 1.4").
+by one near the margin. On release 1.3's logic the tree stage returns 8,689
+cells and the global-route stage 6,862 to RVT, and the final netlist holds
+3,929 LVT cells outside the clock network, against 12,787 in release 1.3
+(run record "Release 1.4").
 
 Replay depth
 ~~~~~~~~~~~~
