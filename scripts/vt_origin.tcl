@@ -194,6 +194,7 @@ foreach {start count} [lsort -integer -decreasing -stride 2 -index 1 $starts] {
 say ""
 say [join {stage step low regular to_low to_regular added_low added_regular removed_low removed_regular low_on_cones} "\t"]
 set previous ""
+set origin [dict create]
 foreach {stage step} $stages {
   set masters [dict create]
   set low 0
@@ -210,6 +211,11 @@ foreach {stage step} $stages {
       R {
         incr regular
       }
+    }
+  }
+  dict for {name master} $masters {
+    if {[threshold $master] eq "L" && (![dict exists $previous $name] || [threshold [dict get $previous $name]] ne "L")} {
+      dict set origin $name $step
     }
   }
   set moves [dict create to_L 0 to_R 0 added_L 0 added_R 0 removed_L 0 removed_R 0]
@@ -237,6 +243,19 @@ foreach {stage step} $stages {
   say [join [list $stage $step $low $regular {*}[dict values $moves] $on_cones] "\t"]
   set previous $masters
 }
+
+# the final low-threshold cells by the stage at which each last became low-threshold or was added so
+set by_step [dict create]
+foreach {stage step} $stages {
+  dict set by_step $step 0
+}
+dict for {name master} $previous {
+  if {[threshold $master] eq "L"} {
+    dict incr by_step [dict get $origin $name]
+  }
+}
+say ""
+say "final low-threshold cells by origin: [join [lmap {step count} $by_step { format "%s %d" $step $count }] {, }]"
 say ""
 say "low_on_cones: low-threshold cells of the stage in the fan-in cones, through logic back to registers, macros and ports, of the ends under the margin"
 close $report
