@@ -13,16 +13,16 @@ celestite_gsu,bench_wb_latency_cycles,4
 celestite_gsu,bench_workload_end_ns,3097.5
 celestite_gsu,bench_workload_start_ns,597.5
 celestite_gsu,bench_writeback_wait_cycles,87
-celestite_gsu,cell_area_um2,8892.55
+celestite_gsu,cell_area_um2,8924.8
 celestite_gsu,core_area_um2,19209.7
 celestite_gsu,die_area_um2,20450.1
 celestite_gsu,excepted_endpoints,6226
 celestite_gsu,exceptions,18
-celestite_gsu,hold_slack_ns,0.008201
+celestite_gsu,hold_slack_ns,0.007046
 celestite_gsu,max_delays_ns,11.25
 celestite_gsu,period_ns,1.25
-celestite_gsu,power_mw,37.7487
-celestite_gsu,setup_slack_ns,0.052494
+celestite_gsu,power_mw,37.4975
+celestite_gsu,setup_slack_ns,0.051173
 celestite_gsu,synth_cells,48606
 celestite_gsu,timed_endpoints,47929
-celestite_gsu,wire_length_um,493025
+celestite_gsu,wire_length_um,496207
