@@ -478,8 +478,8 @@ The leaves of the tree aim at a clock slew of 45 ps at the register pins at
 the slow corner, the largest that release 1.2's tree reached. Left to its
 own aim, the tree builder sharpens it while the placement misses setup
 (35.7 ps behind release 1.3's placement, 37.5 ps behind release 1.2's) and
-builds the tree from larger buffers. Release 1.3's tree had 111 BUFx16f and
-197 BUFx12f where release 1.2's had 63 and 112, for 0.23 mW more clock power
+builds the tree from larger buffers. Release 1.3's tree had 112 BUFx16f and
+197 BUFx12f where release 1.2's had 64 and 112, for 0.23 mW more clock power
 at full load.
 
 No register or macro pin is more than two gates from the clock port. A third

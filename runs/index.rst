@@ -281,3 +281,13 @@ figure.
      - 0
      - 48,606
      - 9,137
+   * - 024
+     - 1a7f49f
+     - release 1.4 build (threshold recovery, 45 ps tree, 43 ps margin): flow, ECO (no change), whole sign-off with --record (SIGNOFF PASS, 30 passed), power check, census, correlation; eight trials before it
+     - 0 (+51.2)
+     - 0
+     - +7.0
+     - --
+     - 0
+     - 48,606
+     - 9,137

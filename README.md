@@ -15,6 +15,8 @@ release 1.3 reads 1.2).
 
 ![Routed layout of release 1.3: address banks in the west half and data banks in the east half of the macro band](runs/layout.png)
 
+Release 1.4 is a new layout of release 1.3's logic, with the same outline, pins and spare cells, that takes back the power release 1.3 spent on low-threshold cells and on its clock tree. Its flow and the cause behind it are committed (run record 024) and its build has passed a whole sign-off run, but its release run has not been made yet, so release 1.3 stays the signed-off release and the table below is release 1.3's. See [Release 1.4](#release-14-not-yet-released).
+
 Release 1.3 (commit 47bd106) is signed off: its release run, `make signoff SIGNOFF_FLAGS=--release` on a fresh clone alone on the machine, ended in SIGNOFF PASS (31 passed, [frozen], lock and record among them; run record 023), and every own check, `make handoff`, `make check-views` and `make compare-lef` passed on its build. Its design and layout flow are those of commit 330b528, whose own release run failed only the record check (run record 022), with the record renewed and the IR-map and SPEF scripts mended; the sign-off figures of the two builds are equal. Releases 1.2 (commit a95bcac), 1.1 (commit 362865c) and 1.0 (commit 44e269c) stay buildable. See [Releases](#releases) and [Status](#status).
 
 ## Targets and results
@@ -57,6 +59,51 @@ corner. The run records are in runs/ (table: runs/index.rst).
 Each release is named by the commit that its release run was made on. A
 release's run record in runs/ gives the verdict, the report lines and the
 times.
+
+### Release 1.4, not yet released
+
+A new layout of release 1.3's logic (`ID` 0x47530102). No RTL change
+synthesizes to gates: `make change-count` against release 1.3's synthesis
+finds no point that differs, and the netlist is byte for byte release
+1.3's. The outline, pins, pin order and spare cells are release 1.3's, and
+the testbench is release 1.3's, locked. The layout flow changed in four
+places (run record 024; specification, Clocking, Repair margins and
+Threshold voltages):
+
+- After each setup repair, low-threshold data cells go back to their
+  regular-threshold twins wherever every end keeps the setup margin.
+- The tree stage's setup repair swaps no threshold, so that the recovery
+  finds the slack that sizing and buffering leave.
+- The global-route stage repairs hold before setup, since its setup repair
+  was otherwise taken back whole.
+- The clock tree aims at the 45 ps leaf slew of release 1.2's tree, and the
+  setup margin is 43 ps, from the correlation of the trial builds.
+
+Targets of this release, on the build of commit 1a7f49f's design and flow
+(run record 024), at SS on the own power check's routed-netlist activity:
+
+| Target | Limit | Release 1.3 | Release 1.4 build |
+| --- | --- | --- | --- |
+| Full-load standard-cell power | 11.932 mW | 12.237 mW | 11.929 mW, met |
+| Leakage at full load | 0.150 mW | 0.250 mW | 0.170 mW, open |
+| Low-threshold cells (outside the clock network) | reported | 13,438 (12,787) | 4,608 (3,929) |
+| Idle | 5.0% of full load | 6.4% | 5.3%, open |
+| Partial load | 40% (reported) | 28.4% | 27.3% |
+| Hold cells | 2,406 | 2,406 | 3,004, open |
+| Cell area | 8,892.5 µm² | 8,892.5 µm² | 8,924.8 µm², open |
+| Wire | within 2% of 493,025 µm | 493,025 µm | 496,207 µm (+0.6%) |
+
+The sign-off bars (setup, hold, insertion, SLVT, idle macros, IR, scan)
+are judged by the release run, which is still to be made: `make signoff
+SIGNOFF_FLAGS=--release` on a fresh clone of the commit that carries the
+renewed record, alone on the machine, then `make handoff`, `make
+check-views` and `make compare-lef` against release 1.3's LEF.
+
+To build release 1.3 again, clone the repository, check out commit 47bd106,
+make build/ a link to an empty folder, and run `make signoff
+SIGNOFF_FLAGS=--release` (or `make final views` for the layout and views
+alone), with the sign-off command installed. `make previous-release` on this
+commit builds the same layout in build/release_1_3/.
 
 ### Release 1.3, commit 47bd106
 
@@ -218,10 +265,26 @@ of that commit, so nothing of release 1.1 enters the build.
 
 The figures below are from the release 1.3 build of commit 47bd106 (run
 record 023) and, where that record does not give them, from the build of
-commit 330b528 (run record 022), whose sign-off figures are the same.
+commit 330b528 (run record 022), whose sign-off figures are the same. The
+items that name release 1.4 are from its build (run record 024).
 
 Closed:
 
+- Release 1.4's cause is recorded (run record 024): the low-threshold cells
+  came from synthesis, the timed placement, the port buffers and repairs
+  that size all cells together, and the clock power from the tree builder
+  sharpening its slew aim behind the placement's setup miss. Synthesis did
+  not relax the clock.
+- Release 1.4's build meets the full-load target: 11.929 mW at SS against
+  release 1.2's 11.932 and release 1.3's 12.237, with 4,608 low-threshold
+  cells against 13,438 and 3.014 against 3.199 mW of clock power.
+- Release 1.4 changes no logic: `make change-count` against release 1.3's
+  synthesis finds no point that differs.
+- The three lesser points of the read of release 1.3's logic are rows R13a
+  to R13c of the design review: the skid withdrawal is described as built,
+  the writeback assertion that could not fire is replaced and fires on a
+  ninth planted fault, and the interface's valid rule names load
+  withdrawal.
 - Release 1.3 is signed off: the release run on commit 47bd106 ended in
   SIGNOFF PASS, 31 passed, [frozen] (pins, pin order and outline against
   release 1.2), lock and record among them, and every own check passed.
@@ -254,18 +317,39 @@ Closed:
 
 Open or resting on estimates:
 
-- The setup margin (34 ps) was derived from the global-route estimate
-  reading near-critical ends at least 6 ps slower than sign-off on release
-  1.1. On releases 1.2 and 1.3 that figure is 3.2 ps (run 023), so an end
-  repaired to exactly 34 ps could read about 37 ps at sign-off, under the
-  40 ps that the margin is for. No end sat under 40 ps at global route on
-  release 1.3, and sign-off read +52.5 ps; the margin was not changed.
-- Full-load power at SS rose by 2.6% (12.237 against 11.932 mW) and idle
-  from 5.0% to 6.4% of it: the tree stage's setup repair meets the new path
-  from `ld0_req_ready` into the count of requests in flight by swapping
-  cells to the low threshold (13,438 low-threshold cells against 3,836),
-  whose leakage shows in idle. Registering the withdrawn loads' release
-  would take the port off that path; it was not tried.
+- Release 1.4's release run has not been made. Its build (the design and
+  flow of commit 1a7f49f) passed a whole sign-off run with `--record`, which
+  renewed runs/signoff.csv (run record 024); [frozen], the release bars,
+  `make handoff`, `make check-views` and `make compare-lef` wait for the
+  release run on a fresh clone.
+- Release 1.4 leakage at full load is 0.170 mW against the 0.150 mW target,
+  and idle 5.3% against 5.0% (run record 024). 3,929 low-threshold cells
+  remain outside the clock network, most in the fan-in cones of the ends
+  that the tree stage finds under the margin (the contexts' issued bits
+  and counts of requests in flight); the recovery cannot return them
+  without an end going below the margin. The netlist is also 1,233 cells
+  larger than release 1.2's, and those cells leak too.
+- Release 1.4 has 3,004 hold cells against release 1.3's 2,406, and 8,924.8
+  against 8,892.5 µm² of cell area. The global-route stage now repairs hold
+  before setup, which took about 1,000 of them, and the 45 ps tree moves the
+  north-edge capture registers' clock arrivals. Hold repaired first to 0 ps
+  instead of the 7 ps margin saved about 110 hold cells but left about 1,100
+  more low-threshold cells, and was not taken.
+- The setup margin is 43 ps, from the trial build with 41 ps, on which the
+  estimate read the first percentile of the setup ends at 40 to 60 ps 3.0 ps
+  faster than sign-off. On the release 1.4 build the first percentile reads
+  1.6 ps faster and the lowest end 3.4 ps faster, so an end repaired to
+  exactly 43 ps reads at least 41.4 ps at the first percentile and 39.6 ps
+  at the worst end. The figure moved from 6 ps slower (release 1.1) through
+  3.2 ps slower (releases 1.2 and 1.3) to faster, as the recovery left more
+  ends near the margin.
+- In the four-state simulator the testbench's `core_reset` run prints one
+  error ("ready high in or just after core reset", in its test-mode reset
+  scenario) and still exits 0, on release 1.3's RTL as on this one; the
+  sign-off bench, which runs two-state, passes it. The testbench is locked
+  for release 1.4, so neither the cause nor the exit status was mended.
+- The protocol models hold release 1.2's interface: they keep a load valid
+  at a fault where the block now withdraws it (design review, R13c).
 - The rest of the input-port hold cells follow from the specification's
   minimum input delay of 0 and the derates (run 012). About 480 more than
   in release 1.1 come from north-edge capture registers that read later on
@@ -329,16 +413,17 @@ contain. `build/` may be a link to a folder with room for about 3 GB.
 | Command | Result |
 | --- | --- |
 | `make ci` | The test command: testbench, coverage and mutants; the flow through placement; equivalence of the synthesized and placed netlists; the early sign-off on the placed design; the floorplan check. Its last line counts the steps that passed and failed. `.ci/run` calls it. |
-| `make final` | Synthesis, floorplan, power grid, scan with the spare cells, placement, clock tree, routing, fill, the ECO and GDS (about 4 minutes on 8 threads for the flow, and about 8 for the sign-off parasitics run that the ECO reads) |
+| `make final` | Synthesis, floorplan, power grid, scan with the spare cells, placement, clock tree, routing, fill, the ECO and GDS (about 20 minutes for the flow at its fixed 6 and 8 threads, most of it in the threshold recovery of the tree and global-route stages, and about 8 for the sign-off parasitics run that the ECO reads) |
 | `make eco` | The engineering-change stage on the routed database: sign-off's parasitics of 6_final, the block's change in flow/celestite_gsu/eco.tcl, and 7_eco with its figures in reports/eco_figures.rpt |
 | `make views` | LEF abstract, SS and FF Liberty, netlist, sign-off's SPEF at SS, TT and FF, and both modes' SDC in build/celestite_gsu/views/ |
-| `make signoff` | Every stage, with release 1.2's layout built beside for the frozen check, the whole sign-off run, then the views, the own checks (`make own-checks`) and the IR map; `SIGNOFF_FLAGS=--release` applies the release bars |
+| `make signoff` | Every stage, with release 1.3's layout built beside for the frozen check, the whole sign-off run, then the views, the own checks (`make own-checks`) and the IR map; `SIGNOFF_FLAGS=--release` applies the release bars |
 | `make check-views` | The LEF and both Liberty views in an integration top, against the routed block's own timing |
-| `make handoff` | Database, GDS, views, power reports and IR map in build/handoff/, after the view check and the LEF comparison with release 1.2; needs a sign-off run of the same layout for the IR map, and takes its parasitics from that run or from a parasitics run of its own |
+| `make handoff` | Database, GDS, views, power reports and IR map in build/handoff/, after the view check and the LEF comparison with release 1.3; needs a sign-off run of the same layout for the IR map, and takes its parasitics from that run or from a parasitics run of its own |
 | `make model` | Both protocol models (outside CI) |
 | `make census` | Hold cells by origin and cell power by group at SS in reports/census.rpt, from a finished build's layout, the sign-off run's SS parasitics and the activity of `make check-power`; nothing is rebuilt, so `BUILD_DIR` can name another build |
-| `make previous-release` | Release 1.2's layout, built from its commit a95bcac in build/release_1_2/ (about 14 minutes); the start of the frozen check, the source of the kept spare places and the reference of `make change-count` |
-| `make check-spares-kept` | Every spare cell of release 1.2's layout still in its place, with the same cell, in this layout |
+| `make vt-origin` | Low-threshold cells at each stage of a finished build, what each stage moved, the tree stage's setup ends by slack band before its repair with the starts of the paths to those under the margin, and the low-threshold cells in their fan-in cones, in reports/vt_origin.rpt; nothing is rebuilt |
+| `make previous-release` | Release 1.3's layout, built from its commit 47bd106 in build/release_1_3/ (about 15 minutes); the start of the frozen check, the source of the kept spare places and the reference of `make change-count` |
+| `make check-spares-kept` | Every spare cell of release 1.3's layout still in its place, with the same cell, in this layout |
 | `make change-count` | The registers and outputs whose logic differs between release 1.2's synthesized netlist and this one's (about 10 minutes) |
 | `make port-terms` | Hold terms of input ports (data delay, capture against reference arrival, derates, hold time) and hold cells by interface on a stage database (`TERMS_DB`, `TERMS_PORTS`, `TERMS_CORNER`) |
 | `make reference-arrivals` | The clock arrival, early and late, at each clock's port-budget reference register and the Liberty views' clock insertion, at SS and FF, on the hand-off files, in reports/reference_arrivals.rpt |
