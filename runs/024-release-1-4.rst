@@ -228,6 +228,15 @@ endpoints) are release 1.3's, as the logic is.
 It renewed runs/signoff.csv, whose figures the release run will compare.
 This run has no release bars and signs nothing off.
 
+``make views own-checks`` then passed on the same build: the views within
+1.07 ps of the block (``cmp_ready`` at the fast corner), the scan shift
+through 17 chains of 11,431 flops, insertion 291 and 66 ps in both modes,
+the power ratios, the idle macros, the SLVT share, the revision ties, the
+floorplan and spare checks, and the equivalence of the final netlist, each
+with its bad inputs failing as they must. ``make compare-lef`` found the
+outline and every pin unchanged against release 1.3's LEF, and the copy
+with a moved pin failed.
+
 Results
 -------
 
@@ -274,9 +283,11 @@ Correlation, setup at 40 to 60 ps        3.2 ps slower         1.6 ps faster
 Failed or unchecked
 -------------------
 
-- The release run has not been made. [frozen] with the release bars, the
-  own checks, ``make handoff``, ``make check-views`` and ``make
-  compare-lef`` against release 1.3's LEF wait for it.
+- The release run has not been made: ``make signoff
+  SIGNOFF_FLAGS=--release`` on a fresh clone alone on the machine, with
+  ``make handoff`` after it. The record run, the own checks, ``make
+  check-views`` and ``make compare-lef`` ran on the release build in a
+  trial folder, not on a fresh clone.
 - Leakage at full load is 0.170 mW against the 0.150 mW target, and idle
   5.3% against 5.0%. Three attempts (trials 1, 4 and 8) took leakage from
   0.250 to 0.175, 0.164 and 0.170 mW. What limits it: 3,268 of the 4,608

@@ -15,7 +15,7 @@ release 1.3 reads 1.2).
 
 ![Routed layout of release 1.3: address banks in the west half and data banks in the east half of the macro band](runs/layout.png)
 
-Release 1.4 is a new layout of release 1.3's logic, with the same outline, pins and spare cells, that takes back the power release 1.3 spent on low-threshold cells and on its clock tree. Its flow and the cause behind it are committed (run record 024) and its build has passed a whole sign-off run, but its release run has not been made yet, so release 1.3 stays the signed-off release and the table below is release 1.3's. See [Release 1.4](#release-14-not-yet-released).
+Release 1.4 is a new layout of release 1.3's logic, with the same outline, pins and spare cells, that takes back the power release 1.3 spent on low-threshold cells and on its clock tree. Its flow and the cause behind it are committed (run record 024) and its build has passed a whole sign-off run and the own checks, but its release run has not been made yet, so release 1.3 stays the signed-off release and the table below is release 1.3's. See [Release 1.4](#release-14-not-yet-released).
 
 Release 1.3 (commit 47bd106) is signed off: its release run, `make signoff SIGNOFF_FLAGS=--release` on a fresh clone alone on the machine, ended in SIGNOFF PASS (31 passed, [frozen], lock and record among them; run record 023), and every own check, `make handoff`, `make check-views` and `make compare-lef` passed on its build. Its design and layout flow are those of commit 330b528, whose own release run failed only the record check (run record 022), with the record renewed and the IR-map and SPEF scripts mended; the sign-off figures of the two builds are equal. Releases 1.2 (commit a95bcac), 1.1 (commit 362865c) and 1.0 (commit 44e269c) stay buildable. See [Releases](#releases) and [Status](#status).
 
@@ -318,10 +318,12 @@ Closed:
 Open or resting on estimates:
 
 - Release 1.4's release run has not been made. Its build (the design and
-  flow of commit 1a7f49f) passed a whole sign-off run with `--record`, which
-  renewed runs/signoff.csv (run record 024); [frozen], the release bars,
-  `make handoff`, `make check-views` and `make compare-lef` wait for the
-  release run on a fresh clone.
+  flow of commit 1a7f49f) passed a whole sign-off run with `--record` (30
+  passed, [frozen] against release 1.3 among them), which renewed
+  runs/signoff.csv, and every own check, `make check-views` (1.07 ps) and
+  `make compare-lef` (outline and pins unchanged) passed on it (run record
+  024). The release run on a fresh clone, alone on the machine, and `make
+  handoff` after it are still to be made.
 - Release 1.4 leakage at full load is 0.170 mW against the 0.150 mW target,
   and idle 5.3% against 5.0% (run record 024). 3,929 low-threshold cells
   remain outside the clock network, most in the fan-in cones of the ends
