@@ -187,7 +187,7 @@ Routing, finish, ECO           4,608   0       0       0          3,268
 
 The tree stage's repair swapped no threshold, and its recovery returned
 8,689 of 12,155 cells; the global-route stage's recovery returned 6,862 of
-the 7,359 that its repair had moved. Before the tree stage's repair 250
+the 7,359 that its repair had moved. Before the tree stage's repair 260
 ends were under the 43 ps margin, against 638 under 34 ps in release 1.3:
 the tree aimed at 45 ps reaches most registers earlier (latency 245 to 264
 ps at the tree stage, against 263 to 280).

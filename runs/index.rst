@@ -291,3 +291,13 @@ figure.
      - 0
      - 48,606
      - 9,137
+   * - 025
+     - 2732b43
+     - release 1.4 from a fresh clone: flow, ECO (no change), sign-off with the release bars (SIGNOFF PASS, 31 passed), own checks, make handoff, census, vt-origin, reference arrivals, correlation
+     - 0 (+51.2)
+     - 0
+     - +7.0
+     - --
+     - 0
+     - 48,606
+     - 9,137
