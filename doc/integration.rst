@@ -53,7 +53,7 @@ The chip's tree must deliver ``core_clk`` to the neighbours' registers at the
 block's mean arrival, which is given for each corner under `Hand-off
 views`_ together with the insertion delay in the Liberty views. Shift mode
 uses the same tree, so the figures hold in both modes. The latest register
-or macro clock pin is reached 296 ps after ``core_clk`` and 65 ps after
+or macro clock pin is reached 291 ps after ``core_clk`` and 66 ps after
 ``apb_clk`` at SS in both modes, against the specification's 350 ps.
 
 The macro clock pins hang on the register tree about 75 ps ahead of the mean
@@ -299,20 +299,22 @@ earliest sinks are the macro clock pins.
 ======  ============  ================================  ==================
 Corner  Clock         Reference arrival, early to late  Liberty insertion
 ======  ============  ================================  ==================
-SS      ``core_clk``  242.5 to 290.0 ps                 142.6 to 273.0 ps
-SS      ``apb_clk``   52.2 to 63.9 ps                   39.0 to 42.8 ps
-FF      ``core_clk``  150.1 to 177.6 ps                 89.1 to 171.4 ps
-FF      ``apb_clk``   30.2 to 36.0 ps                   24.3 to 27.0 ps
+SS      ``core_clk``  227.6 to 273.2 ps                 142.0 to 259.2 ps
+SS      ``apb_clk``   52.9 to 65.0 ps                   41.5 to 45.0 ps
+FF      ``core_clk``  143.2 to 169.8 ps                 88.3 to 164.7 ps
+FF      ``apb_clk``   31.3 to 37.5 ps                   25.9 to 28.1 ps
 ======  ============  ================================  ==================
 
-The reference registers are ``u_merge.g_write[1].data[0]$_DFFE_PP_`` for
+The reference registers are ``u_intake.g_context[1].base[15]$_DFF_P_`` for
 ``core_clk`` and ``u_apb.u_slave.prdata[11]$_DFFE_PP_`` for ``apb_clk``, as
 the hand-off constraints name them. The arrivals include the
 BUFx2_ASAP7_75t_R driver at the clock port and the 5% derates, on the
 hand-off SPEF of the corner. They were measured by ``make
-reference-arrivals`` on the release 1.3 build of commit 47bd106 (run record
-"Release run of release 1.3"); on the release 1.1 build the table read 234
-to 281 ps for ``core_clk`` at SS. The Liberty figures are the clock rise at the smallest input slew of the table.
+reference-arrivals`` on the release 1.4 build of commit 2732b43 (run record
+"Release run of release 1.4"); on the release 1.3 build the table read 242.5
+to 290.0 ps for ``core_clk`` at SS, at ``u_merge.g_write[1].data[0]$_DFFE_PP_``.
+The constraints pick the register at the mean arrival of each layout's tree,
+so a chip built against release 1.3 must take the new reference arrival. The Liberty figures are the clock rise at the smallest input slew of the table.
 
 The delay arcs of the Liberty views (clock to output) are written without
 the block's 5% derate, whereas the setup and hold arcs include it. The chip
@@ -366,31 +368,31 @@ reconvergence credit in the block's path.
 Interface      Direction  SS setup,   SS credit     SS setup,   FF hold,    FF credit     FF hold,
                           block (ps)                model (ps)  block (ps)                model (ps)
 =============  =========  ==========  ============  ==========  ==========  ============  ==========
-dispatch       input      242.9       0             242.8       21.9        0             21.8
-dispatch       output     191.5       19.8          171.0       91.2        8.5           82.3
-index          input      257.0       0             256.9       20.0        0             19.9
-index          output     226.3       19.8          205.9       71.2        11.9          59.0
-store data     input      244.5       0             244.4       26.5        0             26.4
-store data     output     304.0       19.8          283.5       108.0       8.5           99.3
-writeback      input      64.1        0             64.1        26.8        0             26.7
-writeback      output     373.5       14.5          358.4       41.4        8.6           32.9
-completion     input      186.9       0             185.9       45.4        0             46.1
-completion     output     279.6       14.5          264.8       103.2       8.6           94.6
-load pipe 0    input      54.1        0             54.1        26.6        0             26.5
-load pipe 0    output     387.3       14.5          372.5       39.3        8.6           30.8
-load pipe 1    input      60.2        0             60.3        29.0        0             28.9
-load pipe 1    output     314.3       14.5          299.2       50.5        8.6           41.9
-store pipe     input      116.5       0             116.5       33.7        0             33.6
-store pipe     output     322.8       14.5          307.6       36.4        8.5           27.9
-fill           input      386.6       0             386.5       27.4        0             27.3
-APB            input      4,564.3     0             4,564.3     8.1         0             7.9
-APB            output     3,822.4     0             3,821.9     57.6        3.7           54.1
+dispatch       input      214.0       0             214.0       37.5        0             37.5
+dispatch       output     209.6       14.9          194.4       97.1        8.6           88.4
+index          input      193.7       0             193.6       29.5        0             29.4
+index          output     249.6       14.9          234.5       80.2        8.6           71.3
+store data     input      228.6       0             228.6       32.7        0             32.6
+store data     output     255.0       14.9          239.9       106.1       8.6           97.2
+writeback      input      73.2        0             73.1        33.3        0             33.2
+writeback      output     367.9       27.0          340.7       40.9        8.6           32.4
+completion     input      117.7       0             116.8       42.6        0             43.7
+completion     output     288.6       27.0          261.4       106.2       8.6           97.5
+load pipe 0    input      63.8        0             63.8        19.5        0             19.4
+load pipe 0    output     354.8       14.9          339.4       43.2        8.6           34.8
+load pipe 1    input      67.0        0             67.1        16.1        0             16.0
+load pipe 1    output     240.3       14.9          225.2       56.0        8.6           47.3
+store pipe     input      74.0        0             74.0        16.1        0             16.1
+store pipe     output     299.5       14.9          284.3       44.8        8.6           36.3
+fill           input      452.5       0             452.4       11.4        0             11.3
+APB            input      4,610.1     0             4,610.1     6.9         0             6.8
+APB            output     3,860.7     0             3,860.4     57.4        3.9           53.6
 =============  =========  ==========  ============  ==========  ==========  ============  ==========
 
 Inputs agree within 1.1 ps (``cmp_ready``, within 0.2 ps for the others).
-Outputs read up to 21 ps worse through the models than in the block at SS,
-and 3 to 12 ps worse at FF. Once the credit
-is taken off the block's figure, every port agrees within 1.06 ps. The
+Outputs read up to 27 ps worse through the models than in the block at SS,
+and 4 to 9 ps worse at FF. Once the credit
+is taken off the block's figure, every port agrees within 1.07 ps. The
 credit arises because the budgets count from a register inside the block,
 whose clock shares the tree's trunk with the registers that drive the
 outputs, and the block's own timing gives back the derate on that shared
@@ -398,7 +400,7 @@ part of the tree. A neighbour on the chip's tree shares only the path up to
 the clock pin, so the model cannot give that credit, and the chip sees the
 outputs that much later. The difference is on the safe side. On input paths
 the block's timing gives no such credit. The results are from the release
-build (run record "Release 1.3"), and the method from run record "Hand-off
+build of release 1.4 (run record "Release run of release 1.4"), and the method from run record "Hand-off
 views and the integration check".
 
 Spare cells and engineering changes
@@ -408,8 +410,8 @@ The layout carries 488 spare cells for metal-only changes: 32 islands of 15
 cells (two each of INVx1, NAND2x1, NOR2x1, AOI21x1 and OAI21x1, and one each
 of XOR2x1, BUFx2, SDFHx1, TIEHIx1 and TIELOx1), and a tie cell of the other
 value beside each of the eight tie cells of the minor revision. They take
-51.7 µm\ :sup:`2`, 0.85% of the placed cells. Release 1.3 keeps every one of
-them where release 1.2 placed it, and uses none. An island stands beside
+51.7 µm\ :sup:`2`, 0.84% of the placed cells. Releases 1.3 and 1.4 keep every
+one of them where release 1.2 placed it, and use none. An island stands beside
 the port registers of each interface, amid the ``apb_clk`` registers and at
 the south mouth of each macro channel, and the rest are spread over the core
 by cell density. The Specification, section Spare cells, gives the rule and
@@ -463,7 +465,8 @@ and the 1 ps that the stage accepts against sign-off). On the release 1.1
 layout, whose stages repaired hold with a 10 ps margin, it added 19 buffers
 and rerouted 38 nets, and hold at FF went from +7.5 to +10.1 ps with setup
 unchanged. On the release 1.2 layout every end already had +7.4 ps or more,
-and the change added nothing, and so on the release 1.3 layout (+8.2 ps).
+and the change added nothing, and so on the release 1.3 layout (+8.2 ps)
+and the release 1.4 layout (+7.0 ps).
 
 Power and IR
 ------------
@@ -478,20 +481,20 @@ typical-only Liberty view and are estimates.
 ================================  ========  ==========================  ==========  ==========
 Figure                            Run       Limit                       SS          Typical
 ================================  ========  ==========================  ==========  ==========
-Full-load standard-cell power     workload                              12.24 mW    15.11 mW
-Idle standard-cell power          idle      15% of full load at SS      0.79 mW     0.62 mW
-                                                                        (6.4%)      (4.1%)
-Partial-load standard-cell power  partial   40% of full load at SS      3.48 mW     4.04 mW
-                                            (one context, load pipe 1   (28.4%)     (26.7%)
+Full-load standard-cell power     workload                              11.93 mW    14.87 mW
+Idle standard-cell power          idle      15% of full load at SS      0.63 mW     0.54 mW
+                                                                        (5.3%)      (3.7%)
+Partial-load standard-cell power  partial   40% of full load at SS      3.25 mW     3.87 mW
+                                            (one context, load pipe 1   (27.3%)     (26.1%)
                                             disabled)
 Macro power at full load          workload  at least 1.5 mW a macro at  21.80 mW    21.80 mW
                                             one access a cycle
-Static IR drop, VDD and VSS       sign-off  15.1 mV (2.4% of 0.63 V)    --          11.6 and
-                                  ir                                                10.2 mV
+Static IR drop, VDD and VSS       sign-off  15.1 mV (2.4% of 0.63 V)    --          11.8 and
+                                  ir                                                12.4 mV
 ================================  ========  ==========================  ==========  ==========
 
-The figures are from run record "Release 1.3": the own power check and
-sign-off's ir check on the release build. The macros' power is the same at both corners, because
+The figures are from run record "Release run of release 1.4": the own power
+check and sign-off's ir check on the release build. The macros' power is the same at both corners, because
 their only view is typical.
 
 The grid is fed from bumps on M9 at a 50 µm pitch, with ``VDD`` and ``VSS``

@@ -11,48 +11,50 @@ block is flat, in ASAP7, clocked at 800 MHz, with about 48,600 standard cells
 and eight SRAM macros (four 128x64 address banks and four 64x64 data banks).
 APB on its own clock gives the enables, fault status, event counters and the
 block's revision, which identifies the logic (releases 1.1 and 1.2 read 1.1,
-release 1.3 reads 1.2).
+releases 1.3 and 1.4 read 1.2).
 
-![Routed layout of release 1.3: address banks in the west half and data banks in the east half of the macro band](runs/layout.png)
+![Routed layout of release 1.4: address banks in the west half and data banks in the east half of the macro band](runs/layout.png)
 
-Release 1.4 is a new layout of release 1.3's logic, with the same outline, pins and spare cells, that takes back the power release 1.3 spent on low-threshold cells and on its clock tree. Its flow and the cause behind it are committed (run record 024) and its build has passed a whole sign-off run and the own checks, but its release run has not been made yet, so release 1.3 stays the signed-off release and the table below is release 1.3's. See [Release 1.4](#release-14-not-yet-released).
-
-Release 1.3 (commit 47bd106) is signed off: its release run, `make signoff SIGNOFF_FLAGS=--release` on a fresh clone alone on the machine, ended in SIGNOFF PASS (31 passed, [frozen], lock and record among them; run record 023), and every own check, `make handoff`, `make check-views` and `make compare-lef` passed on its build. Its design and layout flow are those of commit 330b528, whose own release run failed only the record check (run record 022), with the record renewed and the IR-map and SPEF scripts mended; the sign-off figures of the two builds are equal. Releases 1.2 (commit a95bcac), 1.1 (commit 362865c) and 1.0 (commit 44e269c) stay buildable. See [Releases](#releases) and [Status](#status).
+Release 1.4 (commit 2732b43) is signed off: a new layout of release 1.3's logic, with the same outline, pins, pin order and spare cells, that takes back the power release 1.3 spent on low-threshold cells and on its clock tree. Its release run, `make signoff SIGNOFF_FLAGS=--release` on a fresh clone alone on the machine, ended in SIGNOFF PASS (31 passed, [frozen] against release 1.3, lock and record among them; run record 025), and every own check, `make handoff`, `make check-views` and `make compare-lef` passed on its build. Full-load power at SS is back at release 1.2's figure; leakage, idle power, hold cells and cell area stay over this release's targets (see [Release 1.4](#release-14-commit-2732b43)). Releases 1.3 (commit 47bd106), 1.2 (commit a95bcac), 1.1 (commit 362865c) and 1.0 (commit 44e269c) stay buildable. See [Releases](#releases) and [Status](#status).
 
 ## Targets and results
 
-Figures come from the release 1.3 build of commit 47bd106 (run record 023,
-"Release run of release 1.3"), whose figures equal those of the build of
-commit 330b528 (run record 022), unless the row says otherwise. Power and timing targets are
-the specification's at SS (0.63 V, 100 C, 5% OCV); hold is judged at every
-corner. The run records are in runs/ (table: runs/index.rst).
+Figures come from the release 1.4 build of commit 2732b43 (run record 025,
+"Release run of release 1.4"), whose layout is byte for byte that of the
+build in run record 024, "Release 1.4", unless the row says otherwise. Power
+and timing targets are the specification's at SS (0.63 V, 100 C, 5% OCV);
+hold is judged at every corner. The run records are in runs/ (table:
+runs/index.rst).
 
 | Target | Limit | Measured | Where |
 | --- | --- | --- | --- |
-| Clock, setup at SS (5% OCV, 40 ps uncertainty) | core_clk 1.25 ns, apb_clk 10 ns | met, worst setup slack +52.5 ps, `ld0_req_ready` into a context's count of requests in flight (the repair margins keep +40 ps) | sign-off slack |
-| Hold at SS, TT and FF (8 ps uncertainty) | slack at least 0 | met, worst +28.8, +13.6 and +8.2 ps in both modes | sign-off slack |
+| Clock, setup at SS (5% OCV, 40 ps uncertainty) | core_clk 1.25 ns, apb_clk 10 ns | met, worst setup slack +51.2 ps, from a context's fault element into the address banks' read address (the repair margins keep +40 ps) | sign-off slack |
+| Hold at SS, TT and FF (8 ps uncertainty) | slack at least 0 | met, worst +29.0, +14.6 and +7.0 ps in both modes | sign-off slack |
 | Port budgets from the mean clock arrival | 500 ps north, 560 ps south, 5 ns APB | met in func and shift | sign-off sdc and slack |
-| Clock insertion delay, every mode, SS | 350 ps | core_clk 305 ps, apb_clk 65 ps, in func and shift | own check |
+| Clock insertion delay, every mode, SS | 350 ps | core_clk 291 ps, apb_clk 66 ps, in func and shift | own check |
 | SLVT share | 32% of cells | 0.0% | own check |
-| Idle standard-cell power | 15% of full load at SS | SS 6.4% (0.787 of 12.237 mW); typical 4.1% (0.619 of 15.114 mW) | own check on the routed netlist's activity |
-| One context on one load pipe | 40% of full load at SS | SS 28.4% (3.478 mW); typical 26.7% (4.037 mW) | own check |
+| Idle standard-cell power | 15% of full load at SS (release 1.4: 5.0%) | SS 5.3% (0.634 of 11.929 mW), over release 1.4's 5.0%, open; typical 3.7% (0.543 of 14.869 mW) | own check on the routed netlist's activity |
+| One context on one load pipe | 40% of full load at SS | SS 27.3% (3.253 mW); typical 26.1% (3.874 mW) | own check |
 | No SRAM enabled in an idle cycle | none | none at 400 edges; no macro clock toggles | own check |
-| Static IR drop per rail at full-load power | 2.4% of 0.63 V = 15.1 mV (3% at 1.25 times) | VDD 11.6 mV, VSS 10.2 mV (1.66% and 1.46% of the typical corner's 0.70 V, at typical power) | sign-off ir at the worst bump alignment; sweep in run 005 |
+| Static IR drop per rail at full-load power | 2.4% of 0.63 V = 15.1 mV (3% at 1.25 times) | VDD 11.8 mV, VSS 12.4 mV (1.69% and 1.77% of the typical corner's 0.70 V, at typical power) | sign-off ir at the worst bump alignment; sweep in run 005 |
 | Outline, fixed at RTL freeze | die at most 20,451 µm² | 20,450.1 µm² (core 169.398 x 113.400 µm), the outline, pins and pin order of release 1.2; 52.7% start utilization with release 1.3's logic (52.0% at RTL freeze) | sign-off goals and frozen; floorplan check; `make compare-lef` |
 | Gather throughput | 32 elements in 16 cycles with L1 hits | 16 cycles | testbench figure gather_issue_cycles |
 | Gather throughput under misses | none (figure at REPLAY_DEPTH 16) | 18.5 cycles a 32-element gather with 10% of lines missing and fills 40 cycles after the request | testbench figure miss_gather_cycles, run 011 |
 | Last return to first writeback beat | 6 cycles | 4 cycles | testbench figure wb_latency_cycles |
-| Size | about 48,000 cells (plan) | 48,606 cells with REPLAY_DEPTH = 16 (47,373 in release 1.2); 57,680 placed with buffers and hold cells | sign-off size and placement, runs 001 and 022 |
-| Routing | signal M1 to M7, power on M8 and M9 | signal on M2 to M7, 493,025 µm, 0 router violations | sign-off routing |
+| Size | about 48,000 cells (plan) | 48,606 cells with REPLAY_DEPTH = 16 (47,373 in release 1.2); 58,286 placed with buffers and hold cells | sign-off size and placement, runs 001 and 024 |
+| Routing | signal M1 to M7, power on M8 and M9 | signal on M2 to M7, 496,207 µm, 0 router violations | sign-off routing |
 | DRC and LVS | no class beyond a stock block's | pass | sign-off drc and lvs |
-| Testbench, coverage, mutants | every run passes; 90% of lines and branches; 26 of 30 and 14 of 20 | 12 runs pass; 99.8% of lines and 99.4% of branches; 29 of 30 and 19 of 20; the 8 faults planted in the changed logic are caught | sign-off bench, coverage, mutants and faults |
+| Testbench, coverage, mutants | every run passes; 90% of lines and branches; 26 of 30 and 14 of 20 | 12 runs pass; 99.8% of lines and 99.4% of branches; 29 of 30 and 19 of 20; the 9 faults planted in the changed logic are caught | sign-off bench, coverage, mutants and faults |
 | Gate-level simulation | every run from three random starts and all ones | 24 of 24 (both netlists) | sign-off gatesim |
-| Scan | 17 chains, shift at 100 MHz | 17 chains in clock-tree order, 11,431 scan flops, every chain flushed; shift setup +950.7 ps; spare flops off the chains | own check; runs 013 and 018 |
-| Hold cells | shift paths at most a quarter of release 1.1's (aim of release 1.2) | 2,406 cells, 207.1 µm² (2,919 and 244.4 µm² in release 1.2): 18 on shift paths, 2,379 on input ports (2,855), 9 other | make census; runs 021 and 022 |
-| Spare cells for metal-only changes | about 1% of the placed cells, an island at each interface, the APB domain and each macro pair | release 1.2's 488 cells (32 islands and 8 revision spares, 51.7 µm²) in their places, 0.85% of the 57,680 placed cells; none used by release 1.3 | floorplan, spare and kept-spare checks |
-| Revision register | ID at 0x00C reads the logic's revision, minor bits settable by metal | 0x47530102 (1.2, the logic of release 1.3); each minor bit read from its own tie cell alone | testbench; own revision-tie check |
-| Engineering change | [frozen] against release 1.2's final layout: pins, pin order, outline | frozen passes with 0 pin, order and outline changes; the ECO stage found every FF end above its target and changed nothing | sign-off frozen; run 022 |
-| Hand-off views | LEF and Liberty agree with the block | pins on their edges; every port within 1.06 ps once the clock credit is taken off; SPEF is sign-off's extraction; LEF outline and pins equal release 1.2's | own view check; `make compare-lef` |
+| Scan | 17 chains, shift at 100 MHz | 17 chains in clock-tree order, 11,431 scan flops, every chain flushed; shift setup +990.6 ps; spare flops off the chains | own check; runs 013 and 018 |
+| Hold cells | release 1.4: at most release 1.3's 2,406 | 3,004 cells, 250.2 µm² (2,406 and 207.1 µm² in release 1.3): 20 on shift paths, 2,958 on input ports, 26 other; open | make census; run 024 |
+| Full-load standard-cell power | release 1.4: at most release 1.2's 11.932 mW at SS | 11.929 mW (release 1.3: 12.237 mW) | own check; run 024 |
+| Leakage at full load | release 1.4: at most 0.150 mW at SS | 0.170 mW, with 4,608 low-threshold cells (release 1.3: 0.250 mW, 13,438); open | own check, `make vt-origin`; run 024 |
+| Cell area | release 1.4: at most release 1.3's 8,892.5 µm² | 8,924.8 µm²; open | sign-off size |
+| Spare cells for metal-only changes | about 1% of the placed cells, an island at each interface, the APB domain and each macro pair | release 1.2's 488 cells (32 islands and 8 revision spares, 51.7 µm²) in their places, 0.84% of the 58,286 placed cells; none used by releases 1.3 and 1.4 | floorplan, spare and kept-spare checks |
+| Revision register | ID at 0x00C reads the logic's revision, minor bits settable by metal | 0x47530102 (1.2, the logic of releases 1.3 and 1.4); each minor bit read from its own tie cell alone | testbench; own revision-tie check |
+| Engineering change | [frozen] against release 1.3's final layout: pins, pin order, outline | frozen passes with 0 pin, order and outline changes; the ECO stage found every FF end above its target and changed nothing | sign-off frozen; run 025 |
+| Hand-off views | LEF and Liberty agree with the block | pins on their edges; every port within 1.07 ps once the clock credit is taken off; SPEF is sign-off's extraction; LEF outline and pins equal release 1.3's | own view check; `make compare-lef` |
 
 ## Releases
 
@@ -60,7 +62,7 @@ Each release is named by the commit that its release run was made on. A
 release's run record in runs/ gives the verdict, the report lines and the
 times.
 
-### Release 1.4, not yet released
+### Release 1.4, commit 2732b43
 
 A new layout of release 1.3's logic (`ID` 0x47530102). No RTL change
 synthesizes to gates: `make change-count` against release 1.3's synthesis
@@ -79,25 +81,49 @@ Threshold voltages):
 - The clock tree aims at the 45 ps leaf slew of release 1.2's tree, and the
   setup margin is 43 ps, from the correlation of the trial builds.
 
-Targets of this release, on the build of commit 1a7f49f's design and flow
-(run record 024), at SS on the own power check's routed-netlist activity:
+Verdict: SIGNOFF PASS (31 passed; not applicable: antenna, rebuilt,
+levels), from `make signoff SIGNOFF_FLAGS=--release` on a fresh clone of
+2732b43 with an empty build folder, alone on the machine (run record 025).
+[frozen] found 0 pin, pin order and outline changes against release 1.3's
+final layout, rebuilt from its commit in the same run; the lock compared
+the limits and the locked testbench, and the record check found every
+figure as recorded. Every own check, `make handoff`, `make check-views` and
+`make compare-lef` passed on the same build. Its `7_eco` is byte for byte
+the layout of the build in run record 024, on which runs/signoff.csv was
+renewed. The commits after 2732b43 change the run records and documents
+alone.
 
-| Target | Limit | Release 1.3 | Release 1.4 build |
+Targets of this release, at SS on the own power check's routed-netlist
+activity (run records 024 and 025):
+
+| Target | Limit | Release 1.3 | Release 1.4 |
 | --- | --- | --- | --- |
 | Full-load standard-cell power | 11.932 mW | 12.237 mW | 11.929 mW, met |
 | Leakage at full load | 0.150 mW | 0.250 mW | 0.170 mW, open |
 | Low-threshold cells (outside the clock network) | reported | 13,438 (12,787) | 4,608 (3,929) |
+| Clock power (census) | reported | 3.199 mW | 3.014 mW |
 | Idle | 5.0% of full load | 6.4% | 5.3%, open |
 | Partial load | 40% (reported) | 28.4% | 27.3% |
+| Setup at SS | at least +40 ps | +52.5 ps | +51.2 ps, met |
+| Hold at FF, both modes | at least +5 ps | +8.2 ps | +7.0 ps, met |
+| Insertion, SLVT, idle macros, IR, scan | release 1.3's bars | met | met |
 | Hold cells | 2,406 | 2,406 | 3,004, open |
 | Cell area | 8,892.5 µm² | 8,892.5 µm² | 8,924.8 µm², open |
-| Wire | within 2% of 493,025 µm | 493,025 µm | 496,207 µm (+0.6%) |
+| Wire | within 2% of 493,025 µm | 493,025 µm | 496,207 µm (+0.6%), met |
 
-The sign-off bars (setup, hold, insertion, SLVT, idle macros, IR, scan)
-are judged by the release run, which is still to be made: `make signoff
-SIGNOFF_FLAGS=--release` on a fresh clone of the commit that carries the
-renewed record, alone on the machine, then `make handoff`, `make
-check-views` and `make compare-lef` against release 1.3's LEF.
+Open in this release (run record 024): leakage and idle, after three
+attempts at them (trials 1, 4 and 8, 0.175, 0.164 and 0.170 mW), limited by
+the low-threshold cells in the fan-in cones of the ends that the tree stage
+finds under the setup margin and by logic 1,233 cells larger than release
+1.2's; hold cells and cell area, which every trial missed (2,629 to 3,004
+hold cells) and one trial aimed at (trial 6, hold repaired first to 0 ps),
+from the global-route stage's hold repair before its setup repair and the
+45 ps tree's later north-edge capture registers. See [Status](#status).
+
+To build release 1.4 again, clone the repository, check out commit
+2732b43, make build/ a link to an empty folder, and run `make signoff
+SIGNOFF_FLAGS=--release` (or `make final views` for the layout and views
+alone), with the sign-off command installed.
 
 To build release 1.3 again, clone the repository, check out commit 47bd106,
 make build/ a link to an empty folder, and run `make signoff
@@ -156,10 +182,9 @@ synthesis and 57,680 placed against 56,670, cell area 8,892.6 against
 8,747.7 µm² (+1.7%), hold cells 2,406 against 2,919, worst setup +52.5
 against +61.2 ps and hold at FF +8.2 against +7.5 ps. Full-load power at SS
 rose from 11.932 to 12.237 mW on the own check, and the idle ratio from 5.0%
-to 6.4%: the tree stage's setup repair, which now meets a path from
-`ld0_req_ready` through the load withdrawal into each context's count of
-requests in flight, left 13,438 low-threshold cells against 3,836. The
-target table above is this release's.
+to 6.4%: synthesis, the timed placement, the port buffers and the repairs
+left 13,438 low-threshold cells against 3,836, and the tree builder used
+larger clock buffers (run record 024). Release 1.4 takes that power back.
 
 To build release 1.2 again, clone the repository, check out commit a95bcac,
 make build/ a link to an empty folder, and run `make signoff
@@ -263,21 +288,26 @@ of that commit, so nothing of release 1.1 enters the build.
 
 ## Status
 
-The figures below are from the release 1.3 build of commit 47bd106 (run
-record 023) and, where that record does not give them, from the build of
-commit 330b528 (run record 022), whose sign-off figures are the same. The
-items that name release 1.4 are from its build (run record 024).
+The figures below are from the release 1.4 build of commit 2732b43 (run
+record 025) and, where that record does not give them, from the build of
+run record 024, whose layout is the same byte for byte.
 
 Closed:
 
+- Release 1.4 is signed off: the release run on commit 2732b43 ended in
+  SIGNOFF PASS, 31 passed, [frozen] (pins, pin order and outline against
+  release 1.3's final layout), lock (the locked testbench) and record among
+  them, and every own check, `make handoff`, `make check-views` and `make
+  compare-lef` passed.
 - Release 1.4's cause is recorded (run record 024): the low-threshold cells
   came from synthesis, the timed placement, the port buffers and repairs
   that size all cells together, and the clock power from the tree builder
   sharpening its slew aim behind the placement's setup miss. Synthesis did
   not relax the clock.
-- Release 1.4's build meets the full-load target: 11.929 mW at SS against
-  release 1.2's 11.932 and release 1.3's 12.237, with 4,608 low-threshold
-  cells against 13,438 and 3.014 against 3.199 mW of clock power.
+- Release 1.4 meets the full-load target: 11.929 mW at SS against release
+  1.2's 11.932 and release 1.3's 12.237, with 4,608 low-threshold cells
+  against 13,438 and 3.014 against 3.199 mW of clock power. Wire is within
+  0.6% of release 1.3's.
 - Release 1.4 changes no logic: `make change-count` against release 1.3's
   synthesis finds no point that differs.
 - The three lesser points of the read of release 1.3's logic are rows R13a
@@ -285,45 +315,22 @@ Closed:
   the writeback assertion that could not fire is replaced and fires on a
   ninth planted fault, and the interface's valid rule names load
   withdrawal.
-- Release 1.3 is signed off: the release run on commit 47bd106 ended in
-  SIGNOFF PASS, 31 passed, [frozen] (pins, pin order and outline against
-  release 1.2), lock and record among them, and every own check passed.
-- The four interface faults of release 1.2 (design review, F1 to F4): each
-  check failed on release 1.2's RTL and passes on release 1.3's (run 020),
-  and the eight faults planted in the changed logic are caught.
-- Setup at SS: +52.5 ps, above the 40 ps that the repair margins keep; the
-  worst path runs from `ld0_req_ready` through the load withdrawal into a
-  context's count of requests in flight.
-- Hold at FF: +8.2 ps in both modes on an APB input that needs no repair;
+- Setup at SS: +51.2 ps, above the 40 ps bar; the worst path runs from a
+  context's fault element into the address banks' read address.
+- Hold at FF: +7.0 ps in both modes on an APB input, above the 5 ps bar;
   the ECO stage lifts any end under +6 ps and had nothing to do.
 - The outline, pins, pin order and the 488 spare cells of release 1.2 are
-  kept ([frozen] against release 1.2's final layout, `make compare-lef`,
+  kept ([frozen] against release 1.3's final layout, `make compare-lef`,
   `make check-spares-kept`).
-- The input-port hold cells of release 1.2: their rise came from the
-  global-route stage picking the reference register before its wires,
-  which is fixed (run 021); release 1.3 has 2,379 against 2,855.
 - The power ratios, insertion delay, SLVT share, idle macros and IR at
-  their targets; scan chains in clock-tree order with the new flops on them.
+  their release 1.3 bars; scan chains in clock-tree order.
 - The hand-off views and their check against the block (`make handoff`,
   `make check-views`); the hand-off SPEF is sign-off's extraction.
-- The integration notes' reference arrivals and Liberty insertion are
-  measured on the release build (`make reference-arrivals`, run 023)
-  instead of carried from release 1.1.
-- `make correlation` was run again on the release build (run 023): the
-  global-route estimate read hold ends under 15 ps at most 2.2 ps better
-  than sign-off, against the 2 ps that the hold margin counts; the ECO
-  stage, on sign-off's extraction, lifts any end left under 6 ps and found
-  none.
+- Releases 1.3, 1.2, 1.1 and 1.0 stay signed off at their commits and
+  buildable from them.
 
 Open or resting on estimates:
 
-- Release 1.4's release run has not been made. Its build (the design and
-  flow of commit 1a7f49f) passed a whole sign-off run with `--record` (30
-  passed, [frozen] against release 1.3 among them), which renewed
-  runs/signoff.csv, and every own check, `make check-views` (1.07 ps) and
-  `make compare-lef` (outline and pins unchanged) passed on it (run record
-  024). The release run on a fresh clone, alone on the machine, and `make
-  handoff` after it are still to be made.
 - Release 1.4 leakage at full load is 0.170 mW against the 0.150 mW target,
   and idle 5.3% against 5.0% (run record 024). 3,929 low-threshold cells
   remain outside the clock network, most in the fan-in cones of the ends
@@ -337,14 +344,17 @@ Open or resting on estimates:
   north-edge capture registers' clock arrivals. Hold repaired first to 0 ps
   instead of the 7 ps margin saved about 110 hold cells but left about 1,100
   more low-threshold cells, and was not taken.
+- The full-load target is met by 0.003 mW; the trial layouts of the same
+  logic read 11.896 to 12.129 mW, so the figure moves with the layout by
+  more than that margin.
 - The setup margin is 43 ps, from the trial build with 41 ps, on which the
   estimate read the first percentile of the setup ends at 40 to 60 ps 3.0 ps
   faster than sign-off. On the release 1.4 build the first percentile reads
   1.6 ps faster and the lowest end 3.4 ps faster, so an end repaired to
   exactly 43 ps reads at least 41.4 ps at the first percentile and 39.6 ps
-  at the worst end. The figure moved from 6 ps slower (release 1.1) through
-  3.2 ps slower (releases 1.2 and 1.3) to faster, as the recovery left more
-  ends near the margin.
+  at the worst end, under the 40 ps bar. The figure moved from 6 ps slower
+  (release 1.1) through 3.2 ps slower (releases 1.2 and 1.3) to faster, as
+  the recovery left more ends near the margin.
 - In the four-state simulator the testbench's `core_reset` run prints one
   error ("ready high in or just after core reset", in its test-mode reset
   scenario) and still exits 0, on release 1.3's RTL as on this one; the
@@ -356,9 +366,9 @@ Open or resting on estimates:
   minimum input delay of 0 and the derates (run 012). About 480 more than
   in release 1.1 come from north-edge capture registers that read later on
   the global routes of the chains in tree order; that part was not mended.
-- The spare islands are kept where release 1.2 placed them, so four stand
-  5.2 to 11.0 µm from the port registers that they serve in the new
-  placement, against the 5 µm that the floorplan check holds a layout of
+- The spare islands are kept where release 1.2 placed them, so three (cmp,
+  st and ld1) stand 5.2 to 11.0 µm from the port registers that they serve
+  in release 1.4's placement, against the 5 µm that the floorplan check holds a layout of
   its own to.
 - The load withdrawal's second edge after the fault response is the
   design's figure; the testbench checks the seventh edge that the interface
