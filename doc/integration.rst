@@ -120,6 +120,15 @@ Signal              Use
                     mode.
 ==================  ==============================================================
 
+``test_mode`` may change only while ``core_rst_n`` and ``apb_rst_n`` are both
+low, at least two rising edges of each clock after both pins fell and at
+least two rising edges of each clock before either is released (Interface
+specification, Resets). A change during a release switches a domain reset
+between the pin and the synchronizer while the two differ, so the domain
+leaves reset off the clock edge and its readies can rise a cycle early. The
+test controller should therefore enter and leave test mode with both resets
+held.
+
 The routed design of release 1.3 has 11,431 scan flops. Each ``core_clk``
 chain holds 710 or 711 flops and chain 16 (``apb_clk``) holds 60, so a shift
 load takes 711 cycles, or 7.11 µs at 100 MHz. ``scan_en`` is distributed by a buffer tree of four levels from the

@@ -496,6 +496,27 @@ the domain reset takes effect, so an ``apb_pready`` that is already high stays
 high, also when ``apb_psel`` and ``apb_penable`` fall with the reset, and
 falls with the domain reset two to four edges of ``apb_clk`` after the pin.
 
+A reset pin that is asserted again within four edges of its release can
+release its domain for one cycle, because the two plain flops after the
+synchronizer have no asynchronous reset. The domain then enters reset again
+two edges after the pin, and after the final release the squash sequence
+starts again from context 0.
+
+``test_mode`` may change only while both ``core_rst_n`` and ``apb_rst_n`` are
+low. The change must come at least two rising edges of each clock after both
+pins are low, and both pins must stay low for at least two rising edges of
+each clock after it. Each domain reset is taken from the pin in test mode and
+from the last synchronizer flop otherwise, and a change switches between the
+two. During a release the two differ, so the domain reset would end off the
+clock edge. For example, ``test_mode`` rising one edge after a core release
+with ``test_mode`` low ends the core domain reset at once, and the readies
+rise two or three cycles earlier than after a synchronized release. Two edges
+after the pin falls, the last synchronizer flop is low as well, so a change in
+reset leaves the domain reset low. The two edges before the release cover the
+``test_mode`` path, which the constraints bound to one 10 ns shift period. In
+test mode the domain resets follow the pins, and the tester times their
+release against the clocks.
+
 APB (``apb_p*``)
 ----------------
 

@@ -238,3 +238,7 @@ fails = "bench"
 [[fault]]
 patch = "tests/faults/revision_old.patch"
 fails = "bench"
+
+[[fault]]
+patch = "tests/faults/test_mode_outside_reset.patch"
+fails = "bench"
