@@ -17,6 +17,12 @@ cell_models_cmd = mkdir -p $(dir $(CELL_MODELS)) && \
 sim_cmd = timeout $(CHECK_TIMEOUT) $(SIM_TOOL) sim --threads $(CHECK_THREADS) --timescale 1ns/1ps -nospecify \
   -v $(CELL_MODELS) $(MACRO_MODELS)
 
+# every run of the bench list, one thread each: source folder $(1), work folder $(2)
+BENCH_RUN_JOBS := 12
+BENCH_RUN_TIMEOUT := 300
+bench_runs_cmd = python3 scripts/check_bench_runs.py $(1) $(2) \
+  "$(SIM_TOOL) sim --threads 1 --timescale 1ns/1ps -nospecify -v $(CELL_MODELS)" $(BENCH_RUN_JOBS) $(BENCH_RUN_TIMEOUT)
+
 # scan shift: chain lengths from folder $(1), netlist $(2)
 scan_shift_cmd = $(sim_cmd) +incdir+$(1) $(2) tests/scan/scan_shift_tb.sv --top scan_shift_tb
 
