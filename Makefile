@@ -21,6 +21,15 @@ LEF_FILES := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
              $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
 GDS_FILES := $(foreach vt,R L,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
+# one make at a time in a build folder, because a second one would race the first on the stage stamps;
+# the make started by hand holds the folder and the makes that it starts share it
+ifeq ($(MAKELEVEL),0)
+BUILD_GUARD := $(shell sh scripts/build_guard.sh $(abspath $(BUILD_DIR)) $$PPID)
+ifneq ($(BUILD_GUARD),)
+$(error $(BUILD_GUARD))
+endif
+endif
+
 FLOW_DIR := flow
 BLOCK_DIR := flow/$(DESIGN)
 TOOLS_DIR := tools
@@ -337,6 +346,25 @@ check-four-state: $(RTL_FILES) $(RESULTS_DIR)/1_synth.v $(CELL_MODELS)
 	fi
 	@grep -h "^four_state: .*FAIL$$" $(CASES_DIR)/pslverr_unreset.log | sed "s/^/pslverr_unreset: /"
 
+# every run of the bench list on the RTL in the four-state simulator from X; a planted fault in the RTL and a
+# test_mode change outside reset in the bench must each fail it
+BENCH_RUNS_DIR := $(CHECKS_DIR)/bench_runs
+BENCH_RUN_CASES := load_kill_lost test_mode_outside_reset
+
+.PHONY: check-bench-runs
+check-bench-runs: design.json $(RTL_FILES) $(BENCH_FILES) $(CELL_MODELS)
+	rm -rf $(BENCH_RUNS_DIR) && mkdir -p $(BENCH_RUNS_DIR)/cases $(REPORTS_DIR)
+	$(call bench_runs_cmd,.,$(BENCH_RUNS_DIR)/design) > $(REPORTS_DIR)/check_bench_runs.rpt || (cat $(REPORTS_DIR)/check_bench_runs.rpt; exit 1)
+	cat $(REPORTS_DIR)/check_bench_runs.rpt
+	@set -e; for case in $(BENCH_RUN_CASES); do \
+	  copy=$(BENCH_RUNS_DIR)/cases/$$case; mkdir -p $$copy; cp -r design.json rtl tb $$copy/; \
+	  patch -s -d $$copy -p1 < tests/faults/$$case.patch; \
+	  if $(call bench_runs_cmd,$$copy,$$copy/runs) > $$copy.rpt; then \
+	    echo "$$case: passed, but must fail"; exit 1; \
+	  fi; \
+	  grep -h "FAIL$$" $$copy.rpt | sed "s/^/$$case: /"; \
+	done
+
 # every clock gate closed through the idle window, and those of unused contexts, pipes and queues at partial load;
 # the watcher binds to the gate cells, which the sign-off bench may not do
 GATES_DIR := $(CHECKS_DIR)/gates
@@ -570,10 +598,10 @@ signoff:
 	signoff run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)
 	$(MAKE) views own-checks ir-map
 
-own-checks: check-floorplan check-spares check-spares-kept checks check-power check-idle-macros check-views equivalence-final
+own-checks: check-floorplan check-spares check-spares-kept checks check-bench-runs check-power check-idle-macros check-views equivalence-final
 
 # continuous integration: every step runs, and the last line counts them
-CI_STEPS := ci-function place equivalence ci-early check-floorplan
+CI_STEPS := ci-function check-bench-runs model place equivalence ci-early check-floorplan
 
 ci:
 	@passed=0; failed=0; \
