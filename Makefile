@@ -251,8 +251,9 @@ check-spares: $(RESULTS_DIR)/$(LAYOUT).def $(RESULTS_DIR)/3_place.def
 	fi
 	@grep -h "FAIL\|check_floorplan:" $(REPORTS_DIR)/check_spare_shifted.rpt | sed "s/^/spare_shifted: /"
 
-# the spares of release 1.3's layout, each still in its place in this one, with the same cell but for revision
-# spares whose bit changed; the copy with one spare off must fail here too
+# the spares of the previous release's layout, each still in its place in this one, with the same cell but for
+# revision spares whose bit changed; the copy with one spare off must fail here too. The committed places were
+# written from release 1.3's layout, so their header line, which names the release, is left out of the comparison
 SPARE_PLACES := $(BLOCK_DIR)/spare_places.tcl
 PIN_PLACES := $(BLOCK_DIR)/pin_places.tcl
 
@@ -260,10 +261,10 @@ check-spares-kept: $(RESULTS_DIR)/$(LAYOUT).def $(PREVIOUS_LAYOUT)
 	CHECK_EARLIER_RELEASE=1 CHECK_PLACED_DEF=$(PREVIOUS_LAYOUT) $(call check_cmd,$(RESULTS_DIR)/$(LAYOUT).def) > $(REPORTS_DIR)/check_spares_kept.rpt 2>&1 || \
 	  (cat $(REPORTS_DIR)/check_spares_kept.rpt; exit 1)
 	grep -h "spare\|check_floorplan:" $(REPORTS_DIR)/check_spares_kept.rpt
-	python3 scripts/spare_places.py $(PREVIOUS_LAYOUT) 1.3 $(RESULTS_DIR)/spare_places.tcl
-	cmp $(RESULTS_DIR)/spare_places.tcl $(SPARE_PLACES)
-	python3 scripts/pin_places.py $(PREVIOUS_LAYOUT) 1.3 $(RESULTS_DIR)/pin_places.tcl
-	cmp $(RESULTS_DIR)/pin_places.tcl $(PIN_PLACES)
+	python3 scripts/spare_places.py $(PREVIOUS_LAYOUT) $(PREVIOUS_NAME) $(RESULTS_DIR)/spare_places.tcl
+	sed 1d $(RESULTS_DIR)/spare_places.tcl > $(RESULTS_DIR)/spare_places.body && sed 1d $(SPARE_PLACES) | cmp - $(RESULTS_DIR)/spare_places.body
+	python3 scripts/pin_places.py $(PREVIOUS_LAYOUT) $(PREVIOUS_NAME) $(RESULTS_DIR)/pin_places.tcl
+	sed 1d $(RESULTS_DIR)/pin_places.tcl > $(RESULTS_DIR)/pin_places.body && sed 1d $(PIN_PLACES) | cmp - $(RESULTS_DIR)/pin_places.body
 	mkdir -p $(RESULTS_DIR)/cases/final
 	python3 tests/cases/bad_floorplan.py $(RESULTS_DIR)/$(LAYOUT).def $(RESULTS_DIR)/cases/final
 	@if CHECK_EARLIER_RELEASE=1 CHECK_PLACED_DEF=$(PREVIOUS_LAYOUT) $(call check_cmd,$(RESULTS_DIR)/cases/final/spare_shifted.def) > $(REPORTS_DIR)/check_spare_shifted_kept.rpt 2>&1; then \
@@ -271,7 +272,7 @@ check-spares-kept: $(RESULTS_DIR)/$(LAYOUT).def $(PREVIOUS_LAYOUT)
 	fi
 	@grep -h "FAIL\|check_floorplan:" $(REPORTS_DIR)/check_spare_shifted_kept.rpt | sed "s/^/spare_shifted: /"
 
-# the registers and outputs whose logic differs from release 1.3's, on the two synthesized netlists
+# the registers and outputs whose logic differs from the previous release's, on the two synthesized netlists
 .PHONY: change-count
 change-count: $(RESULTS_DIR)/1_synth.v $(PREVIOUS_LAYOUT)
 	$(call change_cmd,$(PREVIOUS_DIR)/$(DESIGN)/1_synth.v,$(RESULTS_DIR)/1_synth.v,$(RESULTS_DIR)/change) > $(REPORTS_DIR)/change_count.rpt || \
@@ -282,10 +283,10 @@ change-count: $(RESULTS_DIR)/1_synth.v $(PREVIOUS_LAYOUT)
 	fi
 	@echo "missing: failed without the newer netlist, as it must"
 
-# the block settings of kept spare and pin places, generated from release 1.3's layout
+# the block settings of kept spare and pin places, generated from the previous release's layout
 kept-places: $(PREVIOUS_LAYOUT)
-	python3 scripts/spare_places.py $(PREVIOUS_LAYOUT) 1.3 $(SPARE_PLACES)
-	python3 scripts/pin_places.py $(PREVIOUS_LAYOUT) 1.3 $(PIN_PLACES)
+	python3 scripts/spare_places.py $(PREVIOUS_LAYOUT) $(PREVIOUS_NAME) $(SPARE_PLACES)
+	python3 scripts/pin_places.py $(PREVIOUS_LAYOUT) $(PREVIOUS_NAME) $(PIN_PLACES)
 
 early: $(RESULTS_DIR)/3_place.def
 	signoff run signoff/$(DESIGN).toml --early $(RESULTS_DIR)/3_place.def --out $(abspath $(BUILD_DIR))/signoff_early
@@ -572,10 +573,11 @@ port-terms:
 # SIGNOFF_FLAGS takes the sign-off command's --release and --record
 SIGNOFF_FLAGS ?=
 
-# release 1.3's layout, rebuilt from its own commit beside this one, is the start of the frozen check of pins,
+# release 1.4's layout, rebuilt from its own commit beside this one, is the start of the frozen check of pins,
 # pin order and outline; its tree keeps build/ as a link to the folder that holds its results
-PREVIOUS_RELEASE := 47bd106
-PREVIOUS_DIR := $(abspath $(BUILD_DIR))/release_1_3
+PREVIOUS_RELEASE := 2732b43
+PREVIOUS_NAME := 1.4
+PREVIOUS_DIR := $(abspath $(BUILD_DIR))/release_1_4
 PREVIOUS_LAYOUT := $(PREVIOUS_DIR)/$(DESIGN)/7_eco.def
 
 .PHONY: previous-release
@@ -589,7 +591,7 @@ $(PREVIOUS_LAYOUT):
 	  { tail -20 $(PREVIOUS_DIR)/make.log; exit 1; }
 	test -s $@
 
-# the views follow the sign-off run, so that their parasitics are the run's own; release 1.3's layout is
+# the views follow the sign-off run, so that their parasitics are the run's own; release 1.4's layout is
 # built at the same time as this one's
 signoff:
 	$(MAKE) --no-print-directory previous-release & previous=$$!; \
@@ -664,7 +666,7 @@ handoff: final
 	cd $(HANDOFF_DIR) && sha256sum $$(ls | grep -v SHA256SUMS) > SHA256SUMS
 	ls -l $(HANDOFF_DIR)
 
-# this layout's abstract against release 1.3's, which its own tree writes: outline and every pin's shapes; a copy
+# this layout's abstract against release 1.4's, which its own tree writes: outline and every pin's shapes; a copy
 # with one pin moved must fail
 PREVIOUS_LEF := $(PREVIOUS_DIR)/$(DESIGN)/views/$(DESIGN).lef
 

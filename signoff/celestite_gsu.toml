@@ -12,10 +12,10 @@ synth = "build/celestite_gsu/1_synth.v"
 def = "build/celestite_gsu/$layout.def"
 gds = "build/celestite_gsu/$layout.gds"
 
-# release 1.4 is a new layout of release 1.3's logic on its floorplan, so the start is release 1.3's final layout,
-# rebuilt from its commit, and only the block's outside is kept
+# release 1.5 keeps release 1.4's logic and layout flow, so the start is release 1.4's final layout, rebuilt from
+# its commit, and the block's outside is kept
 [frozen]
-start = "build/release_1_3/celestite_gsu/7_eco.def"
+start = "build/release_1_4/celestite_gsu/7_eco.def"
 keep = ["pins", "pin_order", "outline"]
 
 [[mode]]
