@@ -7,12 +7,17 @@ const
   LINE_COUNT: 2;
   REPLAY_DEPTH: 1;
   OP_COUNT: 2;
+  SKID_DEPTH: 1;
 
   -- switches for the counterexample runs, all false for the checked protocol
   WITHDRAW_STORE: false;     -- drop a valid store offer at a fault, as Faults and restart words it
   EARLY_REPORT: false;       -- report before dropped answers have arrived
   REPORT_BEFORE_SQUASH: false;
   NO_FILL_HISTORY: false;    -- a fill before the miss answer is forgotten
+  WITHDRAW_ANY_CONTEXT: false;   -- the withdrawal compare takes any context's fault
+  LOWER_FAULT_IGNORED: false;    -- a later, lower fault keeps the first fault element
+  WITHDRAWN_NOT_REISSUED: false; -- the restart leaves out the withdrawn loads
+  WITHDRAW_KEEPS_COUNT: false;   -- a withdrawal keeps its count of requests in flight
 
 type
   ctx_t: 0 .. CTX_COUNT - 1;
@@ -22,6 +27,9 @@ type
   value_t: 0 .. CTX_COUNT;
   count_t: 0 .. ELEM_COUNT;
   ops_t: 0 .. OP_COUNT;
+  skid_t: 0 .. SKID_DEPTH - 1;
+  skid_count_t: 0 .. SKID_DEPTH;
+  copies_t: 0 .. SKID_DEPTH + 3;
 
   place_t: enum { INACTIVE, WAITING, IN_FLIGHT, PARKED, DONE, SQUASHED };
   kind_t: enum { GATHER, SCATTER };
@@ -74,15 +82,32 @@ type
     elem: elem_t;
   end;
 
+  tag_t: record
+    ctx: ctx_t;
+    elem: elem_t;
+  end;
+
+  load_queue_t: record
+    head: offer_t;
+    count: skid_count_t;
+    skid: array [skid_t] of tag_t;
+  end;
+
 var
   contexts: array [ctx_t] of context_t;
   store_offer: offer_t;
+  load_queue: load_queue_t;
+  in_flight: array [ctx_t] of count_t;
   requests: array [ctx_t] of array [elem_t] of request_t;
   held: array [ctx_t] of store_buffer_t;
   owed: array [line_t] of boolean;
   memory: array [line_t] of value_t;
   expected: array [line_t] of value_t;
   finished: boolean;
+
+  -- checks only, no hardware behind them
+  lowest: array [ctx_t] of bound_t;
+  withdrawn: array [ctx_t] of array [elem_t] of boolean;
 
 function other(x: ctx_t): ctx_t;
 begin
@@ -127,6 +152,102 @@ begin
          exists e: elem_t do contexts[x].elements[e].place = WAITING endexists;
 end;
 
+-- pending exactly while one request is queued, at the load-store unit or on
+-- the store port, and never lost below the fault
+function ownership_kept(): boolean;
+var copies: array [ctx_t] of array [elem_t] of copies_t;
+begin
+  for x: ctx_t do
+    for e: elem_t do
+      if requests[x][e].held then copies[x][e] := 1; else copies[x][e] := 0; endif;
+    endfor;
+  endfor;
+  if load_queue.head.valid then
+    alias n: copies[load_queue.head.ctx][load_queue.head.elem] do n := n + 1; endalias;
+  endif;
+  for i: skid_t do
+    if i < load_queue.count then
+      alias n: copies[load_queue.skid[i].ctx][load_queue.skid[i].elem] do n := n + 1; endalias;
+    endif;
+  endfor;
+  if store_offer.valid then
+    alias n: copies[store_offer.ctx][store_offer.elem] do n := n + 1; endalias;
+  endif;
+
+  for x: ctx_t do
+    for e: elem_t do
+      alias el: contexts[x].elements[e]; n: copies[x][e] do
+        if n > 1 | (n = 1) != el.pending then return false; endif;
+        if contexts[x].active & el.place != INACTIVE then
+          if e < contexts[x].fault then
+            if el.place = SQUASHED | (el.place = IN_FLIGHT & !el.pending) then return false; endif;
+          endif;
+        endif;
+      endalias;
+    endfor;
+  endfor;
+  return true;
+end;
+
+function pending_count(x: ctx_t): count_t;
+var n: count_t;
+begin
+  n := 0;
+  for e: elem_t do
+    if contexts[x].elements[e].pending then n := n + 1; endif;
+  endfor;
+  return n;
+end;
+
+-- compared against the fault register of the load's own context
+function at_fault(x: ctx_t; e: elem_t): boolean;
+begin
+  if WITHDRAW_ANY_CONTEXT then
+    return exists y: ctx_t do contexts[y].active & e >= contexts[y].fault endexists;
+  endif;
+  return e >= contexts[x].fault;
+end;
+
+procedure withdraw(x: ctx_t; e: elem_t);
+begin
+  contexts[x].elements[e].pending := false;
+  if !WITHDRAW_KEEPS_COUNT then
+    in_flight[x] := in_flight[x] - 1;
+  endif;
+  withdrawn[x][e] := true;
+end;
+
+procedure clear_head();
+begin
+  load_queue.head.valid := false;
+  undefine load_queue.head.ctx;
+  undefine load_queue.head.elem;
+end;
+
+-- the oldest skid entry moves into the empty request register, or is
+-- withdrawn there without being presented
+procedure skid_move();
+var t: tag_t;
+begin
+  if load_queue.count > 0 then
+    t := load_queue.skid[0];
+    for i: skid_t do
+      if i + 1 < load_queue.count then
+        load_queue.skid[i] := load_queue.skid[i + 1];
+      endif;
+    endfor;
+    load_queue.count := load_queue.count - 1;
+    undefine load_queue.skid[load_queue.count];
+    if at_fault(t.ctx, t.elem) then
+      withdraw(t.ctx, t.elem);
+    else
+      load_queue.head.valid := true;
+      load_queue.head.ctx := t.ctx;
+      load_queue.head.elem := t.elem;
+    endif;
+  endif;
+end;
+
 procedure clear_element(var el: element_t);
 begin
   el.place := INACTIVE;
@@ -151,9 +272,10 @@ begin
     c.fault := ELEM_COUNT;
     c.squash_due := false;
     c.younger := kind = SCATTER & contexts[other(x)].active & contexts[other(x)].kind = SCATTER;
+    lowest[x] := ELEM_COUNT;
     for e: elem_t do
       alias el: c.elements[e] do
-        if e >= start then
+        if e >= start & !(WITHDRAWN_NOT_REISSUED & withdrawn[x][e]) then
           el.place := WAITING;
           el.ready := false;
           el.line := lines[e];
@@ -169,7 +291,7 @@ end;
 procedure take_fault(x: ctx_t; e: elem_t);
 begin
   alias c: contexts[x] do
-    if e < c.fault then
+    if e < c.fault & !(LOWER_FAULT_IGNORED & c.fault < ELEM_COUNT) then
       c.fault := e;
       for f: elem_t do
         alias el: c.elements[f] do
@@ -213,7 +335,13 @@ begin
     held[x].count := 0;
     undefine held[x].stores;
     held[x].squashed_from := ELEM_COUNT;
+    in_flight[x] := 0;
+    undefine lowest[x];
+    for e: elem_t do withdrawn[x][e] := false; endfor;
   endfor;
+  clear_head();
+  load_queue.count := 0;
+  undefine load_queue.skid;
   store_offer.valid := false;
   undefine store_offer.ctx;
   undefine store_offer.elem;
@@ -248,22 +376,47 @@ ruleset x: ctx_t do
   endrule;
 endruleset;
 
--- load pipe: request taken, the load-store unit decides its answer at once
+-- load pipe: a selected load enters the empty request register, else waits
+-- in a skid register, and the load-store unit decides its answer on taking it
 
-ruleset x: ctx_t; e: elem_t; answer: answer_t; l: line_t do
-  rule "load request"
+ruleset x: ctx_t; e: elem_t do
+  rule "load select"
     contexts[x].active & contexts[x].kind = GATHER &
     (contexts[x].elements[e].place = WAITING |
      (contexts[x].elements[e].place = PARKED & contexts[x].elements[e].ready)) &
-    (answer = MISS | l = 0)
+    load_queue.count < SKID_DEPTH
   ==>
   begin
-    alias el: contexts[x].elements[e]; r: requests[x][e] do
-      if r.held then error "second request for a tag in flight"; endif;
+    alias el: contexts[x].elements[e] do
       el.place := IN_FLIGHT;
       el.ready := false;
       undefine el.wait_line;
       el.pending := true;
+    endalias;
+    in_flight[x] := in_flight[x] + 1;
+    withdrawn[x][e] := false;
+    if !load_queue.head.valid & load_queue.count = 0 then
+      load_queue.head.valid := true;
+      load_queue.head.ctx := x;
+      load_queue.head.elem := e;
+    else
+      load_queue.skid[load_queue.count].ctx := x;
+      load_queue.skid[load_queue.count].elem := e;
+      load_queue.count := load_queue.count + 1;
+    endif;
+  endrule;
+endruleset;
+
+ruleset answer: answer_t; l: line_t do
+  rule "load taken"
+    load_queue.head.valid & (answer = MISS | l = 0)
+  ==>
+  var x: ctx_t; e: elem_t;
+  begin
+    x := load_queue.head.ctx;
+    e := load_queue.head.elem;
+    alias el: contexts[x].elements[e]; r: requests[x][e] do
+      if r.held then error "second request for a tag in flight"; endif;
       undefine el.heard;
       r.held := true;
       r.store := false;
@@ -271,13 +424,35 @@ ruleset x: ctx_t; e: elem_t; answer: answer_t; l: line_t do
       if answer = MISS then
         r.line := l;
         owed[l] := true;
-        el.heard := false;
+        if el.place = IN_FLIGHT then el.heard := false; endif;
       else
         undefine r.line;
       endif;
     endalias;
+    clear_head();
+    skid_move();
   endrule;
 endruleset;
+
+-- a load at or above its fault leaves the request register unless taken
+-- first. The step may come any time after the fault, which covers the
+-- design's single edge.
+
+rule "load withdrawn"
+  load_queue.head.valid & at_fault(load_queue.head.ctx, load_queue.head.elem)
+==>
+begin
+  withdraw(load_queue.head.ctx, load_queue.head.elem);
+  clear_head();
+  skid_move();
+endrule;
+
+rule "skid move"
+  !load_queue.head.valid & load_queue.count > 0
+==>
+begin
+  skid_move();
+endrule;
 
 ruleset x: ctx_t; e: elem_t do
   rule "load answer"
@@ -288,8 +463,12 @@ ruleset x: ctx_t; e: elem_t do
       if !el.pending then error "load answer for no request"; endif;
       r.held := false;
       el.pending := false;
+      in_flight[x] := in_flight[x] - 1;
+      if r.answer = FAULT & e < lowest[x] then lowest[x] := e; endif;
       if el.place = SQUASHED then
         undefine el.heard;
+      elsif el.place = DONE then
+        error "element completes twice";
       elsif el.place != IN_FLIGHT then
         error "load answer for an element not in flight";
       else
@@ -331,7 +510,7 @@ ruleset l: line_t do
       for e: elem_t do
         alias el: contexts[x].elements[e] do
           if requests[x][e].held then
-            if !requests[x][e].store & el.pending then
+            if !requests[x][e].store & el.place = IN_FLIGHT then
               if requests[x][e].answer = MISS then
                 if requests[x][e].line = l then el.heard := true; endif;
               endif;
@@ -359,6 +538,7 @@ ruleset x: ctx_t; e: elem_t do
   begin
     contexts[x].elements[e].place := IN_FLIGHT;
     contexts[x].elements[e].pending := true;
+    in_flight[x] := in_flight[x] + 1;
     store_offer.valid := true;
     store_offer.ctx := x;
     store_offer.elem := e;
@@ -402,12 +582,16 @@ ruleset x: ctx_t; e: elem_t do
     alias el: contexts[x].elements[e]; r: requests[x][e] do
       r.held := false;
       el.pending := false;
+      in_flight[x] := in_flight[x] - 1;
+      if r.answer = FAULT & e < lowest[x] then lowest[x] := e; endif;
       if el.place = IN_FLIGHT then
         if r.answer = HIT then
           el.place := DONE;
         else
           take_fault(x, e);
         endif;
+      elsif el.place = DONE then
+        error "element completes twice";
       elsif el.place != SQUASHED then
         error "store answer for an element not in flight";
       endif;
@@ -455,12 +639,14 @@ ruleset x: ctx_t do
        contexts[x].elements[e].place = INACTIVE |
        contexts[x].elements[e].place = DONE |
        contexts[x].elements[e].place = SQUASHED endforall) &
-    (EARLY_REPORT | forall e: elem_t do !contexts[x].elements[e].pending endforall) &
+    (EARLY_REPORT | in_flight[x] = 0) &
     (REPORT_BEFORE_SQUASH | !contexts[x].squash_due) &
     !(contexts[x].kind = SCATTER & contexts[x].younger)
   ==>
   begin
     alias c: contexts[x]; b: held[x] do
+      assert c.fault = lowest[x] "report names a fault other than the lowest";
+      assert forall e: elem_t do !c.elements[e].pending endforall "report with a request in flight";
 
       -- done set
       for e: elem_t do
@@ -517,6 +703,7 @@ ruleset x: ctx_t do
         undefine c.kind;
       endif;
       undefine c.fault;
+      undefine lowest[x];
       c.younger := false;
       for e: elem_t do
         if c.restart then
@@ -536,13 +723,29 @@ ruleset x: ctx_t do
   endrule;
 endruleset;
 
--- ownership
+-- faults and withdrawal
 
-invariant "element in flight has exactly one request"
+invariant "fault element is the lowest faulting element"
+  forall x: ctx_t do
+    contexts[x].active -> contexts[x].fault = lowest[x]
+  endforall;
+
+invariant "element never lost or requested twice"
+  ownership_kept();
+
+invariant "withdrawn load squashed until issued again"
   forall x: ctx_t do forall e: elem_t do
-    contexts[x].elements[e].pending =
-      (requests[x][e].held | (store_offer.valid & store_offer.ctx = x & store_offer.elem = e))
+    withdrawn[x][e] ->
+      (contexts[x].active &
+       ((contexts[x].elements[e].place = SQUASHED & e >= contexts[x].fault) |
+        contexts[x].elements[e].place = WAITING)) |
+      (!contexts[x].active & contexts[x].restart & e >= contexts[x].start)
   endforall endforall;
+
+invariant "count of requests in flight matches the requests"
+  forall x: ctx_t do in_flight[x] = pending_count(x) endforall;
+
+-- ownership
 
 invariant "element in flight is pending"
   forall x: ctx_t do forall e: elem_t do
@@ -570,6 +773,21 @@ invariant "held store belongs to a live scatter"
   forall x: ctx_t do
     held[x].count > 0 -> contexts[x].active & contexts[x].kind = SCATTER
   endforall;
+
+-- cases the run must reach
+
+cover "load at or above the fault held behind another context's load"
+  load_queue.head.valid & load_queue.count > 0 &
+  load_queue.skid[0].ctx != load_queue.head.ctx &
+  at_fault(load_queue.skid[0].ctx, load_queue.skid[0].elem);
+
+cover "load presented at or above a new fault"
+  load_queue.head.valid & at_fault(load_queue.head.ctx, load_queue.head.elem);
+
+cover "withdrawn load restarted"
+  exists x: ctx_t do exists e: elem_t do
+    withdrawn[x][e] & contexts[x].active & contexts[x].elements[e].place = WAITING
+  endexists endexists;
 
 -- every context runs its ops to the end; a state that can only repeat
 -- itself is a deadlock, so the end state toggles a bit

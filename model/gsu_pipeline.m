@@ -10,6 +10,7 @@ const
   LATENCY: 2;
   HISTORY: 2;
   OP_COUNT: 2;
+  SKID_DEPTH: 2;
 
   -- switches for the counterexample runs, all false for the checked pipeline
   SHORT_HISTORY: false;       -- one history entry fewer than LATENCY
@@ -17,6 +18,8 @@ const
   NO_ISSUED_BYPASS: false;    -- select ignores the element it took last cycle
   LATE_ENTRY_FREE: false;     -- a reissued entry is freed one edge late
   EARLY_REPORT: false;        -- report before dropped answers have arrived
+  SKID_NOT_COMPARED: false;   -- a skid entry enters the request register without the compare
+  KILL_COUNTED_ONCE: false;   -- two withdrawals at one edge release one count
 
 type
   elem_t: 0 .. ELEM_COUNT - 1;
@@ -27,6 +30,9 @@ type
   age_t: 0 .. LATENCY - 1;
   hist_t: 0 .. HISTORY - 1;
   ops_t: 0 .. OP_COUNT;
+  skid_t: 0 .. SKID_DEPTH - 1;
+  skid_count_t: 0 .. SKID_DEPTH;
+  flight_t: 0 .. 2 * ELEM_COUNT;   -- wide enough for a faulty variant to reach its check
   answer_t: enum { HIT, MISS, RETRY, FAULT };
   fill_t: 0 .. LINE_COUNT;          -- LINE_COUNT: no fill
   pick_t: 0 .. ELEM_COUNT;          -- ELEM_COUNT: no answer
@@ -81,6 +87,9 @@ var
 
   select_reg: stage_t;
   request_reg: stage_t;
+  skid_count: skid_count_t;
+  skid: array [skid_t] of stage_t;
+  in_flight: flight_t;
   response_reg: response_t;
   entries: entries_t;
   fill_reg: line_reg_t;
@@ -89,6 +98,10 @@ var
   requests: array [elem_t] of request_t;
   owed: array [line_t] of boolean;
   finished: boolean;
+
+  -- checks only, no hardware behind them
+  lowest: bound_t;
+  withdrawn: array [elem_t] of boolean;
 
 function history_hit(l: line_t): boolean;
 begin
@@ -102,11 +115,12 @@ begin
   return false;
 end;
 
+-- an entry at or above the fault is still the oldest ready candidate, and
+-- leaves without a request when chosen
 function entry_ready_for_select(i: entry_t): boolean;
 begin
   if !entries[i].valid | !entries[i].ready then return false; endif;
-  if entries[i].leaving & !LATE_ENTRY_FREE then return false; endif;
-  return entries[i].elem < fault;
+  return !entries[i].leaving | LATE_ENTRY_FREE;
 end;
 
 function oldest_ready(): slot_t;
@@ -130,12 +144,15 @@ begin
   return true;
 end;
 
-function in_pipe(e: elem_t): 0 .. 5;
-var n: 0 .. 5;
+function in_pipe(e: elem_t): 0 .. 5 + SKID_DEPTH;
+var n: 0 .. 5 + SKID_DEPTH;
 begin
   n := 0;
   if select_reg.valid then if select_reg.elem = e then n := n + 1; endif; endif;
   if request_reg.valid then if request_reg.elem = e then n := n + 1; endif; endif;
+  for i: skid_t do
+    if i < skid_count then if skid[i].elem = e then n := n + 1; endif; endif;
+  endfor;
   if requests[e].held then n := n + 1; endif;
   if response_reg.valid then if response_reg.elem = e then n := n + 1; endif; endif;
   for i: entry_t do
@@ -149,6 +166,30 @@ end;
 function outstanding(): boolean;
 begin
   return exists e: elem_t do in_pipe(e) > 0 endexists;
+end;
+
+-- requests between select and answer decode, which the count must follow
+function requests_in_flight(): 0 .. 4 + SKID_DEPTH + ELEM_COUNT;
+var n: 0 .. 4 + SKID_DEPTH + ELEM_COUNT;
+begin
+  n := skid_count;
+  if select_reg.valid then n := n + 1; endif;
+  if request_reg.valid then n := n + 1; endif;
+  if response_reg.valid then n := n + 1; endif;
+  for e: elem_t do
+    if requests[e].held then n := n + 1; endif;
+  endfor;
+  return n;
+end;
+
+-- registered credit, one select stage ahead of the queue
+function queue_credit(): boolean;
+var n: 0 .. 2 + SKID_DEPTH;
+begin
+  n := skid_count;
+  if select_reg.valid then n := n + 1; endif;
+  if request_reg.valid then n := n + 1; endif;
+  return n < 1 + SKID_DEPTH;
 end;
 
 procedure clear_stage(var s: stage_t);
@@ -218,6 +259,11 @@ begin
   endfor;
   clear_stage(select_reg);
   clear_stage(request_reg);
+  skid_count := 0;
+  undefine skid;
+  in_flight := 0;
+  undefine lowest;
+  for e: elem_t do withdrawn[e] := false; endfor;
   response_reg.valid := false;
   undefine response_reg.elem;
   undefine response_reg.answer;
@@ -244,6 +290,7 @@ begin
   if !restart then start := 0; endif;
   restart := false;
   fault := ELEM_COUNT;
+  lowest := ELEM_COUNT;
   for e: elem_t do
     issued[e] := false;
     issued_seen[e] := false;
@@ -251,13 +298,15 @@ begin
   endfor;
 endrule;
 
--- one edge: fill input, answer taken into the response register, and the
--- outcome the load-store unit gives the request taken at this edge
+-- one edge: fill input, ldN_req_ready, answer taken into the response
+-- register, and the outcome the load-store unit gives the request taken at
+-- this edge
 
-ruleset fill: fill_t; pick: pick_t; outcome: outcome_t do
+ruleset fill: fill_t; pick: pick_t; outcome: outcome_t; ready: boolean do
   rule "edge"
     fill_allowed(fill) & answers_allowed(pick) &
-    (request_reg.valid | outcome = 0)
+    (request_reg.valid | ready) &
+    ((request_reg.valid & ready) | outcome = 0)
   ==>
   var
     next_entries: entries_t;
@@ -267,6 +316,13 @@ ruleset fill: fill_t; pick: pick_t; outcome: outcome_t do
     next_fault: bound_t;
     next_select: stage_t;
     next_request: stage_t;
+    next_skid: array [skid_t] of stage_t;
+    next_skid_count: skid_count_t;
+    moving: stage_t;
+    from_skid: boolean;
+    kills: 0 .. 2;
+    credit: boolean;
+    taken: boolean;
     chosen: slot_t;
     free: slot_t;
     e: elem_t;
@@ -277,13 +333,16 @@ ruleset fill: fill_t; pick: pick_t; outcome: outcome_t do
     next_issued := issued;
     next_done := done;
     next_fault := fault;
+    kills := 0;
+    credit := queue_credit();
 
     -- entries freed one edge late in the faulty variant
     for i: entry_t do
       if next_entries[i].leaving then free_entry(next_entries, i); endif;
     endfor;
 
-    -- select: oldest ready entry ahead of the lowest eligible element
+    -- select: the oldest ready entry leaves, with a request only below the
+    -- fault, else the lowest eligible element is taken
     clear_stage(next_select);
     chosen := oldest_ready();
     if chosen < DEPTH then
@@ -292,32 +351,80 @@ ruleset fill: fill_t; pick: pick_t; outcome: outcome_t do
           assert entries[chosen].rank <= entries[i].rank "older ready entry passed over";
         endif;
       endfor;
-      next_select.valid := true;
-      next_select.elem := entries[chosen].elem;
-      next_select.replay := true;
+    endif;
+    if chosen < DEPTH & (entries[chosen].elem >= fault | credit) then
+      if entries[chosen].elem < fault then
+        next_select.valid := true;
+        next_select.elem := entries[chosen].elem;
+        next_select.replay := true;
+      endif;
       if LATE_ENTRY_FREE then
         next_entries[chosen].leaving := true;
       else
         free_entry(next_entries, chosen);
       endif;
-    elsif active then
+    endif;
+    if !next_select.valid & active & credit & (chosen = DEPTH | entries[chosen].elem >= fault) then
       for k: elem_t do
         if !next_select.valid & eligible(k) then
           next_select.valid := true;
           next_select.elem := k;
           next_select.replay := false;
           next_issued[k] := true;
+          withdrawn[k] := false;
         endif;
       endfor;
     endif;
+    if next_select.valid then in_flight := in_flight + 1; endif;
 
-    -- bank read: elements at or above the fault are killed here
-    clear_stage(next_request);
-    if select_reg.valid then
-      if select_reg.elem < fault then
-        next_request := select_reg;
+    -- request register: taken, withdrawn at or above the fault, or held
+    taken := request_reg.valid & ready;
+    next_request := request_reg;
+    next_skid := skid;
+    next_skid_count := skid_count;
+    if request_reg.valid & !taken & request_reg.elem >= fault then
+      withdrawn[request_reg.elem] := true;
+      kills := kills + 1;
+      clear_stage(next_request);
+    elsif taken then
+      clear_stage(next_request);
+    endif;
+
+    -- the oldest skid entry, else the request formed at this edge, enters
+    -- the free request register through the fault compare
+    clear_stage(moving);
+    from_skid := false;
+    if !next_request.valid then
+      if skid_count > 0 then
+        moving := skid[0];
+        from_skid := true;
+        for i: skid_t do
+          if i + 1 < skid_count then next_skid[i] := skid[i + 1]; endif;
+        endfor;
+        next_skid_count := skid_count - 1;
+        undefine next_skid[next_skid_count];
+      elsif select_reg.valid then
+        moving := select_reg;
       endif;
     endif;
+    if moving.valid then
+      if moving.elem >= fault & !(SKID_NOT_COMPARED & from_skid) then
+        withdrawn[moving.elem] := true;
+        kills := kills + 1;
+      else
+        next_request := moving;
+      endif;
+    endif;
+
+    -- a request formed behind a held or waiting request is written into the
+    -- skid without the compare
+    if select_reg.valid & (from_skid | (next_request.valid & !moving.valid)) then
+      next_skid[next_skid_count] := select_reg;
+      next_skid_count := next_skid_count + 1;
+    endif;
+
+    if KILL_COUNTED_ONCE & kills = 2 then kills := 1; endif;
+    in_flight := in_flight - kills;
 
     -- fill compare against entries already allocated
     if fill_reg.valid then
@@ -330,15 +437,18 @@ ruleset fill: fill_t; pick: pick_t; outcome: outcome_t do
       endfor;
     endif;
 
-    -- answer handling
+    -- answer handling, every answer of the active op releases its count
     if response_reg.valid then
       e := response_reg.elem;
       if !active | e < start then
         error "answer for no element in flight";
       endif;
+      in_flight := in_flight - 1;
+      if response_reg.answer = FAULT & e < lowest then lowest := e; endif;
       if e < fault then
         switch response_reg.answer
         case HIT:
+          if done[e] then error "element completes twice"; endif;
           next_done[e] := true;
         case RETRY:
           next_issued[e] := false;
@@ -375,15 +485,6 @@ ruleset fill: fill_t; pick: pick_t; outcome: outcome_t do
       endif;
     endif;
 
-    -- a new fault drops its entries
-    for i: entry_t do
-      if next_entries[i].valid then
-        if next_entries[i].elem >= next_fault then
-          free_entry(next_entries, i);
-        endif;
-      endif;
-    endfor;
-
     -- history shift
     for i: hist_t do
       if i < HISTORY - 1 then
@@ -416,8 +517,8 @@ ruleset fill: fill_t; pick: pick_t; outcome: outcome_t do
       if requests[k].held then requests[k].age := requests[k].age + 1; endif;
     endfor;
 
-    -- request taken at this edge, ready held high
-    if request_reg.valid then
+    -- request taken at this edge
+    if taken then
       e := request_reg.elem;
       if requests[e].held then error "second request for a tag in flight"; endif;
       requests[e].held := true;
@@ -445,6 +546,11 @@ ruleset fill: fill_t; pick: pick_t; outcome: outcome_t do
       undefine fill_reg.line;
     endif;
 
+    -- the fault compare used the register as it stood before this edge
+    if next_request.valid then
+      assert next_request.elem < fault "load presented at or above a fault of an earlier edge";
+    endif;
+
     issued_seen := issued;
     issued := next_issued;
     done := next_done;
@@ -452,14 +558,19 @@ ruleset fill: fill_t; pick: pick_t; outcome: outcome_t do
     entries := next_entries;
     select_reg := next_select;
     request_reg := next_request;
+    skid := next_skid;
+    skid_count := next_skid_count;
 
     -- completion report
-    if active & (EARLY_REPORT | !outstanding()) &
+    if active & (EARLY_REPORT | (in_flight = 0 & forall i: entry_t do !entries[i].valid endforall)) &
        forall k: elem_t do k < start | k >= fault | done[k] endforall then
+      assert fault = lowest "report names a fault other than the lowest";
+      assert requests_in_flight() = 0 "report with a request in flight";
       active := false;
       restart := fault < ELEM_COUNT;
       if restart then start := fault; else undefine start; endif;
       fault := 0;
+      undefine lowest;
       for k: elem_t do
         issued[k] := false;
         issued_seen[k] := false;
@@ -479,6 +590,21 @@ rule "all ops complete"
 begin
   finished := !finished;
 endrule;
+
+-- faults and withdrawal
+
+invariant "fault element is the lowest faulting element"
+  active -> fault = lowest;
+
+invariant "withdrawn load squashed until issued again"
+  forall e: elem_t do
+    withdrawn[e] ->
+      (active & (e >= fault | (e >= start & !issued[e] & !done[e]))) |
+      (!active & restart & e >= start)
+  endforall;
+
+invariant "count of requests in flight matches the requests"
+  in_flight = requests_in_flight();
 
 -- ownership and reissue
 
@@ -502,6 +628,21 @@ invariant "parked entry has a fill coming"
     entries[i].valid & !entries[i].ready ->
       owed[entries[i].line] | (fill_reg.valid & fill_reg.line = entries[i].line)
   endforall;
+
+-- cases the run must reach
+
+cover "load at or above the fault held behind a request below it"
+  active & request_reg.valid & request_reg.elem < fault &
+  skid_count > 0 & skid[0].elem >= fault;
+
+cover "load presented at or above a new fault"
+  active & request_reg.valid & request_reg.elem >= fault;
+
+cover "withdrawn load restarted"
+  exists e: elem_t do withdrawn[e] & active & !issued[e] endexists;
+
+cover "replay entry at the fault waits for its fill"
+  exists i: entry_t do entries[i].valid & !entries[i].ready & entries[i].elem >= fault endexists;
 
 -- age order
 
