@@ -284,7 +284,9 @@ and the Protocol models document gives the traces.
      - high
      - A store request at or above a new fault element is withdrawn, as a
        stated exception to the handshake rule, and the squash follows.
-     - faults (``store_offer_at_fault``), message model
+     - faults (``store_offer_at_fault``). The message model holds the other
+       order, a store kept valid until taken (Protocol models, Findings),
+       so it does not cover the withdrawal of stores.
    * - M2
      - A faulted scatter's squash slipped a cycle behind a lower context's
        squash, while its completion report was already due. The report
@@ -430,7 +432,8 @@ in the testbench before its fix (run record "Interface faults of release
        requests in flight. Selection stops from the cycle the fault element
        is set.
      - faults (every load offered after a fault, stalled load pipes,
-       ``fault_behind_stalled_load``)
+       ``fault_behind_stalled_load``); both protocol models (Protocol
+       models, Faults and withdrawal)
    * - F2
      - A gather on context 0 completes and ``wb_ready`` is held low for four
        or more cycles, while scatters on contexts 1 and 2 have all their
@@ -496,7 +499,9 @@ not fire.
        and the context's report waits for it.
      - No testbench run holds another context's load ahead of the
        withdrawn ones. faults (``fault_behind_stalled_load``) covers a
-       request register at or above the fault.
+       request register at or above the fault. The message model reaches
+       the case as a cover property (Protocol models, Faults and
+       withdrawal).
    * - R13b
      - The writeback assertion "writeback skid overrun" looks for a skid
        load into a full skid that does not empty at the same edge. A skid
@@ -521,3 +526,104 @@ not fire.
        or above a new fault element, the section Load pipes states it for
        loads, and the section Faults and restart gives it as built.
      - Documents only
+
+Release 1.4 read
+----------------
+
+A read of release 1.4's verification and flow found the points below. None
+of them changes the synthesized logic. R14c and R14d came from the core_reset
+run in the four-state simulator, which failed where the sign-off simulator
+passed, and R14e from the protocol models.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 29 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R14a
+     - The threshold recovery (``flow/recover.tcl``) keeps a swap of a
+       low-threshold cell for its regular-threshold twin on total and worst
+       negative setup slack alone. The twin drives more weakly, so its
+       output slew and load are judged only by later stages and by
+       sign-off, and a swap could leave a pin violated or close to its
+       limit.
+     - medium
+     - None in the flow. On the release 1.4 build the outputs of the
+       recovered cells were measured at each stage (run record "Release
+       1.5"). None is violated or within 10% of its slew or load limit. The
+       closest are port buffers, at 17.1% of the 320 ps slew limit after the
+       tree stage, and every load slack is at least 49% of its limit. The
+       recovery would have had to reject a swap in either case, and has no
+       such case to reject.
+     - ``make recovered-limits`` on a finished build (a build without its
+       stage databases fails)
+   * - R14b
+     - Three makes started at once in one build folder, for the
+       measurements of release 1.4, each rewrote the stage stamps. Two
+       stopped and one ran synthesis again. It gave the same netlist, but
+       a stage can be built from inputs that another make is rewriting.
+     - medium
+     - A make started by hand takes a lock in its build folder that names
+       its process, under ``flock`` so that two makes cannot both take it.
+       A second make in the same folder stops with a message that names
+       the first. The makes that the first one starts share the folder, a
+       make in another folder is unaffected, and a lock left by a make
+       that has ended is taken over.
+     - Shown once in run record "Release 1.5": a second make in the folder
+       stopped, and a make in another folder ran.
+   * - R14c
+     - The core_reset run releases the core reset with ``test_mode`` low
+       (``apb_cut_by_core_reset``), and the next scenario
+       (``test_mode_resets``) raises ``test_mode`` two edges later, while
+       the release is still in the synchronizer. The bypass ends the
+       domain reset at that edge, off the synchronized release, and the
+       readies rise 17 cycles after the pin, inside the window that the
+       testbench allows for a release with ``test_mode`` low. The four-state
+       simulator updated the domain reset before the flops took that edge
+       and failed. The sign-off simulator took the edge first, its readies
+       rose a cycle later, and it passed.
+     - medium
+     - None in the logic. The Interface specification (Resets) and the
+       integration notes allow ``test_mode`` to change only while both
+       reset pins are low, two edges of each clock after they fell and two
+       before either is released. Within that rule both inputs of every
+       bypass select, the pin and the last synchronizer flop, are low
+       across the change, so no domain reset moves. This holds for the
+       three synchronizers (core, APB, and the core reset in the APB
+       slave), which share one module. The testbench enters and leaves test
+       mode with both resets held, and raises an error on a change outside
+       the window.
+     - core_reset (``test_mode_resets``) in both simulators; faults
+       (``test_mode_outside_reset``, release 1.4's entry to test mode, fails
+       core_reset on the rule); ``make check-bench-runs``
+   * - R14d
+     - With the scenario of R14c fixed, the core reset pin falls three
+       edges after the release of ``apb_cut_by_core_reset``. The two plain
+       flops after the synchronizer have no asynchronous reset and carry
+       the release on, so the core domain leaves reset for one cycle and
+       enters it again two edges after the pin. The testbench's check that
+       every context is squashed from element 0 after a release then
+       failed, because the squash sequence had started and was cut.
+     - medium
+     - None in the logic, because the domain release is a clean
+       synchronous change and the block starts again from the second
+       reset. The Interface specification (Resets) describes the case. The
+       testbench cancels the squash check when a core reset begins.
+     - core_reset (``test_mode_resets``), in which the pulse occurs in both
+       simulators
+   * - R14e
+     - The Specification (Completion merge) had a context's count of
+       requests in flight go up at each request taken at a port. A load
+       withdrawn at a fault is never taken, so a count kept that way could
+       not be released at the withdrawal, as Faults and restart requires.
+       The logic counts at the select. The protocol models, brought to the
+       current load interface, showed the difference.
+     - medium
+     - The Specification now counts a request when it is selected for its
+       pipe, as built.
+     - Both protocol models (count of requests in flight); faults
+       (``load_kill_lost``)

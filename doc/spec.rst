@@ -250,12 +250,13 @@ what they leave out are described in the Protocol models document.
 Completion merge
 ----------------
 
-Responses are registered at the port and decoded in the next cycle. A
-response whose tag names no element in flight is dropped. This is the case
-for an element of an idle context, an element not issued, and an element at
-or above its context's fault element. Every response of an active context, dropped or not, counts
-down that context's requests in flight, which count up at each request taken
-at a port.
+Responses are registered at the port and decoded in the next cycle. A response
+whose tag names no element in flight is dropped. This is the case for an
+element of an idle context, an element not issued, and an element at or above
+its context's fault element. Every response of an active context, dropped or
+not, counts down that context's requests in flight. The count goes up when a
+load or store is selected for its pipe, before the request reaches the port,
+so that a request withdrawn before it is taken can be released from the count.
 
 ===========  ==================================================================
 Status       Action
