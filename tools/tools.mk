@@ -41,6 +41,11 @@ ir_cmd = IR_WORK=$(IR_DIR) IR_DEF=$(RESULTS_DIR)/$(LAYOUT).def IR_SUPPLY=0.7 IR_
 slacks_cmd = SLACK_STAGE=$(1) SLACK_DIR=$(2) SLACK_PARASITICS=$(ROUTED_SIGNOFF_DIR)/parasitics \
   $(PNR_TOOL) -no_init -no_splash -threads 2 -exit -log $(LOGS_DIR)/slacks_$(1).log scripts/stage_slacks.tcl
 
+# slew and load limits at the outputs of the cells that the threshold recovery moved: stage $(1) (cts or grt,
+# replayed from the database ahead of it, then final or eco on the cells of both), lists and reports in $(2)
+limits_cmd = LIMITS_STAGE=$(1) LIMITS_DIR=$(2) LIMITS_PARASITICS=$(SIGNOFF_DIR)/parasitics \
+  $(PNR_TOOL) -no_init -no_splash -threads 4 -exit -log $(2)/limits_$(1).log scripts/recovered_limits.tcl
+
 # hold terms of input ports: database $(1), corner $(2), ports $(3), placement or global_routing parasitics $(4),
 # func or flow mode $(5), reference picked with the wires or before them $(6)
 terms_cmd = TERMS_DB=$(1) TERMS_CORNER=$(2) TERMS_PORTS='$(3)' TERMS_PARASITICS=$(4) TERMS_MODE=$(5) TERMS_REFERENCE=$(6) \
