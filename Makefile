@@ -550,6 +550,25 @@ vt-origin:
 	fi
 	@grep -h "FAIL$$" $(ORIGIN_DIR)/missing.log | sed "s/^/missing: /"
 
+# slew and load slack at the outputs of the cells that the threshold recovery moved, on an existing build: the tree
+# and global-route stages are replayed in a scratch folder to name those cells (about 12 minutes), then the routed
+# layout is read on its own extraction and on sign-off's; nothing is rebuilt, and a build without its stage
+# databases must fail
+LIMITS_DIR ?= $(RESULTS_DIR)/recovered_limits
+
+.PHONY: recovered-limits
+recovered-limits:
+	rm -rf $(LIMITS_DIR) && mkdir -p $(LIMITS_DIR)/missing
+	for stage in cts grt final eco; do \
+	  $(call limits_cmd,$$stage,$(LIMITS_DIR)) > $(LIMITS_DIR)/$$stage.out 2>&1 || { tail -20 $(LIMITS_DIR)/$$stage.out; exit 1; }; \
+	  grep -h "^recovered_limits:" $(LIMITS_DIR)/$$stage.out; \
+	done > $(REPORTS_DIR)/recovered_limits.rpt
+	cat $(REPORTS_DIR)/recovered_limits.rpt
+	@if RESULTS_DIR=$(LIMITS_DIR)/missing $(call limits_cmd,grt,$(LIMITS_DIR)/missing) > $(LIMITS_DIR)/missing.out 2>&1; then \
+	  echo "missing: passed without the stage databases, but must fail"; exit 1; \
+	fi
+	@grep -h "FAIL$$" $(LIMITS_DIR)/missing.out | sed "s/^/missing: /"
+
 # hold terms of input ports against the reference register, one line per port, and the hold cells below the
 # ports by interface; any layout database of a build, read as it is, on the placement or global-route estimate,
 # in the functional mode or with the test inputs free as the layout stages time them
