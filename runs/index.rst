@@ -301,3 +301,13 @@ figure.
      - 0
      - 48,606
      - 9,137
+   * - 026
+     - f428516
+     - release 1.5 (test_mode rule, failing runs exit 1, four-state bench runs, protocol models at the current load interface): the release 1.4 build, whole sign-off with --record (29 passed, frozen refused its start, record written unchanged), frozen alone on the new start (pass), CI 7 of 7
+     - 0 (+51.2)
+     - 0
+     - +7.0
+     - --
+     - 0
+     - 48,606
+     - 9,137

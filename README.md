@@ -11,11 +11,11 @@ block is flat, in ASAP7, clocked at 800 MHz, with about 48,600 standard cells
 and eight SRAM macros (four 128x64 address banks and four 64x64 data banks).
 APB on its own clock gives the enables, fault status, event counters and the
 block's revision, which identifies the logic (releases 1.1 and 1.2 read 1.1,
-releases 1.3 and 1.4 read 1.2).
+releases 1.3 to 1.5 read 1.2).
 
-![Routed layout of release 1.4: address banks in the west half and data banks in the east half of the macro band](runs/layout.png)
+![Routed layout of releases 1.4 and 1.5: address banks in the west half and data banks in the east half of the macro band](runs/layout.png)
 
-Release 1.4 (commit 2732b43) is signed off: a new layout of release 1.3's logic, with the same outline, pins, pin order and spare cells, that takes back the power release 1.3 spent on low-threshold cells and on its clock tree. Its release run, `make signoff SIGNOFF_FLAGS=--release` on a fresh clone alone on the machine, ended in SIGNOFF PASS (31 passed, [frozen] against release 1.3, lock and record among them; run record 025), and every own check, `make handoff`, `make check-views` and `make compare-lef` passed on its build. Full-load power at SS is back at release 1.2's figure; leakage, idle power, hold cells and cell area stay over this release's targets (see [Release 1.4](#release-14-commit-2732b43)). Releases 1.3 (commit 47bd106), 1.2 (commit a95bcac), 1.1 (commit 362865c) and 1.0 (commit 44e269c) stay buildable. See [Releases](#releases) and [Status](#status).
+Release 1.5 is release 1.4's logic and layout with its verification mended: the testbench states and checks when `test_mode` may change, every failing run fails its exit status in both simulators, every bench run passes in the four-state simulator as an own check in CI, and the protocol models hold the current load interface. Its record run on the release 1.4 build wrote runs/signoff.csv unchanged (run record 026); its release run on a fresh clone is to be made. Release 1.4 (commit 2732b43) is signed off (run record 025). Releases 1.4, 1.3 (commit 47bd106), 1.2 (commit a95bcac), 1.1 (commit 362865c) and 1.0 (commit 44e269c) stay buildable. See [Releases](#releases) and [Status](#status).
 
 ## Targets and results
 
@@ -61,6 +61,47 @@ runs/index.rst).
 Each release is named by the commit that its release run was made on. A
 release's run record in runs/ gives the verdict, the report lines and the
 times.
+
+### Release 1.5
+
+Release 1.4's logic (`ID` 0x47530102) and layout, with the verification
+items that release 1.4 left open mended (run record 026). The RTL, the
+constraints and the layout flow are release 1.4's, so the layout is release
+1.4's byte for byte. What changed:
+
+- `test_mode` may change only while both reset pins are low, two edges of
+  each clock after both fell and two before either is released (Interface
+  specification, Resets; integration notes). A change during a release
+  ended the domain reset off the clock edge, which failed the core_reset run
+  in the four-state simulator and passed it in the sign-off simulator by the
+  order in which each took the edge (design review, row R14c). The
+  testbench obeys the rule and raises an error on a change outside it, and
+  the planted fault `test_mode_outside_reset` fails on that check.
+- A failing run ends with `$fatal` after BENCH FAIL, so it fails its exit
+  status in both simulators; every planted fault fails its runs in both.
+- `make check-bench-runs` runs every entry of the bench list on the RTL in
+  the four-state simulator from X (12 s), in `make own-checks` and in CI.
+- The protocol models withdraw a load at a fault, with the skid compare of
+  row R13a, and check that no element completes twice or is lost, that the
+  report names the lowest fault, that a withdrawn load is issued again or
+  squashed and that the count of requests in flight returns to zero, each
+  failing on a planted fault. `make model` runs in CI (194 s).
+- The threshold recovery's cells were measured against the slew and load
+  limits (`make recovered-limits`): none is violated or within 10% of a
+  limit, so the flow is unchanged (row R14a).
+- A second make in one build folder stops with a message (row R14b).
+
+Verdict: to be made by the release run on a fresh clone. The whole
+sign-off run with `--record` on this release's build passed every check but
+frozen, which refused release 1.4's final layout as its start because the
+two layouts are one; the start is now release 1.4's routed layout before
+fill, on which the frozen check alone passed (run record 026).
+
+To build release 1.4 again, clone the repository, check out commit 2732b43,
+make build/ a link to an empty folder, and run `make signoff
+SIGNOFF_FLAGS=--release` (or `make final views` for the layout and views
+alone), with the sign-off command installed. `make previous-release` on
+this release's commit builds the same layout in build/release_1_4/.
 
 ### Release 1.4, commit 2732b43
 
@@ -120,16 +161,11 @@ hold cells) and one trial aimed at (trial 6, hold repaired first to 0 ps),
 from the global-route stage's hold repair before its setup repair and the
 45 ps tree's later north-edge capture registers. See [Status](#status).
 
-To build release 1.4 again, clone the repository, check out commit
-2732b43, make build/ a link to an empty folder, and run `make signoff
-SIGNOFF_FLAGS=--release` (or `make final views` for the layout and views
-alone), with the sign-off command installed.
-
 To build release 1.3 again, clone the repository, check out commit 47bd106,
 make build/ a link to an empty folder, and run `make signoff
 SIGNOFF_FLAGS=--release` (or `make final views` for the layout and views
-alone), with the sign-off command installed. `make previous-release` on this
-commit builds the same layout in build/release_1_3/.
+alone), with the sign-off command installed. `make previous-release` on
+commit 2732b43 builds the same layout in build/release_1_3/.
 
 ### Release 1.3, commit 47bd106
 
@@ -290,10 +326,25 @@ of that commit, so nothing of release 1.1 enters the build.
 
 The figures below are from the release 1.4 build of commit 2732b43 (run
 record 025) and, where that record does not give them, from the build of
-run record 024, whose layout is the same byte for byte.
+run record 024, whose layout is the same byte for byte. Release 1.5 keeps
+that layout byte for byte; its own figures are in run record 026.
 
 Closed:
 
+- The four-state core_reset error is explained and mended (run record 026;
+  design review, rows R14c and R14d): the `test_mode` rule is stated in the
+  Interface specification and the integration notes and checked by the
+  testbench, every failing run fails its exit status in both simulators,
+  and every run of the bench list passes in the four-state simulator
+  (`make check-bench-runs`, in CI).
+- The protocol models hold the current load interface: load withdrawal with
+  the skid compare of row R13a, and four new properties, each failing on a
+  planted fault (Protocol models, Faults and withdrawal).
+- The threshold recovery's cells keep at least 17.1% of their slew limit
+  and 49.4% of their load limit at every stage of the release 1.4 build
+  (`make recovered-limits`; row R14a), so the recovery needs no rejection
+  for them.
+- Two makes can no longer race in one build folder (row R14b).
 - Release 1.4 is signed off: the release run on commit 2732b43 ended in
   SIGNOFF PASS, 31 passed, [frozen] (pins, pin order and outline against
   release 1.3's final layout), lock (the locked testbench) and record among
@@ -355,13 +406,15 @@ Open or resting on estimates:
   at the worst end, under the 40 ps bar. The figure moved from 6 ps slower
   (release 1.1) through 3.2 ps slower (releases 1.2 and 1.3) to faster, as
   the recovery left more ends near the margin.
-- In the four-state simulator the testbench's `core_reset` run prints one
-  error ("ready high in or just after core reset", in its test-mode reset
-  scenario) and still exits 0, on release 1.3's RTL as on this one; the
-  sign-off bench, which runs two-state, passes it. The testbench is locked
-  for release 1.4, so neither the cause nor the exit status was mended.
-- The protocol models hold release 1.2's interface: they keep a load valid
-  at a fault where the block now withdraws it (design review, R13c).
+- The message model still holds release 1.2's store order: a store at or
+  above a new fault stays valid until taken, where the block withdraws it
+  (design review, row M1). The withdrawal of stores is not modelled, and the
+  load skid has one register in the message model and two in the pipeline
+  model, where the block has three.
+- The `test_mode` rule is checked by the testbench on its own stimulus; the
+  chip's test controller must keep it (integration notes). A reset pin
+  asserted again within four edges of its release gives its domain a
+  one-cycle release (row R14d), which the logic keeps.
 - The rest of the input-port hold cells follow from the specification's
   minimum input delay of 0 and the derates (run 012). About 480 more than
   in release 1.1 come from north-edge capture registers that read later on
@@ -407,7 +460,7 @@ to F4).
 | model/ | Murphi models of the replay and completion protocol (`make model`) |
 | constraints/ | SDC of the functional and the shift mode |
 | flow/ | Layout flow, a Tcl file per stage, block settings in flow/celestite_gsu/ |
-| scripts/ | The project's own checks (floorplan and spare cells, scan shift, insertion delay, SLVT share, power ratios, idle macros, revision ties, the ECO's hold against sign-off's, IR alignment) and measurements (hold-cell and power census, correlation of the stages' timing with sign-off's) |
+| scripts/ | The project's own checks (floorplan and spare cells, scan shift, insertion delay, SLVT share, power ratios, idle macros, revision ties, the ECO's hold against sign-off's, IR alignment, the bench runs in the four-state simulator), measurements (hold-cell and power census, correlation of the stages' timing with sign-off's, the recovered cells' slew and load) and the build folder guard |
 | tests/ | Test inputs the project writes (tests/cases/) and the small benches of the own checks |
 | signoff/ | Sign-off configuration, the locked limits and the pending list |
 | doc/ | Specification, interface, integration notes, design review, protocol models |
@@ -424,19 +477,21 @@ contain. `build/` may be a link to a folder with room for about 3 GB.
 
 | Command | Result |
 | --- | --- |
-| `make ci` | The test command: testbench, coverage and mutants; the flow through placement; equivalence of the synthesized and placed netlists; the early sign-off on the placed design; the floorplan check. Its last line counts the steps that passed and failed. `.ci/run` calls it. |
+| `make ci` | The test command: testbench, coverage and mutants; every bench run in the four-state simulator; both protocol models; the flow through placement; equivalence of the synthesized and placed netlists; the early sign-off on the placed design; the floorplan check. Its last line counts the steps that passed and failed. `.ci/run` calls it. |
 | `make final` | Synthesis, floorplan, power grid, scan with the spare cells, placement, clock tree, routing, fill, the ECO and GDS (about 20 minutes for the flow at its fixed 6 and 8 threads, most of it in the threshold recovery of the tree and global-route stages, and about 8 for the sign-off parasitics run that the ECO reads) |
 | `make eco` | The engineering-change stage on the routed database: sign-off's parasitics of 6_final, the block's change in flow/celestite_gsu/eco.tcl, and 7_eco with its figures in reports/eco_figures.rpt |
 | `make views` | LEF abstract, SS and FF Liberty, netlist, sign-off's SPEF at SS, TT and FF, and both modes' SDC in build/celestite_gsu/views/ |
-| `make signoff` | Every stage, with release 1.3's layout built beside for the frozen check, the whole sign-off run, then the views, the own checks (`make own-checks`) and the IR map; `SIGNOFF_FLAGS=--release` applies the release bars |
+| `make signoff` | Every stage, with release 1.4's layout built beside for the frozen check, the whole sign-off run, then the views, the own checks (`make own-checks`) and the IR map; `SIGNOFF_FLAGS=--release` applies the release bars |
 | `make check-views` | The LEF and both Liberty views in an integration top, against the routed block's own timing |
-| `make handoff` | Database, GDS, views, power reports and IR map in build/handoff/, after the view check and the LEF comparison with release 1.3; needs a sign-off run of the same layout for the IR map, and takes its parasitics from that run or from a parasitics run of its own |
-| `make model` | Both protocol models (outside CI) |
+| `make handoff` | Database, GDS, views, power reports and IR map in build/handoff/, after the view check and the LEF comparison with release 1.4; needs a sign-off run of the same layout for the IR map, and takes its parasitics from that run or from a parasitics run of its own |
+| `make model` | Both protocol models and their counterexample variants (about 3 minutes, in CI) |
+| `make check-bench-runs` | Every run of the bench list on the RTL in the four-state simulator from X, twelve at once (about 12 s, in CI and `make own-checks`) |
+| `make recovered-limits` | Slew and load slack at the outputs of the cells that the threshold recovery moved, at each stage of a finished build; the tree and global-route stages are replayed to name them (about 12 minutes); nothing is rebuilt |
 | `make census` | Hold cells by origin and cell power by group at SS in reports/census.rpt, from a finished build's layout, the sign-off run's SS parasitics and the activity of `make check-power`; nothing is rebuilt, so `BUILD_DIR` can name another build |
 | `make vt-origin` | Low-threshold cells at each stage of a finished build, what each stage moved, the tree stage's setup ends by slack band before its repair with the starts of the paths to those under the margin, and the low-threshold cells in their fan-in cones, in reports/vt_origin.rpt; nothing is rebuilt |
-| `make previous-release` | Release 1.3's layout, built from its commit 47bd106 in build/release_1_3/ (about 15 minutes); the start of the frozen check, the source of the kept spare places and the reference of `make change-count` |
-| `make check-spares-kept` | Every spare cell of release 1.3's layout still in its place, with the same cell, in this layout |
-| `make change-count` | The registers and outputs whose logic differs between release 1.2's synthesized netlist and this one's (about 10 minutes) |
+| `make previous-release` | Release 1.4's layout, built from its commit 2732b43 in build/release_1_4/ (about 22 minutes); the start of the frozen check, the reference of the kept spare places, `make compare-lef` and `make change-count` |
+| `make check-spares-kept` | Every spare cell of release 1.4's layout still in its place, with the same cell, in this layout |
+| `make change-count` | The registers and outputs whose logic differs between the previous release's synthesized netlist and this one's (about 10 minutes) |
 | `make port-terms` | Hold terms of input ports (data delay, capture against reference arrival, derates, hold time) and hold cells by interface on a stage database (`TERMS_DB`, `TERMS_PORTS`, `TERMS_CORNER`) |
 | `make reference-arrivals` | The clock arrival, early and late, at each clock's port-budget reference register and the Liberty views' clock insertion, at SS and FF, on the hand-off files, in reports/reference_arrivals.rpt |
 | `make correlation` | Each repair stage's own timing (clock tree, global route) against sign-off's extraction of the routed layout, end by end, in reports/correlation.rpt; the repair margins are set from it |
