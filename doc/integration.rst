@@ -459,15 +459,17 @@ holds this block's change. ``make eco`` runs it:
    cells added and resized, the nets rerouted and the stage's run time.
 
 Views, sign-off, the own checks and ``make handoff`` read ``7_eco`` when the
-block has a change file. Release 1.4 is release 1.3's logic laid out anew,
-so sign-off's ``[frozen]`` table compares ``7_eco`` with release 1.3's final
-layout, which ``make previous-release`` rebuilds from its commit, and checks
-that the pins, their order and the outline are unchanged. ``make
-compare-lef`` holds the hand-off LEF to release 1.3's in the same way, and
-``make check-spares-kept`` every spare cell to its place in release 1.3.
-Release 1.3 was compared with release 1.2's layout in the same way.
-Releases 1.1 and 1.2 compared ``7_eco`` with their own routed layout before
-fill and also kept the logic, the placement and the clock tree.
+block has a change file. Release 1.5 keeps release 1.4's logic and layout
+flow, and its ``7_eco`` is release 1.4's byte for byte. Sign-off's
+``[frozen]`` check refuses a start equal to the layout it judges, so it
+compares ``7_eco`` with release 1.4's routed layout before fill, which ``make
+previous-release`` rebuilds from its commit, and checks that the pins, their
+order and the outline are unchanged. ``make compare-lef`` holds the hand-off
+LEF to release 1.4's, and ``make check-spares-kept`` every spare cell to its
+place in release 1.4. Release 1.4, a new layout of release 1.3's logic, was
+compared with release 1.3's final layout in the same way, and release 1.3 with
+release 1.2's. Releases 1.1 and 1.2 compared ``7_eco`` with their own routed
+layout before fill and also kept the logic, the placement and the clock tree.
 
 The change lifts every end at FF to +6 ps on sign-off's parasitics (+5 ps,
 and the 1 ps that the stage accepts against sign-off). On the release 1.1
