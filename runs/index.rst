@@ -311,3 +311,13 @@ figure.
      - 0
      - 48,606
      - 9,137
+   * - 027
+     - bea3dfc
+     - release 1.5 from a fresh clone: flow (layout byte for byte release 1.4's), ECO (no change), sign-off with the release bars (SIGNOFF PASS, 31 passed; frozen against release 1.4's routed layout before fill), own checks with the four-state bench runs, make handoff
+     - 0 (+51.2)
+     - 0
+     - +7.0
+     - --
+     - 0
+     - 48,606
+     - 9,137

@@ -15,13 +15,13 @@ releases 1.3 to 1.5 read 1.2).
 
 ![Routed layout of releases 1.4 and 1.5: address banks in the west half and data banks in the east half of the macro band](runs/layout.png)
 
-Release 1.5 is release 1.4's logic and layout with its verification mended: the testbench states and checks when `test_mode` may change, every failing run fails its exit status in both simulators, every bench run passes in the four-state simulator as an own check in CI, and the protocol models hold the current load interface. Its record run on the release 1.4 build wrote runs/signoff.csv unchanged (run record 026); its release run on a fresh clone is to be made. Release 1.4 (commit 2732b43) is signed off (run record 025). Releases 1.4, 1.3 (commit 47bd106), 1.2 (commit a95bcac), 1.1 (commit 362865c) and 1.0 (commit 44e269c) stay buildable. See [Releases](#releases) and [Status](#status).
+Release 1.5 is release 1.4's logic and layout with its verification mended: the testbench states and checks when `test_mode` may change, every failing run fails its exit status in both simulators, every bench run passes in the four-state simulator as an own check in CI, and the protocol models hold the current load interface. Release 1.5 (commit bea3dfc) is signed off: its release run, `make signoff SIGNOFF_FLAGS=--release` on a fresh clone alone on the machine, ended in SIGNOFF PASS (31 passed, [frozen] against release 1.4, lock, faults and record among them; run record 027), and every own check, `make handoff`, `make check-views` and `make compare-lef` passed on its build, whose layout is release 1.4's byte for byte. Leakage, idle power, hold cells and cell area stay over release 1.4's targets (see [Release 1.5](#release-15-commit-bea3dfc)). Releases 1.4, 1.3 (commit 47bd106), 1.2 (commit a95bcac), 1.1 (commit 362865c) and 1.0 (commit 44e269c) stay buildable. See [Releases](#releases) and [Status](#status).
 
 ## Targets and results
 
-Figures come from the release 1.4 build of commit 2732b43 (run record 025,
-"Release run of release 1.4"), whose layout is byte for byte that of the
-build in run record 024, "Release 1.4", unless the row says otherwise. Power
+Figures come from the release 1.5 build of commit bea3dfc (run record 027,
+"Release run of release 1.5"), whose layout is byte for byte that of
+release 1.4 (run records 024 and 025), unless the row says otherwise. Power
 and timing targets are the specification's at SS (0.63 V, 100 C, 5% OCV);
 hold is judged at every corner. The run records are in runs/ (table:
 runs/index.rst).
@@ -33,8 +33,8 @@ runs/index.rst).
 | Port budgets from the mean clock arrival | 500 ps north, 560 ps south, 5 ns APB | met in func and shift | sign-off sdc and slack |
 | Clock insertion delay, every mode, SS | 350 ps | core_clk 291 ps, apb_clk 66 ps, in func and shift | own check |
 | SLVT share | 32% of cells | 0.0% | own check |
-| Idle standard-cell power | 15% of full load at SS (release 1.4: 5.0%) | SS 5.3% (0.634 of 11.929 mW), over release 1.4's 5.0%, open; typical 3.7% (0.543 of 14.869 mW) | own check on the routed netlist's activity |
-| One context on one load pipe | 40% of full load at SS | SS 27.3% (3.253 mW); typical 26.1% (3.874 mW) | own check |
+| Idle standard-cell power | 15% of full load at SS (release 1.4: 5.0%) | SS 5.3% (0.634 of 11.856 mW), over release 1.4's 5.0%, open; typical 3.7% (0.543 of 14.776 mW) | own check on the routed netlist's activity |
+| One context on one load pipe | 40% of full load at SS | SS 27.5% (3.257 mW); typical 26.2% (3.878 mW) | own check |
 | No SRAM enabled in an idle cycle | none | none at 400 edges; no macro clock toggles | own check |
 | Static IR drop per rail at full-load power | 2.4% of 0.63 V = 15.1 mV (3% at 1.25 times) | VDD 11.8 mV, VSS 12.4 mV (1.69% and 1.77% of the typical corner's 0.70 V, at typical power) | sign-off ir at the worst bump alignment; sweep in run 005 |
 | Outline, fixed at RTL freeze | die at most 20,451 µm² | 20,450.1 µm² (core 169.398 x 113.400 µm), the outline, pins and pin order of release 1.2; 52.7% start utilization with release 1.3's logic (52.0% at RTL freeze) | sign-off goals and frozen; floorplan check; `make compare-lef` |
@@ -44,17 +44,17 @@ runs/index.rst).
 | Size | about 48,000 cells (plan) | 48,606 cells with REPLAY_DEPTH = 16 (47,373 in release 1.2); 58,286 placed with buffers and hold cells | sign-off size and placement, runs 001 and 024 |
 | Routing | signal M1 to M7, power on M8 and M9 | signal on M2 to M7, 496,207 µm, 0 router violations | sign-off routing |
 | DRC and LVS | no class beyond a stock block's | pass | sign-off drc and lvs |
-| Testbench, coverage, mutants | every run passes; 90% of lines and branches; 26 of 30 and 14 of 20 | 12 runs pass; 99.8% of lines and 99.4% of branches; 29 of 30 and 19 of 20; the 9 faults planted in the changed logic are caught | sign-off bench, coverage, mutants and faults |
+| Testbench, coverage, mutants | every run passes; 90% of lines and branches; 26 of 30 and 14 of 20 | 12 runs pass in the sign-off simulator and in the four-state simulator from X, and a failing run exits 1 in both; 99.8% of lines and 99.4% of branches; 29 of 30 and 19 of 20; the 10 planted faults are caught | sign-off bench, coverage, mutants and faults; `make check-bench-runs` |
 | Gate-level simulation | every run from three random starts and all ones | 24 of 24 (both netlists) | sign-off gatesim |
 | Scan | 17 chains, shift at 100 MHz | 17 chains in clock-tree order, 11,431 scan flops, every chain flushed; shift setup +990.6 ps; spare flops off the chains | own check; runs 013 and 018 |
 | Hold cells | release 1.4: at most release 1.3's 2,406 | 3,004 cells, 250.2 µm² (2,406 and 207.1 µm² in release 1.3): 20 on shift paths, 2,958 on input ports, 26 other; open | make census; run 024 |
-| Full-load standard-cell power | release 1.4: at most release 1.2's 11.932 mW at SS | 11.929 mW (release 1.3: 12.237 mW) | own check; run 024 |
+| Full-load standard-cell power | release 1.4: at most release 1.2's 11.932 mW at SS | 11.856 mW on release 1.5's stimulus; 11.929 mW on release 1.4's, same layout (release 1.3: 12.237 mW) | own check; runs 024 and 027 |
 | Leakage at full load | release 1.4: at most 0.150 mW at SS | 0.170 mW, with 4,608 low-threshold cells (release 1.3: 0.250 mW, 13,438); open | own check, `make vt-origin`; run 024 |
 | Cell area | release 1.4: at most release 1.3's 8,892.5 µm² | 8,924.8 µm²; open | sign-off size |
-| Spare cells for metal-only changes | about 1% of the placed cells, an island at each interface, the APB domain and each macro pair | release 1.2's 488 cells (32 islands and 8 revision spares, 51.7 µm²) in their places, 0.84% of the 58,286 placed cells; none used by releases 1.3 and 1.4 | floorplan, spare and kept-spare checks |
-| Revision register | ID at 0x00C reads the logic's revision, minor bits settable by metal | 0x47530102 (1.2, the logic of releases 1.3 and 1.4); each minor bit read from its own tie cell alone | testbench; own revision-tie check |
-| Engineering change | [frozen] against release 1.3's final layout: pins, pin order, outline | frozen passes with 0 pin, order and outline changes; the ECO stage found every FF end above its target and changed nothing | sign-off frozen; run 025 |
-| Hand-off views | LEF and Liberty agree with the block | pins on their edges; every port within 1.07 ps once the clock credit is taken off; SPEF is sign-off's extraction; LEF outline and pins equal release 1.3's | own view check; `make compare-lef` |
+| Spare cells for metal-only changes | about 1% of the placed cells, an island at each interface, the APB domain and each macro pair | release 1.2's 488 cells (32 islands and 8 revision spares, 51.7 µm²) in their places, 0.84% of the 58,286 placed cells; none used by releases 1.3 to 1.5 | floorplan, spare and kept-spare checks |
+| Revision register | ID at 0x00C reads the logic's revision, minor bits settable by metal | 0x47530102 (1.2, the logic of releases 1.3 to 1.5); each minor bit read from its own tie cell alone | testbench; own revision-tie check |
+| Engineering change | [frozen] against the previous release: pins, pin order, outline | against release 1.4's routed layout before fill (its final layout is this one), 0 pin, order and outline changes and 0 cells changed; the ECO stage found every FF end above its target and changed nothing | sign-off frozen; run 027 |
+| Hand-off views | LEF and Liberty agree with the block | pins on their edges; every port within 1.07 ps once the clock credit is taken off; SPEF is sign-off's extraction; LEF outline and pins equal release 1.4's | own view check; `make compare-lef` |
 
 ## Releases
 
@@ -62,7 +62,7 @@ Each release is named by the commit that its release run was made on. A
 release's run record in runs/ gives the verdict, the report lines and the
 times.
 
-### Release 1.5
+### Release 1.5, commit bea3dfc
 
 Release 1.4's logic (`ID` 0x47530102) and layout, with the verification
 items that release 1.4 left open mended (run record 026). The RTL, the
@@ -91,11 +91,37 @@ constraints and the layout flow are release 1.4's, so the layout is release
   limit, so the flow is unchanged (row R14a).
 - A second make in one build folder stops with a message (row R14b).
 
-Verdict: to be made by the release run on a fresh clone. The whole
-sign-off run with `--record` on this release's build passed every check but
-frozen, which refused release 1.4's final layout as its start because the
-two layouts are one; the start is now release 1.4's routed layout before
-fill, on which the frozen check alone passed (run record 026).
+Verdict: SIGNOFF PASS (31 passed; not applicable: antenna, rebuilt,
+levels), from `make signoff SIGNOFF_FLAGS=--release` on a fresh clone of
+bea3dfc with an empty build folder, alone on the machine (113 minutes; run
+record 027). [frozen] found 0 pin, pin order and outline changes and 0 cells
+changed against release 1.4's routed layout before fill, rebuilt from its
+commit in the same run; release 1.4's final layout cannot be the start,
+because the check refuses a start equal to the layout it judges, and this
+release's `7_eco` is release 1.4's byte for byte. Faults caught the ten
+planted faults, and the record check found every figure as recorded. Every
+own check, `make handoff`, `make check-views` and `make compare-lef`
+(against release 1.4) passed on the same build. runs/signoff.csv was
+renewed before by a whole run with `--record` on the same layout, which
+wrote it unchanged (run record 026). The commits after bea3dfc change the
+run records and documents alone.
+
+| Target | Limit | Release 1.4 | Release 1.5 |
+| --- | --- | --- | --- |
+| Sign-off, release bars | SIGNOFF PASS | 31 passed | 31 passed |
+| Bench runs in the four-state simulator | every run passes | 11 of 12 (not checked) | 12 of 12, own check |
+| Planted faults | each caught | 9 of 9 | 10 of 10 |
+| Setup at SS / hold at FF | +40 / +5 ps | +51.2 / +7.0 ps | +51.2 / +7.0 ps, met |
+| Full-load standard-cell power | 11.932 mW | 11.929 mW | 11.856 mW on a new stimulus, met (see below) |
+| Leakage at full load | 0.150 mW | 0.170 mW | 0.170 mW, open |
+| Idle / partial | 5.0% / 40% | 5.3% / 27.3% | 5.3%, open / 27.5% |
+| Hold cells / cell area | 2,406 / 8,892.5 µm² | 3,004 / 8,924.8 µm² | 3,004 / 8,924.8 µm², open |
+| Insertion, SLVT, idle macros, IR, scan, views | release 1.4's bars | met | met, the same figures |
+
+The own power check's gate-level runs use the four-state simulator, whose
+random stream changed with the testbench's new processes, so the same
+layout reads 11.856 mW where release 1.4's testbench read 11.929 mW (run
+record 027). The fall is a change of stimulus, not of design.
 
 To build release 1.4 again, clone the repository, check out commit 2732b43,
 make build/ a link to an empty folder, and run `make signoff
@@ -327,7 +353,8 @@ of that commit, so nothing of release 1.1 enters the build.
 The figures below are from the release 1.4 build of commit 2732b43 (run
 record 025) and, where that record does not give them, from the build of
 run record 024, whose layout is the same byte for byte. Release 1.5 keeps
-that layout byte for byte; its own figures are in run record 026.
+that layout byte for byte, and its release run (run record 027) repeats
+every figure but the own power check's, which moved with the stimulus.
 
 Closed:
 
@@ -345,6 +372,12 @@ Closed:
   (`make recovered-limits`; row R14a), so the recovery needs no rejection
   for them.
 - Two makes can no longer race in one build folder (row R14b).
+- Release 1.5 is signed off: the release run on commit bea3dfc ended in
+  SIGNOFF PASS, 31 passed, [frozen] (pins, pin order and outline against
+  release 1.4's routed layout before fill), lock, faults (10 of 10) and
+  record among them, and every own check, `make handoff`, `make
+  check-views` and `make compare-lef` passed (run record 027). Its layout is
+  release 1.4's byte for byte.
 - Release 1.4 is signed off: the release run on commit 2732b43 ended in
   SIGNOFF PASS, 31 passed, [frozen] (pins, pin order and outline against
   release 1.3's final layout), lock (the locked testbench) and record among
@@ -395,9 +428,11 @@ Open or resting on estimates:
   north-edge capture registers' clock arrivals. Hold repaired first to 0 ps
   instead of the 7 ps margin saved about 110 hold cells but left about 1,100
   more low-threshold cells, and was not taken.
-- The full-load target is met by 0.003 mW; the trial layouts of the same
-  logic read 11.896 to 12.129 mW, so the figure moves with the layout by
-  more than that margin.
+- The full-load target is met by 0.003 mW on release 1.4's stimulus; the
+  trial layouts of the same logic read 11.896 to 12.129 mW, so the figure
+  moves with the layout by more than that margin. Release 1.5's testbench
+  gives the four-state simulator another random stream, on which the same
+  layout reads 11.856 mW, so the figure also moves with the stimulus.
 - The setup margin is 43 ps, from the trial build with 41 ps, on which the
   estimate read the first percentile of the setup ends at 40 to 60 ps 3.0 ps
   faster than sign-off. On the release 1.4 build the first percentile reads
