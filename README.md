@@ -15,7 +15,7 @@ releases 1.3 to 1.5 read 1.2).
 
 ![Routed layout of releases 1.4 and 1.5: address banks in the west half and data banks in the east half of the macro band](runs/layout.png)
 
-Release 1.5 is release 1.4's logic and layout with its verification mended: the testbench states and checks when `test_mode` may change, every failing run fails its exit status in both simulators, every bench run passes in the four-state simulator as an own check in CI, and the protocol models hold the current load interface. Release 1.5 (commit bea3dfc) is signed off: its release run, `make signoff SIGNOFF_FLAGS=--release` on a fresh clone alone on the machine, ended in SIGNOFF PASS (31 passed, [frozen] against release 1.4, lock, faults and record among them; run record 027), and every own check, `make handoff`, `make check-views` and `make compare-lef` passed on its build, whose layout is release 1.4's byte for byte. Leakage, idle power, hold cells and cell area stay over release 1.4's targets (see [Release 1.5](#release-15-commit-bea3dfc)). Releases 1.4, 1.3 (commit 47bd106), 1.2 (commit a95bcac), 1.1 (commit 362865c) and 1.0 (commit 44e269c) stay buildable. See [Releases](#releases) and [Status](#status).
+Release 1.5 is release 1.4's logic and layout with its verification mended: the testbench states and checks when `test_mode` may change, every failing run fails its exit status in both simulators, every bench run passes in the four-state simulator as an own check in CI, and the protocol models hold the current load interface. Release 1.5 (commit bea3dfc) is signed off: its release run, `make signoff SIGNOFF_FLAGS=--release` on a fresh clone alone on the machine, ended in SIGNOFF PASS (31 passed, [frozen] against release 1.4, lock, faults and record among them; run record 027), and every own check, `make handoff`, `make check-views` and `make compare-lef` passed on its build, whose layout is release 1.4's byte for byte. Leakage, idle power, hold cells and cell area stay over release 1.4's targets (see [Release 1.5](#release-15-commit-bea3dfc)). Releases 1.4 (commit 2732b43), 1.3 (commit 47bd106), 1.2 (commit a95bcac), 1.1 (commit 362865c) and 1.0 (commit 44e269c) stay buildable. See [Releases](#releases) and [Status](#status).
 
 ## Targets and results
 
