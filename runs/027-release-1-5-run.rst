@@ -120,6 +120,9 @@ writes. The GDS sum differs from release 1.4's too; its cell count is the
 same, and the cause of the difference was not looked into (the writer's time
 stamp is the likely one).
 
+CI (``.ci/run`` with an empty HOME, on a fresh clone of commit 0dd855c,
+which adds this record to bea3dfc) passed 7 of 7 steps in 746 s.
+
 Results
 -------
 
