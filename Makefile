@@ -592,11 +592,11 @@ port-terms:
 # SIGNOFF_FLAGS takes the sign-off command's --release and --record
 SIGNOFF_FLAGS ?=
 
-# release 1.4's layout, rebuilt from its own commit beside this one, is the start of the frozen check of pins,
+# release 1.5's layout, rebuilt from its own commit beside this one, is the start of the frozen check of pins,
 # pin order and outline; its tree keeps build/ as a link to the folder that holds its results
-PREVIOUS_RELEASE := 2732b43
-PREVIOUS_NAME := 1.4
-PREVIOUS_DIR := $(abspath $(BUILD_DIR))/release_1_4
+PREVIOUS_RELEASE := bea3dfc
+PREVIOUS_NAME := 1.5
+PREVIOUS_DIR := $(abspath $(BUILD_DIR))/release_1_5
 PREVIOUS_LAYOUT := $(PREVIOUS_DIR)/$(DESIGN)/7_eco.def
 
 .PHONY: previous-release
@@ -610,7 +610,7 @@ $(PREVIOUS_LAYOUT):
 	  { tail -20 $(PREVIOUS_DIR)/make.log; exit 1; }
 	test -s $@
 
-# the views follow the sign-off run, so that their parasitics are the run's own; release 1.4's layout is
+# the views follow the sign-off run, so that their parasitics are the run's own; release 1.5's layout is
 # built at the same time as this one's
 signoff:
 	$(MAKE) --no-print-directory previous-release & previous=$$!; \
@@ -685,7 +685,7 @@ handoff: final
 	cd $(HANDOFF_DIR) && sha256sum $$(ls | grep -v SHA256SUMS) > SHA256SUMS
 	ls -l $(HANDOFF_DIR)
 
-# this layout's abstract against release 1.4's, which its own tree writes: outline and every pin's shapes; a copy
+# this layout's abstract against release 1.5's, which its own tree writes: outline and every pin's shapes; a copy
 # with one pin moved must fail
 PREVIOUS_LEF := $(PREVIOUS_DIR)/$(DESIGN)/views/$(DESIGN).lef
 

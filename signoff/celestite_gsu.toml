@@ -12,11 +12,9 @@ synth = "build/celestite_gsu/1_synth.v"
 def = "build/celestite_gsu/$layout.def"
 gds = "build/celestite_gsu/$layout.gds"
 
-# release 1.5 keeps release 1.4's logic and layout flow, so its final layout is release 1.4's byte for byte, which
-# the check refuses as a start. The start is release 1.4's routed layout before fill, rebuilt from its commit, and
-# the block's outside is kept
+# the start is release 1.5's final layout, rebuilt from its commit, and the block's outside is kept
 [frozen]
-start = "build/release_1_4/celestite_gsu/5_route.def"
+start = "build/release_1_5/celestite_gsu/7_eco.def"
 keep = ["pins", "pin_order", "outline"]
 
 [[mode]]
