@@ -33,8 +33,9 @@ four_state_cmd = $(sim_cmd) $(2) tests/four_state/four_state_tb.sv --top four_st
 insertion_cmd = SIGNOFF_MODE=$(1) CHECK_MODE=$(1) CHECK_SDC=$(2) CHECK_DB=$(3) INSERTION_LIMIT_PS=$(4) CHECK_WORK=$(CHECKS_DIR)/insertion \
   timeout $(CHECK_TIMEOUT) $(PNR_TOOL) -no_init -no_splash -threads $(CHECK_THREADS) -exit scripts/check_insertion_delay.tcl
 
-# views in an integration top: role $(1) (block or top), corner $(2), work folder $(3), abstract $(4), timing model $(5)
-views_check_cmd = CHECK_ROLE=$(1) CHECK_CORNER=$(2) CHECK_WORK=$(3) CHECK_LEF=$(4) CHECK_LIB=$(5) \
+# views in an integration top: role $(1) (block or top), corner $(2), work folder $(3), abstract $(4), timing model $(5);
+# the block is timed in the functional mode, in which the models are written
+views_check_cmd = SIGNOFF_MODE=func CHECK_ROLE=$(1) CHECK_CORNER=$(2) CHECK_WORK=$(3) CHECK_LEF=$(4) CHECK_LIB=$(5) \
   CHECK_DB=$(RESULTS_DIR)/$(LAYOUT).odb CHECK_SPEF=$(VIEWS_DIR)/$(DESIGN)_$(if $(filter slow,$(2)),ss,ff).spef TOP_SDC_FILE=tests/views/integration_top.sdc \
   timeout $(CHECK_TIMEOUT) $(PNR_TOOL) -no_init -no_splash -threads $(CHECK_THREADS) -exit scripts/check_views.tcl
 
