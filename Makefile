@@ -177,7 +177,8 @@ spef: $(VIEW_SPEFS)
 sdc: $(VIEWS_DIR)/$(DESIGN)_func.sdc $(VIEWS_DIR)/$(DESIGN)_shift.sdc
 
 # the timing models come from a copy of the constraints without the input drivers, because the
-# model would count the clock port's driver into every arc
+# model would count the clock port's driver into every arc; they are written in the functional mode, like the
+# functional constraints, since the free test inputs would give them reset and test_mode arcs to the ready outputs
 MODEL_SDC_FILE := $(RESULTS_DIR)/timing_model.sdc
 
 $(MODEL_SDC_FILE): $(SDC_FILE)
@@ -204,11 +205,11 @@ $(VIEW_SPEFS) &: $(STAMPS_DIR)/layout_parasitics.sha
 # one corner a session, since with both loaded the fast model takes the slow clock-to-output
 $(VIEWS_DIR)/$(DESIGN)_ss.lib $(VIEWS_DIR)/$(DESIGN).lef $(VIEWS_DIR)/$(DESIGN).v &: $(STAMPS_DIR)/views_slow.sha
 	mkdir -p $(VIEWS_DIR)
-	VIEW_CORNER=slow SDC_FILE=$(MODEL_SDC_FILE) $(call views_cmd,slow) > /dev/null || (tail -20 $(LOGS_DIR)/views_slow.log; exit 1)
+	VIEW_CORNER=slow SIGNOFF_MODE=func SDC_FILE=$(MODEL_SDC_FILE) $(call views_cmd,slow) > /dev/null || (tail -20 $(LOGS_DIR)/views_slow.log; exit 1)
 
 $(VIEWS_DIR)/$(DESIGN)_ff.lib: $(STAMPS_DIR)/views_fast.sha
 	mkdir -p $(VIEWS_DIR)
-	VIEW_CORNER=fast SDC_FILE=$(MODEL_SDC_FILE) $(call views_cmd,fast) > /dev/null || (tail -20 $(LOGS_DIR)/views_fast.log; exit 1)
+	VIEW_CORNER=fast SIGNOFF_MODE=func SDC_FILE=$(MODEL_SDC_FILE) $(call views_cmd,fast) > /dev/null || (tail -20 $(LOGS_DIR)/views_fast.log; exit 1)
 
 $(VIEWS_DIR)/$(DESIGN)_func.sdc: $(STAMPS_DIR)/views_func.sha
 	mkdir -p $(VIEWS_DIR)
@@ -416,11 +417,13 @@ check-revision-ties: $(CHECK_NETLIST)
 	@grep -h "FAIL$$" $(CASES_DIR)/revision_retied.log | sed "s/^/revision_retied: /"
 
 # the views in an integration top, against the routed block at the same corner: pins on their edges, supply
-# pins and obstructions, and the slack of every port of the interfaces through the models
+# pins and obstructions, the slack of every port of the interfaces through the models, and every arc of the
+# models on a path of the block in the functional mode; a model with a reset or test_mode arc to disp_ready must fail
 VIEWS_CHECK_DIR := $(CHECKS_DIR)/views
 VIEWS_LIMIT_PS := 2
 VIEW_LEF := $(VIEWS_DIR)/$(DESIGN).lef
 VIEW_LIBS := $(VIEWS_DIR)/$(DESIGN)_ss.lib $(VIEWS_DIR)/$(DESIGN)_ff.lib
+VIEWS_ARC_CASES := reset_to_ready test_mode_to_ready
 
 .PHONY: check-views
 check-views: $(VIEW_LEF) $(VIEW_LIBS) $(VIEWS_DIR)/$(DESIGN)_ss.spef $(VIEWS_DIR)/$(DESIGN)_ff.spef
@@ -434,11 +437,12 @@ check-views: $(VIEW_LEF) $(VIEW_LIBS) $(VIEWS_DIR)/$(DESIGN)_ss.spef $(VIEWS_DIR
 	$(call views_check_cmd,top,fast,$(VIEWS_CHECK_DIR),$(VIEW_LEF),$(VIEWS_DIR)/$(DESIGN)_ff.lib) > $(VIEWS_CHECK_DIR)/top_fast.log 2>&1 || \
 	  (grep -h "check_views\|Error" $(VIEWS_CHECK_DIR)/top_fast.log; exit 1)
 	grep -h "^check_views: .* PASS$$" $(VIEWS_CHECK_DIR)/top_slow.log > $(REPORTS_DIR)/check_views.rpt
+	grep -h "^check_views: .* arcs of the model .* PASS$$" $(VIEWS_CHECK_DIR)/top_fast.log >> $(REPORTS_DIR)/check_views.rpt
 	tclsh scripts/compare_views.tcl $(VIEWS_CHECK_DIR) $(VIEWS_LIMIT_PS) >> $(REPORTS_DIR)/check_views.rpt || (cat $(REPORTS_DIR)/check_views.rpt; exit 1)
 	cat $(REPORTS_DIR)/check_views.rpt
 	tclsh tests/cases/bad_views.tcl $(VIEW_LEF) $(VIEWS_DIR)/$(DESIGN)_ss.lib $(VIEWS_CHECK_DIR)/cases
 	@set -e; cases=$(VIEWS_CHECK_DIR)/cases; \
-	for case in pin_moved arc_changed; do \
+	for case in pin_moved arc_changed $(VIEWS_ARC_CASES); do \
 	  mkdir -p $$cases/$$case; cp $(VIEWS_CHECK_DIR)/block_* $(VIEWS_CHECK_DIR)/top_fast.tsv $$cases/$$case/; \
 	done; \
 	if $(call views_check_cmd,top,slow,$$cases/pin_moved,$$cases/pin_moved.lef,$(VIEWS_DIR)/$(DESIGN)_ss.lib) > $$cases/pin_moved.log 2>&1; then \
@@ -449,7 +453,15 @@ check-views: $(VIEW_LEF) $(VIEW_LIBS) $(VIEWS_DIR)/$(DESIGN)_ss.spef $(VIEWS_DIR
 	if tclsh scripts/compare_views.tcl $$cases/arc_changed $(VIEWS_LIMIT_PS) > $$cases/arc_changed.rpt; then \
 	  echo "arc_changed: passed, but must fail"; exit 1; \
 	fi; \
-	grep -h "FAIL$$" $$cases/arc_changed.rpt | sed "s/^/arc_changed: /"
+	grep -h "FAIL$$" $$cases/arc_changed.rpt | sed "s/^/arc_changed: /"; \
+	for case in $(VIEWS_ARC_CASES); do \
+	  if $(call views_check_cmd,top,slow,$$cases/$$case,$(VIEW_LEF),$$cases/$$case.lib) > $$cases/$$case.log 2>&1; then \
+	    echo "$$case: passed, but must fail"; exit 1; \
+	  fi; \
+	  grep -q "arcs of the model .* on no path .*FAIL$$" $$cases/$$case.log || \
+	    { echo "$$case: failed, but not on the arcs of the model"; tail -5 $$cases/$$case.log; exit 1; }; \
+	  grep -h "arcs of the model .* on no path .*FAIL$$" $$cases/$$case.log | sed "s/^/$$case: /"; \
+	done
 
 # the reference arrivals and the clock pins' Liberty insertion that the integration notes give the chip, one corner a
 # session; constraints without a reference pin must fail

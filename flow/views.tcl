@@ -12,7 +12,11 @@ if {[info exists ::env(VIEW_MODE)]} {
   exit
 }
 
-# timing model of the corner, on sign-off's extraction that the hand-off carries beside it
+# timing model of the corner, on sign-off's extraction that the hand-off carries beside it; the chip times the
+# block in function, with scan_en and test_mode held at 0, and the models must not carry the test paths
+if {![info exists ::env(SIGNOFF_MODE)] || $::env(SIGNOFF_MODE) ne "func"} {
+  error "timing models are written in the functional mode only (SIGNOFF_MODE=func)"
+}
 set suffix [dict get {slow ss fast ff} $corner]
 read_spef $views/${design}_$suffix.spef
 write_timing_model -corner $corner -library_name ${design}_$suffix $views/${design}_$suffix.lib

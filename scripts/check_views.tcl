@@ -79,6 +79,9 @@ if {$role eq "block"} {
   }
   read_spef $::env(CHECK_SPEF)
   set ::clock_tree_built 1
+  if {![info exists ::env(SIGNOFF_MODE)] || $::env(SIGNOFF_MODE) ne "func"} {
+    fail "the block is timed in the functional mode only, as the models are written (SIGNOFF_MODE=func)"
+  }
   read_sdc $::env(SDC_FILE)
 
   # the register whose clock arrival the port budgets count from
@@ -93,12 +96,48 @@ if {$role eq "block"} {
   # own slack, then without the credit for the tree that the launching or capturing register shares with the
   # reference register, which no neighbour on the chip's tree gets
   write_slacks $work/block_$corner.tsv {1 0}
-  puts "check_views: block timing at $corner written"
+
+  # port to port connections in this mode, with a clock named by its port: input to output, input to a check of
+  # a clock, and a clock to an output
+  set outputs {}
+  foreach port [all_outputs] {
+    dict set outputs [get_full_name $port] 1
+  }
+  set connections {}
+  foreach port [all_inputs -no_clocks] {
+    set name [get_full_name $port]
+    foreach path [find_timing_paths -from $port -unconstrained -group_path_count 100000 -endpoint_path_count 1] {
+      set end [get_full_name [get_property $path endpoint]]
+      set clock [get_property $path endpoint_clock]
+      if {[dict exists $outputs $end]} {
+        dict set connections [list $name $end] 1
+      } elseif {$clock ne ""} {
+        dict set connections [list $name [get_full_name [get_property $clock sources]]] 1
+      }
+    }
+  }
+
+  # input delays off, so that only the registers' own paths start at a clock
+  foreach clock [all_clocks] {
+    unset_input_delay -clock $clock [all_inputs -no_clocks]
+  }
+  foreach clock [all_clocks] {
+    set source [get_full_name [get_property $clock sources]]
+    foreach path [find_timing_paths -from $clock -to [all_outputs] -unconstrained -group_path_count 100000 -endpoint_path_count 1] {
+      dict set connections [list $source [get_full_name [get_property $path endpoint]]] 1
+    }
+  }
+  set handle [open $work/block_${corner}_paths.tsv w]
+  foreach pair [lsort [dict keys $connections]] {
+    puts $handle [join [list path {*}$pair] "\t"]
+  }
+  close $handle
+  puts "check_views: block timing at $corner written, [dict size $connections] port connections"
   exit 0
 }
 
 # integration top: the block as a macro from its abstract and its timing model, one port of the top on each pin
-foreach file [list $::env(CHECK_LEF) $::env(CHECK_LIB) $work/block_${corner}_clocks.tsv] {
+foreach file [list $::env(CHECK_LEF) $::env(CHECK_LIB) $work/block_${corner}_clocks.tsv $work/block_${corner}_paths.tsv] {
   if {![file readable $file]} {
     fail "cannot read $file"
   }
@@ -195,6 +234,61 @@ set verdict [expr {$blocked eq {M1 M2 M3 M4 M5 M6 M7} ? "PASS" : "FAIL"}]
 if {$verdict ne "PASS"} { incr failures }
 puts "check_views: obstructions on [join $blocked {, }] $verdict"
 
+# every arc of the model on a connection of the block in the functional mode, read from the Liberty text: a check
+# runs from its pin to the related clock, a delay from the related pin to its pin; a clock pin's own groups
+# (pulse width, period, tree path) name no other pin
+set handle [open $work/block_${corner}_paths.tsv]
+set connections {}
+while {[gets $handle line] >= 0} {
+  dict set connections [lrange [split $line "\t"] 1 2] 1
+}
+close $handle
+set handle [open $::env(CHECK_LIB)]
+set lines [split [read $handle] "\n"]
+close $handle
+set arcs {}
+set pin ""
+set arc {}
+foreach line [concat $lines {timing()}] {
+  if {[regexp {^\s*(pin|bus|timing)\((?:"([^"]*)")?\)} $line -> group name]} {
+    if {[dict exists $arc related] && [dict get $arc related] ne $pin} {
+      lappend arcs [list $pin [dict get $arc related] [dict get $arc type]]
+    }
+    set arc {}
+    if {$group eq "timing"} {
+      set arc {type combinational}
+    } else {
+      set pin $name
+    }
+  } elseif {[llength $arc] && [regexp {^\s*related_pin\s*:\s*"([^"]+)"} $line -> related]} {
+    dict set arc related $related
+  } elseif {[llength $arc] && [regexp {^\s*timing_type\s*:\s*(\w+)} $line -> type]} {
+    dict set arc type $type
+  }
+}
+set arcs [lsort -unique $arcs]
+set unmatched {}
+foreach arc $arcs {
+  lassign $arc pin related type
+  switch -glob $type {
+    combinational* - rising_edge - falling_edge { set pair [list $related $pin] }
+    setup_* - hold_* - recovery_* - removal_* { set pair [list $pin $related] }
+    default {
+      lappend unmatched "$related to $pin ($type, an arc type this check does not read)"
+      continue
+    }
+  }
+  if {![dict exists $connections $pair]} {
+    lappend unmatched "[join $pair { to }] ($type)"
+  }
+}
+if {[llength $unmatched]} {
+  puts "check_views: [llength $unmatched] of [llength $arcs] arcs of the model at $corner on no path of the block in the functional mode: [join [lrange $unmatched 0 9] {, }] FAIL"
+  incr failures
+} else {
+  puts "check_views: [llength $arcs] arcs of the model at $corner, each on a path of the block in the functional mode PASS"
+}
+
 set verilog $work/top_$corner.v
 set handle [open $verilog w]
 puts $handle "module ${design}_top ([join [dict keys $buses] {, }]);"
@@ -224,7 +318,7 @@ source $::env(TOP_SDC_FILE)
 
 write_slacks $work/top_$corner.tsv {1}
 if {$failures} {
-  puts "check_views: $failures faults in the abstract FAIL"
+  puts "check_views: $failures faults in the views FAIL"
   exit 1
 }
 puts "check_views: top timing at $corner written"

@@ -73,3 +73,38 @@ if {!$changed} {
 }
 spill $out_dir/arc_changed.lib [join $lines "\n"]
 puts "bad_views: $out_dir/arc_changed.lib has the setup arc of $pin 30 ps longer ($changed table rows)"
+
+# reset_to_ready and test_mode_to_ready: the clock arc of disp_ready copied as a combinational arc from core_rst_n
+# or test_mode, as a model written with the test inputs free carries them
+proc with_arc {text pin related} {
+  set lines [split $text "\n"]
+  set first [lsearch -regexp $lines "^\\s*pin\\(\"$pin\"\\)"]
+  set start [lsearch -start $first -regexp $lines {^\s*timing\(\)}]
+  if {$first < 0 || $start < 0} {
+    return ""
+  }
+  set depth 0
+  for {set end $start} {$end < [llength $lines]} {incr end} {
+    set line [lindex $lines $end]
+    incr depth [expr {[regexp -all {\{} $line] - [regexp -all {\}} $line]}]
+    if {$depth == 0} break
+  }
+  set group [join [lrange $lines $start $end] "\n"]
+  if {![regexp {related_pin : "core_clk";} $group] || ![regexp {timing_type : rising_edge;} $group]} {
+    return ""
+  }
+  set group [string map [list {related_pin : "core_clk";} "related_pin : \"$related\";" \
+    {timing_type : rising_edge;} {timing_type : combinational;}] $group]
+  join [linsert $lines [expr {$end + 1}] $group] "\n"
+}
+
+set pin disp_ready
+foreach {case related} {reset_to_ready core_rst_n test_mode_to_ready test_mode} {
+  set text [with_arc [slurp $lib] $pin $related]
+  if {$text eq ""} {
+    puts "bad_views: no clock arc of $pin in $lib"
+    exit 1
+  }
+  spill $out_dir/$case.lib $text
+  puts "bad_views: $out_dir/$case.lib has a combinational arc from $related to $pin"
+}
