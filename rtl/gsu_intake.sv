@@ -173,44 +173,50 @@ module gsu_intake (
   end
 
   // index and store-data beat queues
-  beat_t      idx_entry [2];
-  beat_t      sdat_entry [2];
-  beat_t      idx_head;
-  beat_t      sdat_head;
-  logic       idx_ready_q;
-  logic       sdat_ready_q;
-  logic       idx_push;
-  logic       sdat_push;
-  logic       idx_pop;
-  logic       sdat_pop;
-  logic [1:0] idx_count;
-  logic [1:0] sdat_count;
-  logic [1:0] idx_count_next;
-  logic [1:0] sdat_count_next;
-  logic       idx_wr_ptr;
-  logic       idx_rd_ptr;
-  logic       sdat_wr_ptr;
-  logic       sdat_rd_ptr;
+  // Only the op whose descriptor waits on disp_ can have beats that wait on their descriptor, and it has at most
+  // four of each kind. The fifth entry lets the beats of taken ops pass them.
+  localparam int BEAT_DEPTH = 5;
+
+  beat_t                 idx_entry [BEAT_DEPTH];
+  beat_t                 sdat_entry [BEAT_DEPTH];
+  beat_t                 idx_head;
+  beat_t                 sdat_head;
+  logic                  idx_ready_q;
+  logic                  sdat_ready_q;
+  logic                  idx_push;
+  logic                  sdat_push;
+  logic                  idx_pop;
+  logic                  sdat_pop;
+  logic [BEAT_DEPTH-1:0] idx_used;
+  logic [BEAT_DEPTH-1:0] sdat_used;
+  logic [BEAT_DEPTH-1:0] idx_used_next;
+  logic [BEAT_DEPTH-1:0] sdat_used_next;
+  logic [BEAT_DEPTH-1:0] idx_free;
+  logic [BEAT_DEPTH-1:0] sdat_free;
 
   assign idx_ready = idx_ready_q & rst_n;
   assign sdat_ready = sdat_ready_q & rst_n;
   assign idx_push = idx_valid & idx_ready;
   assign sdat_push = sdat_valid & sdat_ready;
 
-  for (genvar i = 0; i < 2; i++) begin : g_beat_entry
+  // lowest free entry
+  assign idx_free = ~idx_used & (idx_used + BEAT_DEPTH'(1));
+  assign sdat_free = ~sdat_used & (sdat_used + BEAT_DEPTH'(1));
+
+  for (genvar i = 0; i < BEAT_DEPTH; i++) begin : g_beat_entry
     logic idx_clk;
     logic sdat_clk;
 
     gsu_clock_gate u_idx_gate (
       .clk        (clk),
-      .enable     ((idx_push & (idx_wr_ptr == 1'(i))) | !rst_n),
+      .enable     ((idx_push & idx_free[i]) | !rst_n),
       .test_enable(test_enable),
       .gated_clk  (idx_clk)
     );
 
     gsu_clock_gate u_sdat_gate (
       .clk        (clk),
-      .enable     ((sdat_push & (sdat_wr_ptr == 1'(i))) | !rst_n),
+      .enable     ((sdat_push & sdat_free[i]) | !rst_n),
       .test_enable(test_enable),
       .gated_clk  (sdat_clk)
     );
@@ -228,14 +234,100 @@ module gsu_intake (
     assign sdat_entry[i] = sdat_beat;
   end
 
+  // age matrices, upper triangle, older[i][j] set when entry i is older than entry j
+  logic [BEAT_DEPTH-1:0][BEAT_DEPTH-1:0] idx_older;
+  logic [BEAT_DEPTH-1:0][BEAT_DEPTH-1:0] sdat_older;
+  logic                                  idx_age_clk;
+  logic                                  sdat_age_clk;
+
+  gsu_clock_gate u_idx_age_gate (
+    .clk        (clk),
+    .enable     (idx_push | !rst_n),
+    .test_enable(test_enable),
+    .gated_clk  (idx_age_clk)
+  );
+
+  gsu_clock_gate u_sdat_age_gate (
+    .clk        (clk),
+    .enable     (sdat_push | !rst_n),
+    .test_enable(test_enable),
+    .gated_clk  (sdat_age_clk)
+  );
+
+  for (genvar i = 0; i < BEAT_DEPTH; i++) begin : g_age_row
+    for (genvar j = 0; j < BEAT_DEPTH; j++) begin : g_age_column
+      if (i < j) begin : g_stored
+        logic idx_first;
+        logic sdat_first;
+
+        always_ff @(posedge idx_age_clk)
+          if (idx_free[i])
+            idx_first <= 1'b0;
+          else if (idx_free[j])
+            idx_first <= 1'b1;
+
+        always_ff @(posedge sdat_age_clk)
+          if (sdat_free[i])
+            sdat_first <= 1'b0;
+          else if (sdat_free[j])
+            sdat_first <= 1'b1;
+
+        assign idx_older[i][j] = idx_first;
+        assign idx_older[j][i] = !idx_first;
+        assign sdat_older[i][j] = sdat_first;
+        assign sdat_older[j][i] = !sdat_first;
+      end else if (i == j) begin : g_diagonal
+        assign idx_older[i][j] = 1'b0;
+        assign sdat_older[i][j] = 1'b0;
+      end
+    end
+  end
+
   // beats taken per context in the current op
   logic [7:0][2:0] idx_taken;
   logic [7:0][2:0] sdat_taken;
 
-  assign idx_head = idx_entry[idx_rd_ptr];
-  assign sdat_head = sdat_entry[sdat_rd_ptr];
+  // eligible entries, by context
+  logic [7:0]            idx_open;
+  logic [7:0]            sdat_open;
+  logic [BEAT_DEPTH-1:0] idx_eligible;
+  logic [BEAT_DEPTH-1:0] sdat_eligible;
 
-  assign beat_valid = (idx_count != 2'd0) & context_active[idx_head.ctx] & !idx_taken[idx_head.ctx][2];
+  for (genvar c = 0; c < 8; c++) begin : g_open
+    assign idx_open[c] = context_active[c] & !idx_taken[c][2];
+    assign sdat_open[c] = context_active[c] & context_store[c] & !sdat_taken[c][2];
+  end
+
+  for (genvar i = 0; i < BEAT_DEPTH; i++) begin : g_eligible
+    assign idx_eligible[i] = idx_used[i] & idx_open[idx_entry[i].ctx];
+    assign sdat_eligible[i] = sdat_used[i] & sdat_open[sdat_entry[i].ctx];
+  end
+
+  // oldest eligible entry
+  // The beats of one context become eligible together and so leave in order. Beats of other contexts pass
+  // those that wait on their descriptor.
+  logic [BEAT_DEPTH-1:0] idx_pick;
+  logic [BEAT_DEPTH-1:0] sdat_oldest;
+  logic [BEAT_DEPTH-1:0] sdat_pick;
+  logic [BEAT_DEPTH-1:0] sdat_held;
+
+  assign idx_pick = oldest(idx_eligible, idx_older);
+  assign sdat_oldest = oldest(sdat_eligible, sdat_older);
+
+  // The merge writes a store-data beat over several cycles, so the entry it started on is held until the pop,
+  // even when an older entry becomes eligible meanwhile.
+  assign sdat_pick = (sdat_held != '0) ? sdat_held : sdat_oldest;
+
+  always_comb begin
+    idx_head = '0;
+    sdat_head = '0;
+    for (int i = 0; i < BEAT_DEPTH; i++) begin
+      idx_head = idx_head | ({$bits(beat_t){idx_pick[i]}} & idx_entry[i]);
+      sdat_head = sdat_head | ({$bits(beat_t){sdat_pick[i]}} & sdat_entry[i]);
+    end
+  end
+
+  assign beat_valid = |idx_eligible;
   assign beat_ctx = idx_head.ctx;
   assign beat_num = idx_taken[idx_head.ctx][1:0];
   assign beat_data = idx_head.data;
@@ -244,35 +336,28 @@ module gsu_intake (
   assign beat_base = context_base[idx_head.ctx];
   assign idx_pop = beat_valid & beat_ready;
 
-  assign store_beat_valid = (sdat_count != 2'd0) & context_active[sdat_head.ctx]
-                          & context_store[sdat_head.ctx] & !sdat_taken[sdat_head.ctx][2];
+  assign store_beat_valid = |sdat_eligible;
   assign store_beat_ctx = sdat_head.ctx;
   assign store_beat_num = sdat_taken[sdat_head.ctx][1:0];
   assign store_beat_data = sdat_head.data;
   assign sdat_pop = store_beat_pop;
 
-  assign idx_count_next = idx_count + 2'(idx_push) - 2'(idx_pop);
-  assign sdat_count_next = sdat_count + 2'(sdat_push) - 2'(sdat_pop);
+  assign idx_used_next = (idx_used | (idx_free & {BEAT_DEPTH{idx_push}})) & ~(idx_pick & {BEAT_DEPTH{idx_pop}});
+  assign sdat_used_next = (sdat_used | (sdat_free & {BEAT_DEPTH{sdat_push}})) & ~(sdat_pick & {BEAT_DEPTH{sdat_pop}});
 
   always_ff @(posedge clk)
     if (!rst_n) begin
-      idx_count <= '0;
-      sdat_count <= '0;
-      idx_wr_ptr <= 1'b0;
-      idx_rd_ptr <= 1'b0;
-      sdat_wr_ptr <= 1'b0;
-      sdat_rd_ptr <= 1'b0;
+      idx_used <= '0;
+      sdat_used <= '0;
+      sdat_held <= '0;
       idx_ready_q <= 1'b0;
       sdat_ready_q <= 1'b0;
     end else begin
-      idx_count <= idx_count_next;
-      sdat_count <= sdat_count_next;
-      idx_wr_ptr <= idx_wr_ptr ^ idx_push;
-      idx_rd_ptr <= idx_rd_ptr ^ idx_pop;
-      sdat_wr_ptr <= sdat_wr_ptr ^ sdat_push;
-      sdat_rd_ptr <= sdat_rd_ptr ^ sdat_pop;
-      idx_ready_q <= hold_done_next & (idx_count_next != 2'd2);
-      sdat_ready_q <= hold_done_next & (sdat_count_next != 2'd2);
+      idx_used <= idx_used_next;
+      sdat_used <= sdat_used_next;
+      sdat_held <= (store_beat_valid && !store_beat_pop) ? sdat_pick : '0;
+      idx_ready_q <= hold_done_next & (idx_used_next != '1);
+      sdat_ready_q <= hold_done_next & (sdat_used_next != '1);
     end
 
   always_ff @(posedge clk)
@@ -299,13 +384,28 @@ module gsu_intake (
 
   assign store_beats_written = sdat_taken;
 
-  // queue bounds
+  // queue checks
   always_ff @(posedge clk)
     if (rst_n) begin
       assert (!(desc_push && desc_count == 2'd2)) else $error("descriptor queue overflow");
-      assert (!(idx_push && idx_count == 2'd2)) else $error("index beat queue overflow");
-      assert (!(sdat_push && sdat_count == 2'd2)) else $error("store-data beat queue overflow");
+      assert (!(idx_push && idx_used == '1)) else $error("index beat queue overflow");
+      assert (!(sdat_push && sdat_used == '1)) else $error("store-data beat queue overflow");
       assert (!(store_beat_pop && !store_beat_valid)) else $error("store-data pop without a beat");
+      assert (!beat_valid || $onehot(idx_pick & idx_used)) else $error("index beat from no entry");
+      assert (!store_beat_valid || $onehot(sdat_pick & sdat_used)) else $error("store-data beat from no entry");
+      assert (sdat_held == '0 || (sdat_held & sdat_eligible) != '0) else $error("held store-data beat not eligible");
     end
+
+  function automatic logic [BEAT_DEPTH-1:0] oldest(input logic [BEAT_DEPTH-1:0] eligible,
+                                                   input logic [BEAT_DEPTH-1:0][BEAT_DEPTH-1:0] older);
+    logic [BEAT_DEPTH-1:0] result;
+    for (int i = 0; i < BEAT_DEPTH; i++) begin
+      result[i] = eligible[i];
+      for (int j = 0; j < BEAT_DEPTH; j++)
+        if (eligible[j] && older[j][i])
+          result[i] = 1'b0;
+    end
+    return result;
+  endfunction
 
 endmodule
