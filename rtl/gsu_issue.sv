@@ -131,6 +131,20 @@ module gsu_issue
       return pipe ? pipe1_elements(wide) : ~pipe1_elements(wide);
   endfunction
 
+  // at least two bits set, by a tree of (any, two) pairs
+  function automatic logic at_least_two(input logic [63:0] value);
+    logic [63:0] any;
+    logic [63:0] two;
+    any = value;
+    two = '0;
+    for (int level = 0; level < 6; level++)
+      for (int i = 0; i < (32 >> level); i++) begin
+        two[i] = two[2*i] | two[2*i+1] | (any[2*i] & any[2*i+1]);
+        any[i] = any[2*i] | any[2*i+1];
+      end
+    return two[0];
+  endfunction
+
   // store candidate, registered a cycle ahead so that its bank claim is early
   logic        store_next_valid;
   logic [2:0]  store_next_ctx;
@@ -200,10 +214,12 @@ module gsu_issue
   for (genvar p = 0; p < 2; p++) begin : g_load
     logic [2:0]  ctx;
     logic        wide;
+    logic [63:0] elements;
     logic [63:0] available;
     logic [63:0] pick;
     logic [2:0]  rctx;
     logic        claimed;
+    logic        keep;
 
     assign ctx = chosen_ctx[p];
     assign wide = context_wide[ctx];
@@ -215,8 +231,8 @@ module gsu_issue
     assign replay_go[p] = replay_valid[p] & !replay_drop[p] & !claimed & load_credit[p];
     assign replay_take[p] = replay_go[p] | replay_drop[p];
 
-    assign available = load_eligible[ctx]
-                     & pipe_elements(1'(p), wide, load_both, load_pipe_enable[p])
+    assign elements = load_eligible[ctx] & pipe_elements(1'(p), wide, load_both, load_pipe_enable[p]);
+    assign available = elements
                      & ~(store_fire ? bank_elements(wide, store_next_bank) : 64'd0)
                      & {64{chosen_valid[p]}};
     assign pick = lowest_bit(available);
@@ -230,12 +246,19 @@ module gsu_issue
     assign load_bank[p] = replay_go[p] ? replay_bank[p] : address_bank(wide, new_elem[p][2:0]);
     assign load_row[p] = replay_go[p] ? {rctx, replay_row[p]} : {ctx, address_row(wide, new_elem[p][5:1])};
 
-    // The chosen context is kept while it has work, else the next is taken round robin. A context
-    // that gives way is never kept and is taken only when no other context has work.
+    // The chosen context is kept while it has an eligible element for the pipe beyond this cycle's
+    // pick, else the next is taken round robin. A context that gives way is never kept and is taken
+    // only when no other context has work.
     for (genvar c = 0; c < 8; c++) begin : g_any
       assign any_for_pipe[p][c] = |(load_eligible[c]
                                 & pipe_elements(1'(p), context_wide[c], load_both, load_pipe_enable[p]));
     end
+
+    // The pick is one of the elements, so another is left after it when there are at least two.
+    // Counting them instead of masking off the pick keeps the pick's priority logic off the path to
+    // chosen_ctx.
+    assign keep = chosen_valid[p] & !backoff[ctx] & any_for_pipe[p][ctx]
+                & (!new_go[p] | at_least_two(elements));
 
     assign choice[p] = any_for_pipe[p] & ~(backoff & {8{|(any_for_pipe[p] & ~backoff)}});
 
@@ -243,7 +266,7 @@ module gsu_issue
       if (!rst_n) begin
         chosen_valid[p] <= 1'b0;
         chosen_ctx[p] <= '0;
-      end else if (!(chosen_valid[p] && any_for_pipe[p][ctx] && !backoff[ctx])) begin
+      end else if (!keep) begin
         logic [15:0] rotated;
         logic [2:0]  offset;
         logic        found;
