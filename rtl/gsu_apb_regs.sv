@@ -43,7 +43,7 @@ module gsu_apb_regs (
   localparam logic [9:0] CounterBase = 10'h004;
   localparam logic [15:0] BlockId = 16'h4753;
   localparam logic [7:0] MajorRevision = 8'd1;
-  localparam logic [7:0] MinorRevision = 8'd2;
+  localparam logic [7:0] MinorRevision = 8'd3;
 
   state_t      state;
   logic        request_sync;
