@@ -79,7 +79,8 @@ for at least four edges of its own clock, with that clock running.
    * - ``core_rst_n`` alone
      - Clears every context, the intake queues, the replay queue, the
        configuration (``CTRL`` returns to 0x0000000F) and the counters.
-       Every ready and valid on ``core_clk`` is low throughout. After release
+       The readies and valids on ``core_clk`` during the reset are given in
+       the Interface specification, section Resets. After release
        the block sends a squash from element 0 for each context, one per
        cycle in ascending order, and holds ``disp_ready``, ``idx_ready`` and
        ``sdat_ready`` low for 16 cycles. Responses to requests sent before
@@ -149,9 +150,9 @@ reset synchronizers are not scan flops, and the 32 spare flops are off the chain
 APB registers
 -------------
 
-=======  ==============  =======  =================================================
+=======  ==============  =======  ========================================================
 Offset   Register        Access   Use
-=======  ==============  =======  =================================================
+=======  ==============  =======  ========================================================
 0x000    ``CTRL``        RW       Block and pipe enables, 0x0000000F at reset
 0x004    ``STATUS``      RO       Activity and the pipe enables in effect
 0x008    ``FAULT``       RO, W1C  First faulting completion report
@@ -161,18 +162,18 @@ Offset   Register        Access   Use
 0x018    ``CNT_LD1``     RC       Requests taken on load pipe 1
 0x01C    ``CNT_ST``      RC       Requests taken on the store pipe
 0x020    ``CNT_MISS``    RC       Miss responses
-0x024    ``CNT_RETRY``   RC       Retry responses
-0x028    ``CNT_REPLAY``  RC       Requests sent from the replay queue
+0x024    ``CNT_RETRY``   RC       Retry responses and misses handled as retries
+0x028    ``CNT_REPLAY``  RC       Requests from the replay queue taken on either load pipe
 0x02C    ``CNT_FAULT``   RC       Fault responses and address faults
-=======  ==============  =======  =================================================
+=======  ==============  =======  ========================================================
 
 The fields are given in the Interface specification, section APB. An access
 crosses to ``core_clk`` and back through two-flop synchronizers in a
 four-phase handshake, and completes after about four to six ``apb_clk``
-cycles. A pipe enable written while contexts are active takes effect when no
-context is active. To change the enables under traffic, clear the block
-enable (``CTRL[0]``), wait until ``STATUS[0]`` reads 0, write the pipe
-enables and set the block enable again.
+cycles unless a core reset cuts it short. A pipe enable written while contexts
+are active takes effect when no context is active. To change the enables under
+traffic, clear the block enable (``CTRL[0]``), wait until ``STATUS[0]`` reads
+0, write the pipe enables and set the block enable again.
 
 Load-store unit
 ---------------
@@ -218,7 +219,7 @@ Dispatch and register file
 
 Dispatch must do the following.
 
-- Send a descriptor before any of its beats, and never hold a descriptor back
+- Offer no beat before its op's descriptor, and never hold a descriptor back
   waiting for its beats to be taken.
 - Send exactly four index beats for every op and four store-data beats for
   every scatter, in order within a context.

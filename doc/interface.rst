@@ -11,9 +11,9 @@ every cycle. A valid/ready transfer takes place at a rising edge of ``core_clk``
 at which both valid and ready are high. Once valid is high it stays high, with
 its payload unchanged, until the transfer. There are two exceptions. A load
 or store request at or above a new fault element of its context is withdrawn
-(see `Faults and restart`_), and every valid falls when the core domain
-enters reset. Payload bits are undefined while valid is low. Each ready is a
-register output gated by the domain reset.
+(see `Faults and restart`_), and every valid falls at the first edge of the
+core domain's reset (see `Resets`_). Payload bits are undefined while valid is
+low. Each ready is a register output gated by the domain reset.
 
 Element numbers are 6 bits. A vector is 2,048 bits, so an op holds 32
 elements of 64 bits or 64 elements of 32 bits. Addresses are 48-bit byte
@@ -146,9 +146,10 @@ Index and store-data beats (``idx_``, ``sdat_``)
 Every op takes exactly four index beats and every scatter exactly four
 store-data beats, in order within a context. Beat *k* holds elements 8k to
 8k+7 for 64-bit elements and 16k to 16k+15 for 32-bit elements. Beats of
-different contexts may interleave in any order. A beat belongs to the op of
-its context whose descriptor was taken most recently, so a beat must not be
-sent before its op's descriptor has been sent. Beats that wait on their
+different contexts may interleave in any order. A beat belongs to the latest
+op of its context, so it must not be offered before that op's descriptor is
+offered. A beat may be offered together with its op's descriptor, and may be
+taken before it. Beats that wait on their
 descriptor wait at the head of their two-entry queue.
 
 An op is not complete, and its context is not free, until its four index
@@ -202,13 +203,16 @@ done, every request it issued has been answered and its four index beats
 have been taken; a scatter also needs its four store-data beats. A gather
 then sends eight beats, 0 to 7, even where none of a beat's bytes is
 enabled, and then its completion report. No other op's beat comes between
-them, and the report is presented only after beat 7 has been taken. A 32-bit
-element *e* occupies bytes 4e to 4e+3 and a 64-bit element bytes 8e to 8e+7.
-A scatter sends only a completion report. Completion reports of scatters
-leave in the order in which the scatters' descriptors were taken. Reports of
-gathers, and a gather's report against a scatter's, leave in any order.
-Completed ops are served round-robin by context, starting above the context
-served last, so a completed gather waits for at most seven other ops.
+them, and the report is presented only after beat 7 has been taken. With
+writeback idle, beat 0 can first be taken at the fifth edge after the edge
+that takes the hit completing the gather. A 32-bit element *e* occupies bytes
+4e to 4e+3 and a 64-bit element bytes 8e to 8e+7. A scatter sends only a
+completion report. Completion reports of scatters leave in the order in which
+the scatters' descriptors were taken. Reports of gathers, and a gather's
+report against a scatter's, leave in any order. Completed ops are served
+round-robin by context, starting above the context served last (after a core
+reset, from context 0), so a completed gather waits for at most seven other
+ops.
 
 A context is free for its next descriptor when its report has been taken.
 
@@ -252,14 +256,15 @@ The two load pipes have the same ports. ``ldN`` stands for ``ld0`` or
    * - ``ldN_rsp_data``
      - 64
      - Hit: the element's bytes, 4-byte elements in bits 31:0. Miss: bits
-       41:0 hold the line address that missed.
+       41:0 hold the line address that missed. Other bits are ignored.
    * - ``ldN_rsp_code``
      - 4
      - Fault code, 1 to 14, with status 3.
 
 A load request at or above a new fault element of its context is withdrawn
 without a transfer, as `Faults and restart`_ describes. Every other load
-request stays valid until it is taken or the core domain enters reset.
+request stays valid until it is taken or until the first edge of the core
+domain's reset.
 
 With both load pipes enabled, pipe *p* serves the elements whose data word
 has bit 1 equal to *p*. The data word is the element number for 64-bit
@@ -359,11 +364,14 @@ the higher element is the final value. Two scatters to one address leave in
 dispatch order, and the later scatter is the final value.
 
 The store pipe moves to the next scatter once the last store of the current
-one has been taken, without waiting for its answers or its report. When the
-next scatter's index and store-data beats are already in and ``st_req_ready``
-stays high, its first store is taken at most eight edges after the last store
-of the scatter before. This holds whatever ``wb_ready`` does, because the
-register file's back-pressure does not hold the store pipe.
+one has been taken, without waiting for its answers or its report. When every
+index and store-data beat of the next scatter was taken at least 10 edges
+before the last store of a scatter that ends without a fault, and
+``st_req_ready`` stays high, the next scatter's first store is taken at most
+eight edges after that last store. This holds whatever ``wb_ready`` does,
+because the register file's back-pressure does not hold the store pipe. Load
+hits answered after those beats were taken can delay it further, since
+returns are written to the data banks ahead of store data.
 
 The load-store unit holds a context's stores until that context's completion
 report is taken on ``cmp_``, and only then makes them visible. A squash
@@ -408,8 +416,10 @@ and its code. A fault below the current fault element replaces both. Elements
 below the fault element still complete. Elements at or above it are no
 longer selected and have later responses dropped. A load of such an element
 that was already selected or queued for its port may still be sent, up to the
-seventh edge after the fault response. A pending load request at or above a
-known fault may also be withdrawn. This release withdraws a presented load
+seventh edge after the fault response. No load at or above an address fault
+is sent, since the fault element is set before any such load reaches its
+port. A pending load request at or above a known fault may also be
+withdrawn. This release withdraws a presented load
 at or above the fault at the edge after it sets the fault element, whether
 ``ldN_req_ready`` is high or low, and presents none after that edge. A load
 at or above the fault that is queued behind a presented load of another
@@ -475,10 +485,13 @@ Resets
 ------
 
 A core reset alone clears every context, the intake queues, the replay queue,
-the configuration registers and the counters. Every ready and every valid on
-``core_clk`` is low while the core domain is in reset. After release, the
-block sends a squash from element 0 for each of the eight contexts, in
-ascending order of context, one per cycle, and keeps
+the configuration registers and the counters. Every ready on ``core_clk`` is
+low while the core domain is in reset, and every valid falls at the first edge
+of it, so a transfer can still take place at that edge. A request taken then
+is answered and its answer dropped, a store taken then is discarded by the
+squashes after the release, and a report taken then completes its op. After
+release, the block sends a squash from element 0 for each of the eight
+contexts, in ascending order of context, one per cycle, and keeps
 ``disp_ready``, ``idx_ready`` and ``sdat_ready`` low for 16 cycles, so that
 stores held from before the reset are discarded and every response to a
 request from before the reset has arrived (and been dropped) before a new op
@@ -539,7 +552,8 @@ APB (``apb_p*``)
    * - ``apb_pready``
      - 1
      - Access complete. Every access has at least two wait cycles, while the
-       request crosses to ``core_clk`` and back.
+       request crosses to ``core_clk`` and back, except one that a core reset
+       cuts short, which may end with ``apb_pslverr`` after one.
    * - ``apb_pslverr``
      - 1
      - Error, with ``apb_pready``: unmapped address, or core domain in reset.
@@ -614,7 +628,7 @@ APB (``apb_p*``)
      - ``CNT_REPLAY``
      - RC
      - 0
-     - Requests sent from the replay queue
+     - Requests from the replay queue taken on either load pipe
    * - 0x02C
      - ``CNT_FAULT``
      - RC
@@ -625,6 +639,9 @@ Counters are 32 bits and wrap. RC means that a read returns the count and a
 write of any value clears it. Events are counted one cycle after they happen,
 and an event at the edge of a clearing write is kept. ``CNT_MISS`` counts
 every miss response, also one that is dropped or handled as a retry.
+``CNT_RETRY`` counts every retry response, also one that is dropped, and every
+miss handled as a retry. A response that arrives after a core reset's release
+to a request from before it is counted like any other.
 ``CNT_FAULT`` counts every fault response and the address fault of every
 active element, once each, those above an earlier fault of the op included.
 A write to ``STATUS`` or ``ID`` is ignored and ends with

@@ -888,11 +888,13 @@ HB4), which are barred from every other step.
 Writeback latency
 ~~~~~~~~~~~~~~~~~
 
-From the last element's return at the port to the first writeback beat takes
-five cycles (see `Element pipeline`_). The stages are the response input
-register, the data-bank write registers with the done bit, completion detect
-with the read address register, the bank read and the beat register. The goal is six, so one cycle of
-margin remains. The data reaches the macro one edge before the read.
+Beat 0 of a gather can first be taken at the fifth edge after the edge that
+takes its last element's return, with writeback idle (see `Element
+pipeline`_). The stages are the response input register, the data-bank write
+registers with the done bit, completion detect with the read address register,
+the bank read and the beat register. The testbench figure wb_latency_cycles
+counts to the edge that raises ``wb_valid``, one before, and reads 4 against
+its goal of six. The data reaches the macro one edge before the read.
 
 Fill history depth
 ~~~~~~~~~~~~~~~~~~

@@ -40,7 +40,7 @@ runs/index.rst).
 | Outline, fixed at RTL freeze | die at most 20,451 µm² | 20,450.1 µm² (core 169.398 x 113.400 µm), the outline, pins and pin order of release 1.2; 52.7% start utilization with release 1.3's logic (52.0% at RTL freeze) | sign-off goals and frozen; floorplan check; `make compare-lef` |
 | Gather throughput | 32 elements in 16 cycles with L1 hits | 16 cycles | testbench figure gather_issue_cycles |
 | Gather throughput under misses | none (figure at REPLAY_DEPTH 16) | 18.5 cycles a 32-element gather with 10% of lines missing and fills 40 cycles after the request | testbench figure miss_gather_cycles, run 011 |
-| Last return to first writeback beat | 6 cycles | 4 cycles | testbench figure wb_latency_cycles |
+| Last return to first writeback beat | 6 cycles, testbench figure | beat 0 at the fifth edge after the edge that takes the last return; the figure, counted to the edge that raises wb_valid, reads 4 | testbench figure wb_latency_cycles |
 | Size | about 48,000 cells (plan) | 48,606 cells with REPLAY_DEPTH = 16 (47,373 in release 1.2); 58,286 placed with buffers and hold cells | sign-off size and placement, runs 001 and 024 |
 | Routing | signal M1 to M7, power on M8 and M9 | signal on M2 to M7, 496,207 µm, 0 router violations | sign-off routing |
 | DRC and LVS | no class beyond a stock block's | pass | sign-off drc and lvs |
