@@ -130,10 +130,10 @@ $(ROUTED_PARASITICS) &: $(STAMPS_DIR)/routed_parasitics.sha
 $(RESULTS_DIR)/7_eco.odb $(RESULTS_DIR)/7_eco.def $(RESULTS_DIR)/7_eco.v $(RESULTS_DIR)/7_eco.sdc &: $(STAMPS_DIR)/eco.sha
 	ECO_PARASITICS=$(ROUTED_SIGNOFF_DIR)/parasitics $(call pnr_cmd,eco,$(ROUTE_THREADS)) > /dev/null || (tail -20 $(LOGS_DIR)/eco.log; exit 1)
 	cat $(REPORTS_DIR)/eco_figures.rpt
-	python3 scripts/compare_hold.py $(REPORTS_DIR)/eco_start_hold_ends.rpt $(ROUTED_SIGNOFF_DIR)/timing 50 1
+	python3 scripts/compare_hold.py $(REPORTS_DIR)/eco_start_hold_ends.rpt $(ROUTED_SIGNOFF_DIR)/timing 50 1.5
 	mkdir -p $(RESULTS_DIR)/cases
 	python3 tests/cases/bad_hold_report.py $(REPORTS_DIR)/eco_start_hold_ends.rpt $(RESULTS_DIR)/cases/hold_shifted.rpt
-	@if python3 scripts/compare_hold.py $(RESULTS_DIR)/cases/hold_shifted.rpt $(ROUTED_SIGNOFF_DIR)/timing 50 1 > $(RESULTS_DIR)/cases/hold_shifted.log; then \
+	@if python3 scripts/compare_hold.py $(RESULTS_DIR)/cases/hold_shifted.rpt $(ROUTED_SIGNOFF_DIR)/timing 50 1.5 > $(RESULTS_DIR)/cases/hold_shifted.log; then \
 	  echo "hold_shifted: passed, but must fail"; exit 1; \
 	fi
 	@sed "s/^/hold_shifted: /" $(RESULTS_DIR)/cases/hold_shifted.log

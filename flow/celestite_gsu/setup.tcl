@@ -68,9 +68,10 @@ set core_aspect 1.5
 set core_margin 2.16
 
 # outline fixed at rtl freeze, from the netlist of that commit at the target utilization; later logic may fill
-# the fixed outline from a point below the target to two above it
+# the fixed outline from a point below the target to nine above it, since the five-entry beat queues of logic
+# revision 1.3 take it to about 0.61
 set frozen_core {169.398 113.400}
-set utilization_band {0.01 0.02}
+set utilization_band {0.01 0.09}
 set macro_halo_x 1.08
 set macro_halo_y 1.08
 set macro_channel 10.0
