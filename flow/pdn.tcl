@@ -19,6 +19,37 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -off
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.16 -pitch 6.25 -offset 1.5
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 6.25 -offset 1.5
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch 6.25 -offset 1.5
+# a core m5 strap in each channel between two facing macros that the regular straps miss, so that the
+# rails across the channel are fed from inside it and not from one end alone
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core_left [expr {[[$block getCoreArea] xMin] / double($dbu)}]
+set strap_width [expr {2 * 0.12 + 0.072}]
+set macro_spans {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  lappend macro_spans [lmap value [list [$box xMin] [$box xMax] [$box yMin] [$box yMax]] {expr {$value / double($dbu)}}]
+}
+set macro_spans [lsort -real -index 0 $macro_spans]
+foreach left [lrange $macro_spans 0 end-1] right [lrange $macro_spans 1 end] {
+  lassign $left left_x0 left_x1 left_y0 left_y1
+  lassign $right right_x0 right_x1 right_y0 right_y1
+  if {$right_y0 >= $left_y1 || $left_y0 >= $right_y1} continue
+  set from [expr {$left_x1 + $macro_halo_x}]
+  set to [expr {$right_x0 - $macro_halo_x}]
+  set covered 0
+  for {set x [expr {$core_left + 2.16}]} {$x < $to} {set x [expr {$x + 10.8}]} {
+    if {$x >= $from && $x + $strap_width <= $to} {
+      set covered 1
+    }
+  }
+  if {$covered} continue
+  set offset [expr {round((($from + $to - $strap_width) / 2.0 - $core_left) / 0.054) * 0.054}]
+  puts [format "pdn: channel strap at %.3f um between %.3f and %.3f um" [expr {$core_left + $offset}] $from $to]
+  add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset $offset -number_of_straps 1
+}
+
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
