@@ -156,7 +156,7 @@ Offset   Register        Access   Use
 0x000    ``CTRL``        RW       Block and pipe enables, 0x0000000F at reset
 0x004    ``STATUS``      RO       Activity and the pipe enables in effect
 0x008    ``FAULT``       RO, W1C  First faulting completion report
-0x00C    ``ID``          RO       Block identifier and revision, 0x47530102 (1.2)
+0x00C    ``ID``          RO       Block identifier and revision, 0x47530103 (1.3)
 0x010    ``CNT_OPS``     RC       Completion reports taken
 0x014    ``CNT_LD0``     RC       Requests taken on load pipe 0
 0x018    ``CNT_LD1``     RC       Requests taken on load pipe 1
@@ -272,9 +272,10 @@ File                               Target                  Contents
                                                            M8 and M9 strap, obstructions over the whole outline
                                                            on M1 to M7
 ``celestite_gsu_ss.lib``,          ``make lib``            Timing model of the ports at SS (0.63 V, 100 C) and
-``celestite_gsu_ff.lib``                                   FF, each written in a session of its own on that
-                                                           corner's SPEF: setup, hold and clock-to-output arcs,
-                                                           and the insertion delay of each clock pin
+``celestite_gsu_ff.lib``                                   FF in the functional mode, each written in a session
+                                                           of its own on that corner's SPEF: setup, hold and
+                                                           clock-to-output arcs, and the insertion delay of each
+                                                           clock pin
 ``celestite_gsu.v``                ``make netlist``        Routed netlist with the scan chains, without fill
 ``celestite_gsu_ss.spef``,         ``make spef``           Sign-off's parasitics of the layout at SS, TT and FF
 ``celestite_gsu_tt.spef``,
@@ -309,27 +310,32 @@ earliest sinks are the macro clock pins.
 ======  ============  ================================  ==================
 Corner  Clock         Reference arrival, early to late  Liberty insertion
 ======  ============  ================================  ==================
-SS      ``core_clk``  227.6 to 273.2 ps                 142.0 to 259.2 ps
-SS      ``apb_clk``   52.9 to 65.0 ps                   41.5 to 45.0 ps
-FF      ``core_clk``  143.2 to 169.8 ps                 88.3 to 164.7 ps
-FF      ``apb_clk``   31.3 to 37.5 ps                   25.9 to 28.1 ps
+SS      ``core_clk``  243.2 to 290.4 ps                 139.2 to 278.4 ps
+SS      ``apb_clk``   53.9 to 66.3 ps                   41.8 to 45.8 ps
+FF      ``core_clk``  153.9 to 181.9 ps                 86.8 to 176.5 ps
+FF      ``apb_clk``   31.9 to 38.4 ps                   26.4 to 29.2 ps
 ======  ============  ================================  ==================
 
-The reference registers are ``u_intake.g_context[1].base[15]$_DFF_P_`` for
-``core_clk`` and ``u_apb.u_slave.prdata[11]$_DFFE_PP_`` for ``apb_clk``, as
+The reference registers are ``u_intake.g_beat_entry[0].sdat_beat[12]$_DFF_P_``
+for ``core_clk`` and ``u_apb.u_slave.prdata[11]$_DFFE_PP_`` for ``apb_clk``, as
 the hand-off constraints name them. The arrivals include the
 BUFx2_ASAP7_75t_R driver at the clock port and the 5% derates, on the
 hand-off SPEF of the corner. They were measured by ``make
-reference-arrivals`` on the release 1.4 build of commit 2732b43 (run record
-"Release run of release 1.4"); on the release 1.3 build the table read 242.5
-to 290.0 ps for ``core_clk`` at SS, at ``u_merge.g_write[1].data[0]$_DFFE_PP_``.
-The constraints pick the register at the mean arrival of each layout's tree,
-so a chip built against release 1.3 must take the new reference arrival. The Liberty figures are the clock rise at the smallest input slew of the table.
+reference-arrivals`` on the build of release 1.6 (run record "Release 1.6");
+on releases 1.4 and 1.5 the table read 227.6 to 273.2 ps for ``core_clk`` at
+SS, at ``u_intake.g_context[1].base[15]$_DFF_P_``. The constraints pick the
+register at the mean arrival of each layout's tree, so a chip built against
+an earlier release must take the new reference arrival. The Liberty figures
+are the clock rise at the smallest input slew of the table.
 
 The delay arcs of the Liberty views (clock to output) are written without
 the block's 5% derate, whereas the setup and hold arcs include it. The chip
 must apply its own derates to the block's delay arcs as to any other cell,
-and must not derate its checks. The Liberty views are written from the
+and must not derate its checks. The Liberty views describe the functional
+mode, with ``scan_en`` and ``test_mode`` at 0, so they have no arc from
+``core_rst_n``, ``apb_rst_n`` or ``test_mode`` to an output and no check on
+``scan_en`` or ``test_mode``. The scan flops check ``scan_in`` against their
+clock in either mode, so those checks stay. The Liberty views are written from the
 constraints without the input driving cell, and they leave out the bounds on
 the paths between ``apb_clk`` and ``core_clk``, which stay inside the block.
 The macros have a typical-only Liberty view with a 10% derate, so the arcs
@@ -346,7 +352,9 @@ delays of zero. The neighbouring registers are on virtual clocks whose early
 and late latency is the block's reference arrival at that corner. The top has
 the block's clock uncertainty (40 ps setup, 8 ps hold) and 5% derates. The
 block's own timing comes from the routed database with the corner's SPEF
-and the block's constraints, in a session of its own. Every port of the ten
+and the block's constraints in the functional mode, in a session of its own.
+Every arc of the model must lie on a path of the block between the same
+ports in that mode. Every port of the ten
 interfaces is compared for setup at SS and hold at FF, 2,036 ports in all.
 Of these, 30 unread APB inputs and the four constant store byte enables have
 no timed path, and they must have none through the model either. Every other
@@ -368,7 +376,8 @@ pins lie on their edges, on M4 to M7, ``VDD`` and ``VSS`` each have 45 strap
 pins on M8 and M9, and the obstructions cover M1 to M7. A copy of the
 abstract with ``disp_valid`` moved to the south edge fails, and so does a
 copy of the SS view with the setup arc of ``idx_valid`` made 30 ps longer
-(by 30.09 ps).
+(by 30.09 ps). Copies of the SS view with a combinational arc from
+``core_rst_n`` or from ``test_mode`` to ``disp_ready`` fail on that arc.
 
 The table gives the worst port of each interface in the block's own timing,
 with its slack there and through the model. Credit is the clock
@@ -378,40 +387,40 @@ reconvergence credit in the block's path.
 Interface      Direction  SS setup,   SS credit     SS setup,   FF hold,    FF credit     FF hold,
                           block (ps)                model (ps)  block (ps)                model (ps)
 =============  =========  ==========  ============  ==========  ==========  ============  ==========
-dispatch       input      214.0       0             214.0       37.5        0             37.5
-dispatch       output     209.6       14.9          194.4       97.1        8.6           88.4
-index          input      193.7       0             193.6       29.5        0             29.4
-index          output     249.6       14.9          234.5       80.2        8.6           71.3
-store data     input      228.6       0             228.6       32.7        0             32.6
-store data     output     255.0       14.9          239.9       106.1       8.6           97.2
-writeback      input      73.2        0             73.1        33.3        0             33.2
-writeback      output     367.9       27.0          340.7       40.9        8.6           32.4
-completion     input      117.7       0             116.8       42.6        0             43.7
-completion     output     288.6       27.0          261.4       106.2       8.6           97.5
-load pipe 0    input      63.8        0             63.8        19.5        0             19.4
-load pipe 0    output     354.8       14.9          339.4       43.2        8.6           34.8
-load pipe 1    input      67.0        0             67.1        16.1        0             16.0
-load pipe 1    output     240.3       14.9          225.2       56.0        8.6           47.3
-store pipe     input      74.0        0             74.0        16.1        0             16.1
-store pipe     output     299.5       14.9          284.3       44.8        8.6           36.3
-fill           input      452.5       0             452.4       11.4        0             11.3
-APB            input      4,610.1     0             4,610.1     6.9         0             6.8
-APB            output     3,860.7     0             3,860.4     57.4        3.9           53.6
+dispatch       input      318.1       0             318.0       27.0        0             26.9
+dispatch       output     80.5        14.1          65.8        59.1        8.2           50.6
+index          input      211.2       0             211.2       25.7        0             25.6
+index          output     93.2        14.1          78.4        61.7        8.2           53.2
+store data     input      215.7       0             215.6       23.5        0             23.4
+store data     output     81.1        14.1          66.5        76.8        13.1          63.4
+writeback      input      75.3        0             75.3        24.3        0             24.2
+writeback      output     420.2       22.2          397.8       37.5        8.3           29.3
+completion     input      275.9       0             275.8       28.2        0             28.1
+completion     output     351.5       22.2          329.1       58.8        8.2           50.5
+load pipe 0    input      60.2        0             60.2        19.3        0             19.2
+load pipe 0    output     285.0       14.1          270.7       55.4        8.2           47.0
+load pipe 1    input      62.6        0             62.6        23.5        0             23.4
+load pipe 1    output     276.8       14.1          262.6       46.0        8.2           37.7
+store pipe     input      63.9        0             63.9        26.3        0             26.2
+store pipe     output     162.9       14.1          148.5       38.9        8.2           30.7
+fill           input      384.5       0             384.4       25.5        0             25.4
+APB            input      4,601.7     0             4,601.8     7.6         0             7.4
+APB            output     4,659.6     8.0           4,651.3     58.9        3.9           55.2
 =============  =========  ==========  ============  ==========  ==========  ============  ==========
 
-Inputs agree within 1.1 ps (``cmp_ready``, within 0.2 ps for the others).
-Outputs read up to 27 ps worse through the models than in the block at SS,
-and 4 to 9 ps worse at FF. Once the credit
-is taken off the block's figure, every port agrees within 1.07 ps. The
+Inputs agree within 1.6 ps (``ld0_rsp_data`` and ``ld0_req_ready``, within
+0.2 ps for the others). Outputs read up to 22 ps worse through the models
+than in the block at SS, and 4 to 13 ps worse at FF. Once the credit is
+taken off the block's figure, every port agrees within 1.59 ps. The
 credit arises because the budgets count from a register inside the block,
 whose clock shares the tree's trunk with the registers that drive the
 outputs, and the block's own timing gives back the derate on that shared
 part of the tree. A neighbour on the chip's tree shares only the path up to
 the clock pin, so the model cannot give that credit, and the chip sees the
 outputs that much later. The difference is on the safe side. On input paths
-the block's timing gives no such credit. The results are from the release
-build of release 1.4 (run record "Release run of release 1.4"), and the method from run record "Hand-off
-views and the integration check".
+the block's timing gives no such credit. The results are from the build of
+release 1.6 (run record "Release 1.6"), and the method from run record
+"Hand-off views and the integration check".
 
 Spare cells and engineering changes
 -----------------------------------
@@ -436,7 +445,7 @@ unclocked, needs no exception. Spares and revision ties are fixed where placemen
 them, so the clock tree, repair and routing never move or resize them. A metal-only change takes a spare by cutting its inputs
 from the tie net and wiring it in on the routing layers alone.
 
-The minor revision in ``ID`` (0x00C) reads 1.2 in release 1.3. Each of its
+The minor revision in ``ID`` (0x00C) reads 3 in release 1.6. Each of its
 eight bits is driven by a tie cell of its own, whose net reaches nothing but
 that bit's read logic (``make check-revision-ties`` checks it on the final
 netlist). Moving a bit's readers to the spare tie beside it changes the bit

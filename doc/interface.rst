@@ -149,8 +149,11 @@ store-data beats, in order within a context. Beat *k* holds elements 8k to
 different contexts may interleave in any order. A beat belongs to the latest
 op of its context, so it must not be offered before that op's descriptor is
 offered. A beat may be offered together with its op's descriptor, and may be
-taken before it. Beats that wait on their
-descriptor wait at the head of their two-entry queue.
+taken before it. Each kind of beat passes through a five-entry queue. A beat
+that waits on its descriptor stays there while beats of other contexts pass
+it, so an op's beats are taken while the next op's descriptor waits on
+``disp_``, also with the block disabled. One op at a time can have beats that
+wait on their descriptor, at most four of each kind.
 
 An op is not complete, and its context is not free, until its four index
 beats and, for a scatter, its four store-data beats have been taken. This
@@ -365,9 +368,9 @@ dispatch order, and the later scatter is the final value.
 
 The store pipe moves to the next scatter once the last store of the current
 one has been taken, without waiting for its answers or its report. When every
-index and store-data beat of the next scatter was taken at least 10 edges
-before the last store of a scatter that ends without a fault, and
-``st_req_ready`` stays high, the next scatter's first store is taken at most
+index and store-data beat of the next scatter was taken at least 22 edges
+before the last store of a scatter that ends without a fault, the block is
+enabled and ``st_req_ready`` stays high, the next scatter's first store is taken at most
 eight edges after that last store. This holds whatever ``wb_ready`` does,
 because the register file's back-pressure does not hold the store pipe. Load
 hits answered after those beats were taken can delay it further, since
@@ -591,9 +594,9 @@ APB (``apb_p*``)
    * - 0x00C
      - ``ID``
      - RO
-     - 0x47530102
+     - 0x47530103
      - [7:0] minor revision, [15:8] major revision, [31:16] block identifier
-       0x4753. This release reads 1.2.
+       0x4753. This release reads 1.3.
    * - 0x010
      - ``CNT_OPS``
      - RC
@@ -656,5 +659,6 @@ and the block identifier are fixed in the logic.
 The revision identifies the logic, not the layout. A release that lays out
 the same logic again keeps the revision of the release whose logic it
 carries, so release 1.2 reads 1.1 (0x47530101). Release 1.3 carries new
-logic and reads 1.2 (0x47530102). The minor revision changes with the logic
+logic and reads 1.2 (0x47530102), and release 1.6 reads 1.3 (0x47530103).
+The minor revision changes with the logic
 only, by an RTL change or a metal-only change to the ties.

@@ -9,7 +9,7 @@ the store pipe of the load-store unit, parks misses until their line is
 filled, merges the returns into the vector and writes the gathered vector
 back to the register file in eight 256-bit beats. Eight contexts can be in
 progress at once. The block is flat, runs at 800 MHz on ``core_clk`` in
-ASAP7, and holds about 48,000 standard cells and eight 1R1W SRAM macros.
+ASAP7, and holds about 54,000 standard cells and eight 1R1W SRAM macros.
 APB on its own clock gives access to the enables, the fault status, the
 event counters and the revision of the block.
 
@@ -24,9 +24,9 @@ Units
 ==================  ==========================================================  ======
 Unit                Function                                                    Cells
 ==================  ==========================================================  ======
-``gsu_intake``      Port registers, descriptor queue (two entries), descriptor  5,000
-                    register per context, index-beat and store-data-beat FIFOs
-                    of two beats each
+``gsu_intake``      Port registers, descriptor queue (two entries), descriptor  10,000
+                    register per context, index-beat and store-data-beat
+                    queues of five beats each, oldest eligible beat first
 ``gsu_addr_gen``    Four lanes of index select, sign extension, scale and       6,000
                     48-bit add to the base, with the page-crossing and
                     canonical checks. Writes the address banks.
@@ -616,10 +616,11 @@ The core stands larger than planned because the cells measured 7,819
 against about 7,670 µm\ :sup:`2` estimated, and the rows through the macro
 band need taps and end caps of their own.
 
-Release 1.3 keeps this outline with new logic (see `Engineering changes`_),
-whose cells fill 52.7% of the core at the start. The floorplan stage and the
-floorplan check allow a start utilization from one point below to two above
-the 52% at which the outline was sized. The pins are kept too. Every signal
+Later releases keep this outline with new logic (see `Engineering
+changes`_). Release 1.3's logic filled 52.7% of the core at the start, and
+logic revision 1.3, whose beat queues have five entries, fills 60.5%. The
+floorplan stage and the floorplan check allow a start utilization from one
+point below to nine above the 52% at which the outline was sized. The pins are kept too. Every signal
 pin's layer and shape are generated from release 1.2's layout into the block
 setting ``pin_places.tcl``, and the floorplan places the pins from it in
 place of the pin placer, which would move them with the new netlist.
@@ -771,11 +772,20 @@ previous-release``), and keeps the pins, their order and the outline. The
 new registers are scan flops on the 17 chains in clock-tree order, and
 release 1.2's spare cells keep their places. The change uses none of them.
 
+Logic revision 1.3 (release 1.6) adds about 3,100 registers to the beat
+queues and changes the load pipes' context choice, on one of the block's
+critical paths, so it too is a new layout on the same floorplan, compared
+with release 1.5's final layout by ``[frozen]``. Synthesized alike, it has
+54,314 cells against 48,614.
+
 Power grid
 ----------
 
 The grid has M1 and M2 rails on the standard-cell rows, M5 and M6 straps,
 denser over the macro band, and an M7, M8 and M9 mesh fed from bumps on M9.
+A channel between two facing macros that the regular M5 straps miss gets a
+strap pair of its own, so that its rails are not fed from one end alone (the
+channels between address banks 2 and 3 and between data banks 1 and 2).
 The bump array has a 50 µm pitch, with VDD and VSS alternating in a
 checkerboard, so each rail has one bump per 5,000 µm\ :sup:`2`. A 165 x 110 µm
 core holds between three by two and four by three bump sites, depending on
@@ -815,7 +825,7 @@ estimates until the first synthesis.
 =================  ======  ======  ===================
 Unit               Cells   Flops   Area (µm\ :sup:`2`)
 =================  ======  ======  ===================
-``gsu_intake``     5,000   2,760   1,210
+``gsu_intake``     10,000  5,900   2,520
 ``gsu_addr_gen``   6,000   1,190   870
 ``gsu_context``    9,000   2,300   1,440
 ``gsu_issue``      7,000   1,670   1,090
@@ -824,15 +834,18 @@ Unit               Cells   Flops   Area (µm\ :sup:`2`)
 ``gsu_writeback``  3,000   360     370
 ``gsu_apb``        3,000   460     400
 Wrappers           2,000   10      180
-Total              48,000  12,190  7,670
+Total              53,000  15,330  8,980
 =================  ======  ======  ===================
 
 The macros take 4 x 8.36 x 33.6 + 4 x 8.36 x 28.0 = 2,060 µm\ :sup:`2` and
 the tap cells about 100 µm\ :sup:`2`. Cells, taps and macros come to about
 9,830 µm\ :sup:`2`, which at 52% needs 18,900 µm\ :sup:`2`, or 168 x 112 µm
 at 3:2. The planned 165 x 110 µm core is 4% smaller and would start at 54%.
-The request queues of the issue unit (about 750 flops) are the main addition
-to the plan's count. The free area left by the start utilization takes the
+The request queues of the issue unit (about 750 flops) were the main addition
+to the plan's count at RTL freeze. The five-entry beat queues of logic
+revision 1.3 add about 3,100 flops to the intake, whose row now holds them,
+so the block is about 54,000 cells against the plan's 48,000 (see
+`Floorplan`_). The free area left by the start utilization takes the
 buffers, hold cells and clock tree that placement and repair add.
 
 Pins against the edges
@@ -912,8 +925,11 @@ Throughput
 ~~~~~~~~~~
 
 With both load pipes enabled and L1 hits, each pipe issues one element a
-cycle, so a 32-element gather issues in 16 cycles (64 elements of 32 bits in
-32). Address generation supplies four elements a cycle, ahead of the three
+cycle, also across ops: a pipe keeps its context only while the context has
+an eligible element for it after the cycle's pick, so it takes the next
+context in the cycle after issuing the last one. A stream of 32-element
+gathers on eight contexts therefore issues each in 16 cycles (64 elements of
+32 bits in 32). Address generation supplies four elements a cycle, ahead of the three
 that full load takes (two loads and one store). At full load the data-bank
 read ports carry the store-data rows one cycle in four (64-bit) or one in
 eight (32-bit), and writeback eight rows per 16 cycles of gather issue, so
@@ -924,7 +940,7 @@ Throughput under misses is measured with eight contexts of 64-bit gathers on
 both load pipes, every element on a line of its own, 10% of the lines missing
 and the fill of a missed line arriving 40 cycles after the missed request.
 Hits are answered after two cycles. With ``REPLAY_DEPTH`` at 16, a 32-element
-gather then takes 18.5 cycles on average (1.73 elements a cycle), against 16
+gather then takes 17.5 cycles on average (1.83 elements a cycle), against 16
 with hits. The replay queue is rarely full at this load, so fewer than one
 miss in a hundred is handled as a retry.
 
@@ -938,8 +954,8 @@ Repair margins
 ~~~~~~~~~~~~~~
 
 The clock-tree and global-route stages repair timing on their own wire
-estimates, and the engineering change repairs hold on sign-off's extraction
-of the routed layout. The margins of the first two come from the difference
+estimates, and the engineering change repairs setup and hold on sign-off's
+extraction of the routed layout. The margins of the first two come from the difference
 between their estimates and sign-off's extraction, end by end, which
 ``make correlation`` measures on a routed build. On the release 1.1 layout
 the global-route estimate read the hold ends that it had repaired at most
@@ -954,7 +970,13 @@ than at sign-off (the lowest 10.8 ps, on ``u_issue.chosen_ctx``). The setup
 margin is therefore 43 ps. On release 1.4's own build, made with it, the
 first percentile of the 127 such ends reads 1.6 ps better (the lowest 3.4
 ps), so an end repaired to exactly 43 ps reads at least 41.4 ps at the first
-percentile (run record "Release 1.4").
+percentile (run record "Release 1.4"). Detailed routing of logic revision 1.3
+at 66% utilization took more from the worst paths than before, so that two
+ends read under 40 ps on sign-off's extraction, and the engineering change
+repairs setup too. On the release 1.5 layout the change's own timing on
+sign-off's extraction read the worst setup end 0.1 ps worse than sign-off,
+and on the first layout of revision 1.3 its 50 worst hold ends at FF lay
+within 1.05 ps of sign-off's.
 
 =======  ======  ======================================================
 Check    Margin  Derivation
@@ -964,7 +986,9 @@ Setup    43 ps   The 40 ps that sign-off must show at SS, plus the 3 ps
                  (first percentile)
 Hold     7 ps    The engineering change's 5 ps at FF, plus the 2 ps by
                  which the estimate reads repaired ends faster
-ECO      6 ps    5 ps, plus the 1 ps that the change accepts between its
+ECO      41 ps   40 ps, plus 1 ps for the difference between the change's
+setup            own timing on sign-off's parasitics and sign-off's
+ECO      6.5 ps  5 ps, plus the 1.5 ps that the change accepts between its
 hold             own timing and sign-off's before it starts
 =======  ======  ======================================================
 
