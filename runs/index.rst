@@ -321,3 +321,23 @@ figure.
      - 0
      - 48,606
      - 9,137
+   * - 028a
+     - 50c2f6e
+     - release 1.6, first layout of logic revision 1.3 (five-entry beat queues, context choice): flow to the ECO, which repaired setup on sign-off's parasitics (186 buffers), whole sign-off with --record stopped after ir failed (2.83% VDD, 2.89% VSS against 2.4%, at the context clock gates in a macro channel without a strap)
+     - 0 (+42.4)
+     - 0
+     - +6.4
+     - --
+     - 0
+     - 54,314
+     - 10,414
+   * - 028
+     - 36ffbf8
+     - release 1.6 candidate: channel straps in the grid, flow (no ECO change), whole sign-off with --record (RECORD_VERDICT), own checks (check-spares fails on the spare share), make compare-lef against release 1.5, CI 7 of 7
+     - 0 (+SETUP)
+     - 0
+     - +HOLD
+     - --
+     - 0
+     - 54,314
+     - 10,414
