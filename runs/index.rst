@@ -333,10 +333,20 @@ figure.
      - 10,414
    * - 028
      - 36ffbf8
-     - release 1.6 candidate: channel straps in the grid, flow (no ECO change), whole sign-off with --record (RECORD_VERDICT), own checks (check-spares fails on the spare share), make compare-lef against release 1.5, CI 7 of 7
-     - 0 (+SETUP)
+     - release 1.6 candidate: channel straps in the grid, flow (no ECO change), whole sign-off with --record (SIGNOFF PASS, 30 passed; record written), own checks (check-spares fails on the spare share), make compare-lef against release 1.5, CI 7 of 7
+     - 0 (+52.4)
      - 0
-     - +HOLD
+     - +7.7
+     - --
+     - 0
+     - 54,314
+     - 10,414
+   * - 028b
+     - a486193
+     - release 1.6 from a fresh clone: flow (layout byte for byte run 028's), ECO (no change), sign-off with the release bars (SIGNOFF PASS, 31 passed; frozen against release 1.5's final layout, record 29 of 29), own checks
+     - 0 (+52.4)
+     - 0
+     - +7.7
      - --
      - 0
      - 54,314

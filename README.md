@@ -7,60 +7,146 @@ to each of the load-store unit's two load pipes and its store pipe, parks
 misses in a replay queue until their line is filled, merges the
 out-of-order returns into its data banks and writes each gathered vector back
 to the register file as eight 256-bit beats. Eight contexts run at once. The
-block is flat, in ASAP7, clocked at 800 MHz, with about 48,600 standard cells
+block is flat, in ASAP7, clocked at 800 MHz, with about 54,300 standard cells
 and eight SRAM macros (four 128x64 address banks and four 64x64 data banks).
 APB on its own clock gives the enables, fault status, event counters and the
 block's revision, which identifies the logic (releases 1.1 and 1.2 read 1.1,
-releases 1.3 to 1.5 read 1.2).
+releases 1.3 to 1.5 read 1.2, release 1.6 reads 1.3).
 
-![Routed layout of releases 1.4 and 1.5: address banks in the west half and data banks in the east half of the macro band](runs/layout.png)
+![Routed layout of release 1.6: address banks in the west half and data banks in the east half of the macro band](runs/layout.png)
 
-Release 1.5 is release 1.4's logic and layout with its verification mended: the testbench states and checks when `test_mode` may change, every failing run fails its exit status in both simulators, every bench run passes in the four-state simulator as an own check in CI, and the protocol models hold the current load interface. Release 1.5 (commit bea3dfc) is signed off: its release run, `make signoff SIGNOFF_FLAGS=--release` on a fresh clone alone on the machine, ended in SIGNOFF PASS (31 passed, [frozen] against release 1.4, lock, faults and record among them; run record 027), and every own check, `make handoff`, `make check-views` and `make compare-lef` passed on its build, whose layout is release 1.4's byte for byte. Leakage, idle power, hold cells and cell area stay over release 1.4's targets (see [Release 1.5](#release-15-commit-bea3dfc)). Releases 1.4 (commit 2732b43), 1.3 (commit 47bd106), 1.2 (commit a95bcac), 1.1 (commit 362865c) and 1.0 (commit 44e269c) stay buildable. See [Releases](#releases) and [Status](#status).
+Release 1.6 is logic revision 1.3, laid out anew on release 1.2's outline,
+pins and pin order: with the block disabled, the beats of ops already taken
+no longer wait behind the beats of a descriptor not yet taken (five-entry
+beat queues), sustained gathers with L1 hits issue two elements a cycle, and
+the hand-off timing models are written in the functional mode. Release 1.6
+(commit a486193) is signed off: its release run, `make -k signoff
+SIGNOFF_FLAGS=--release` on a fresh clone alone on the machine, ended in
+SIGNOFF PASS (31 passed, [frozen] against release 1.5, lock, faults and
+record among them; run record 028).
+Its full-load power, leakage, idle ratio, cell area and spare share miss
+release 1.4's targets with the larger beat queues (see [Release
+1.6](#release-16-commit-a486193) and [Status](#status)).
+Releases 1.5 (commit bea3dfc), 1.4 (commit 2732b43), 1.3 (commit 47bd106),
+1.2 (commit a95bcac), 1.1 (commit 362865c) and 1.0 (commit 44e269c) stay
+buildable. See [Releases](#releases).
 
 ## Targets and results
 
-Figures come from the release 1.5 build of commit bea3dfc (run record 027,
-"Release run of release 1.5"), whose layout is byte for byte that of
-release 1.4 (run records 024 and 025), unless the row says otherwise. Power
-and timing targets are the specification's at SS (0.63 V, 100 C, 5% OCV);
-hold is judged at every corner. The run records are in runs/ (table:
-runs/index.rst).
+Figures come from the build of commit 36ffbf8 (run record 028, "Release
+1.6"): its whole sign-off run with `--record`, its own checks, `make census`
+and `make compare-lef`; the release run on commit a486193 rebuilt that
+layout byte for byte. Power and timing targets are the specification's at
+SS (0.63 V, 100 C, 5% OCV); hold is judged at every corner. The run records
+are in runs/ (table: runs/index.rst).
 
 | Target | Limit | Measured | Where |
 | --- | --- | --- | --- |
-| Clock, setup at SS (5% OCV, 40 ps uncertainty) | core_clk 1.25 ns, apb_clk 10 ns | met, worst setup slack +51.2 ps, from a context's fault element into the address banks' read address (the repair margins keep +40 ps) | sign-off slack |
-| Hold at SS, TT and FF (8 ps uncertainty) | slack at least 0 | met, worst +29.0, +14.6 and +7.0 ps in both modes | sign-off slack |
+| Clock, setup at SS (5% OCV, 40 ps uncertainty) | core_clk 1.25 ns, apb_clk 10 ns | met, worst setup slack +52.4 ps, from a context's fault element into the address banks' read address (the repair margins keep +40 ps) | sign-off slack |
+| Hold at SS, TT and FF (8 ps uncertainty) | slack at least 0 | met, worst +29.8, +15.3 and +7.7 ps in both modes | sign-off slack |
 | Port budgets from the mean clock arrival | 500 ps north, 560 ps south, 5 ns APB | met in func and shift | sign-off sdc and slack |
-| Clock insertion delay, every mode, SS | 350 ps | core_clk 291 ps, apb_clk 66 ps, in func and shift | own check |
+| Clock insertion delay, every mode, SS | 350 ps | core_clk 309 ps, apb_clk 67 ps, in func and shift | own check |
 | SLVT share | 32% of cells | 0.0% | own check |
-| Idle standard-cell power | 15% of full load at SS (release 1.4: 5.0%) | SS 5.3% (0.634 of 11.856 mW), over release 1.4's 5.0%, open; typical 3.7% (0.543 of 14.776 mW) | own check on the routed netlist's activity |
-| One context on one load pipe | 40% of full load at SS | SS 27.5% (3.257 mW); typical 26.2% (3.878 mW) | own check |
+| Idle standard-cell power | 15% of full load at SS (release 1.4: 5.0%) | SS 5.3% (0.638 of 12.042 mW), over release 1.4's 5.0%, open; typical 3.4% (0.513 of 14.982 mW) | own check on the routed netlist's activity |
+| One context on one load pipe | 40% of full load at SS | SS 27.2% (3.272 mW); typical 25.8% (3.867 mW) | own check |
 | No SRAM enabled in an idle cycle | none | none at 400 edges; no macro clock toggles | own check |
-| Static IR drop per rail at full-load power | 2.4% of 0.63 V = 15.1 mV (3% at 1.25 times) | VDD 11.8 mV, VSS 12.4 mV (1.69% and 1.77% of the typical corner's 0.70 V, at typical power) | sign-off ir at the worst bump alignment; sweep in run 005 |
-| Outline, fixed at RTL freeze | die at most 20,451 µm² | 20,450.1 µm² (core 169.398 x 113.400 µm), the outline, pins and pin order of release 1.2; 52.7% start utilization with release 1.3's logic (52.0% at RTL freeze) | sign-off goals and frozen; floorplan check; `make compare-lef` |
-| Gather throughput | 32 elements in 16 cycles with L1 hits | 16 cycles | testbench figure gather_issue_cycles |
-| Gather throughput under misses | none (figure at REPLAY_DEPTH 16) | 18.5 cycles a 32-element gather with 10% of lines missing and fills 40 cycles after the request | testbench figure miss_gather_cycles, run 011 |
+| Static IR drop per rail at full-load power | 2.4% of 0.63 V = 15.1 mV (3% at 1.25 times) | VDD 14.1 mV, VSS 11.5 mV (2.02% and 1.64% of the typical corner's 0.70 V, at typical power) | sign-off ir at the worst bump alignment; sweep in run 005 |
+| Outline, fixed at RTL freeze | die at most 20,451 µm² | 20,450.1 µm² (core 169.398 x 113.400 µm), the outline, pins and pin order of release 1.2; 60.5% start utilization with logic revision 1.3 (52.0% at RTL freeze) | sign-off goals and frozen; floorplan check; `make compare-lef` |
+| Gather throughput | two elements a cycle with L1 hits, sustained over eight contexts, so 16 cycles a 32-element gather | 16.00 cycles a 32-element gather on the sustained stream (32.00 for 64 elements of 32 bits) | testbench figure gather_issue_cycles |
+| Gather throughput under misses | none (figure at REPLAY_DEPTH 16) | 17.5 cycles a 32-element gather with 10% of lines missing and fills 40 cycles after the request | testbench figure miss_gather_cycles, run 011 |
 | Last return to first writeback beat | 6 cycles, testbench figure | beat 0 at the fifth edge after the edge that takes the last return; the figure, counted to the edge that raises wb_valid, reads 4 | testbench figure wb_latency_cycles |
-| Size | about 48,000 cells (plan) | 48,606 cells with REPLAY_DEPTH = 16 (47,373 in release 1.2); 58,286 placed with buffers and hold cells | sign-off size and placement, runs 001 and 024 |
-| Routing | signal M1 to M7, power on M8 and M9 | signal on M2 to M7, 496,207 µm, 0 router violations | sign-off routing |
+| Size | about 48,000 cells (plan); about 54,000 corrected for the five-entry beat queues | 54,306 cells with REPLAY_DEPTH = 16 (48,606 in release 1.5); 64,563 placed with buffers and hold cells | sign-off size and placement; run 028 |
+| Routing | signal M1 to M7, power on M8 and M9 | signal on M2 to M7, 575,830 µm, 0 router violations | sign-off routing |
 | DRC and LVS | no class beyond a stock block's | pass | sign-off drc and lvs |
-| Testbench, coverage, mutants | every run passes; 90% of lines and branches; 26 of 30 and 14 of 20 | 12 runs pass in the sign-off simulator and in the four-state simulator from X, and a failing run exits 1 in both; 99.8% of lines and 99.4% of branches; 29 of 30 and 19 of 20; the 10 planted faults are caught | sign-off bench, coverage, mutants and faults; `make check-bench-runs` |
+| Testbench, coverage, mutants | every run passes; 90% of lines and branches; 26 of 30 and 14 of 20 | 12 runs pass in the sign-off simulator and in the four-state simulator from X, and a failing run exits 1 in both; 99.8% of lines and 99.4% of branches; 28 of 30 and 18 of 20; the 10 planted faults are caught | sign-off bench, coverage, mutants and faults; `make check-bench-runs` |
 | Gate-level simulation | every run from three random starts and all ones | 24 of 24 (both netlists) | sign-off gatesim |
-| Scan | 17 chains, shift at 100 MHz | 17 chains in clock-tree order, 11,431 scan flops, every chain flushed; shift setup +990.6 ps; spare flops off the chains | own check; runs 013 and 018 |
-| Hold cells | release 1.4: at most release 1.3's 2,406 | 3,004 cells, 250.2 µm² (2,406 and 207.1 µm² in release 1.3): 20 on shift paths, 2,958 on input ports, 26 other; open | make census; run 024 |
-| Full-load standard-cell power | release 1.4: at most release 1.2's 11.932 mW at SS | 11.856 mW on release 1.5's stimulus; 11.929 mW on release 1.4's, same layout (release 1.3: 12.237 mW) | own check; runs 024 and 027 |
-| Leakage at full load | release 1.4: at most 0.150 mW at SS | 0.170 mW, with 4,608 low-threshold cells (release 1.3: 0.250 mW, 13,438); open | own check, `make vt-origin`; run 024 |
-| Cell area | release 1.4: at most release 1.3's 8,892.5 µm² | 8,924.8 µm²; open | sign-off size |
-| Spare cells for metal-only changes | about 1% of the placed cells, an island at each interface, the APB domain and each macro pair | release 1.2's 488 cells (32 islands and 8 revision spares, 51.7 µm²) in their places, 0.84% of the 58,286 placed cells; none used by releases 1.3 to 1.5 | floorplan, spare and kept-spare checks |
-| Revision register | ID at 0x00C reads the logic's revision, minor bits settable by metal | 0x47530102 (1.2, the logic of releases 1.3 to 1.5); each minor bit read from its own tie cell alone | testbench; own revision-tie check |
-| Engineering change | [frozen] against the previous release: pins, pin order, outline | against release 1.4's routed layout before fill (its final layout is this one), 0 pin, order and outline changes and 0 cells changed; the ECO stage found every FF end above its target and changed nothing | sign-off frozen; run 027 |
-| Hand-off views | LEF and Liberty agree with the block | pins on their edges; every port within 1.07 ps once the clock credit is taken off; SPEF is sign-off's extraction; LEF outline and pins equal release 1.4's | own view check; `make compare-lef` |
+| Scan | 17 chains, shift at 100 MHz | 17 chains in clock-tree order, 14,548 scan flops, every chain flushed; shift setup +967.6 ps; spare flops off the chains | own check; runs 013 and 018 |
+| Hold cells | release 1.4: at most release 1.3's 2,406 | 2,158 cells, 173.8 µm²: 28 on shift paths, 2,107 on input ports, 23 other | make census |
+| Full-load standard-cell power | release 1.4: at most release 1.2's 11.932 mW at SS | 12.042 mW (release 1.5: 11.856 mW), with about 3,100 more registers; open | own check |
+| Leakage at full load | release 1.4: at most 0.150 mW at SS | 0.199 mW, with 4,297 low-threshold cells outside the clock network (release 1.5: 0.170 mW); open | own check, `make census` |
+| Cell area | release 1.4: at most release 1.3's 8,892.5 µm² | 10,465 µm² with the five-entry beat queues (release 1.5: 8,924.8 µm²); open | sign-off size |
+| Spare cells for metal-only changes | about 1% of the placed cells, an island at each interface, the APB domain and each macro pair | release 1.2's 488 cells (32 islands and 8 revision spares, 51.7 µm²) in their places, 0.76% of the 64,563 placed cells, under the spare check's 0.8%; open; none used by releases 1.3 to 1.6 | floorplan, spare and kept-spare checks |
+| Revision register | ID at 0x00C reads the logic's revision, minor bits settable by metal | 0x47530103 (1.3, the logic of release 1.6); each minor bit read from its own tie cell alone | testbench; own revision-tie check |
+| Engineering change | [frozen] against the previous release: pins, pin order, outline | against release 1.5's final layout, 0 pin, order and outline changes; a new layout, so every cell may move | sign-off frozen |
+| Hand-off views | LEF and Liberty agree with the block | pins on their edges; models in the functional mode, every arc on a path of the block; every port within 1.59 ps once the clock credit is taken off; SPEF is sign-off's extraction; LEF outline and pins equal release 1.5's | own view check; `make compare-lef` |
 
 ## Releases
 
 Each release is named by the commit that its release run was made on. A
 release's run record in runs/ gives the verdict, the report lines and the
 times.
+
+### Release 1.6, commit a486193
+
+Logic revision 1.3 (`ID` 0x47530103), laid out anew on release 1.2's
+outline, pins and pin order (run record 028). What changed:
+
+- With the block disabled, beats of a descriptor not yet taken no longer
+  hold back the beats of ops already taken. Each beat queue has five
+  entries and presents the oldest beat whose context takes beats, so an
+  op's beats pass those that wait on the next descriptor (Interface
+  specification, Index and store-data beats). The readies stay registered,
+  and the first load of an idle block is still taken at *E* + 10.
+- A load pipe takes the next context in the cycle after it issues the last
+  element of the current one, so sustained gathers with L1 hits issue two
+  elements a cycle (16 cycles a 32-element gather, against 17).
+- The hand-off Liberty models are written in the functional mode, so they
+  carry no arc from `core_rst_n`, `apb_rst_n` or `test_mode`; the view check
+  times the block in that mode and fails on a model with such an arc.
+- The testbench has a test for each fault, failing on revision 1.2, and
+  measures `gather_issue_cycles` on the sustained stream.
+- The flow fills the fixed outline to 60.5% at the start, the engineering
+  change repairs setup on sign-off's parasitics as well as hold, and the
+  grid puts an M5 strap in the two macro channels that had none.
+- The documents state eleven rules more exactly (APB wait cycles at a core
+  reset, the valids at a core reset, the writeback latency's edges,
+  offering a beat with its descriptor, the store pipe's lead, loads at an
+  address fault, the retry and replay counters, the round-robin start after
+  a reset, unread response bits).
+
+Verdict: the whole sign-off run with `--record` on the build of commit
+36ffbf8 ended in SIGNOFF PASS (30 passed; not applicable: antenna, rebuilt,
+levels, record) in 55 minutes, and wrote runs/signoff.csv (commit a486193).
+[frozen] found 0 pin, pin order and outline changes against release 1.5's
+final layout, rebuilt from its commit, faults caught the ten planted faults,
+and the goals held gather_issue_cycles at 16. Every own check passed but
+`make check-spares` and `make check-spares-kept`, which fail on the spare
+cells' share alone (0.76% of the placed cells, under 0.8%). `make
+compare-lef` found the outline and every pin unchanged against release 1.5,
+and CI passed 7 of 7 on a fresh clone of 36ffbf8.
+
+The release run, `make -k signoff SIGNOFF_FLAGS=--release` on a fresh clone
+of a486193 with an empty build folder, alone on the machine, rebuilt the
+same layout (7_eco.def SHA-256 643bfc4b...) and release 1.5's beside it, in
+13 minutes, and the sign-off command ended in SIGNOFF PASS (31 passed; not
+applicable: antenna, rebuilt, levels) after 49 minutes, with the record
+check finding 29 of 29 figures as recorded. The views, own checks and IR map
+followed in 8 minutes; make returned 2, from the two spare checks alone,
+which fail on the share as above. The commits after a486193 change the run
+records and documents alone.
+
+| Target | Limit | Release 1.5 | Release 1.6 |
+| --- | --- | --- | --- |
+| Sign-off, release bars | SIGNOFF PASS | 31 passed | 31 passed |
+| Hang with the block disabled | A's last beat taken | hangs (5 cases) | 5 of 5 pass |
+| Sustained gathers, cycles per 32 elements | 16 | 17.00 | 16.00, met |
+| Timing-model arcs from a reset or `test_mode` | none | 24 | 0 |
+| Setup at SS / hold at FF | +40 / +5 ps | +51.2 / +7.0 ps | +52.4 / +7.7 ps, met |
+| Static IR drop, VDD / VSS | 15.1 mV | 11.8 / 12.4 mV | 14.1 / 11.5 mV, met |
+| Cells, synthesized / placed | about 54,000 (corrected) | 48,606 / 58,286 | 54,306 / 64,563 |
+| Full-load standard-cell power | 11.932 mW | 11.856 mW | 12.042 mW, open |
+| Leakage at full load | 0.150 mW | 0.170 mW | 0.199 mW, open |
+| Idle / partial | 5.0% / 40% | 5.3% / 27.5% | 5.3%, open / 27.2% |
+| Hold cells | 2,406 | 3,004 | 2,158, met |
+| Cell area | 8,892.5 µm² | 8,924.8 µm² | 10,465 µm², open |
+| Spare cells | about 1% (check: 0.8% to 1.2%) | 0.84% | 0.76%, open |
+| Wire | reported | 496,207 µm | 575,830 µm |
+
+To build release 1.5 again, clone the repository, check out commit bea3dfc,
+make build/ a link to an empty folder, and run `make signoff
+SIGNOFF_FLAGS=--release` (or `make final views` for the layout and views
+alone), with the sign-off command installed. `make previous-release` on
+this release's commit builds the same layout in build/release_1_5/.
 
 ### Release 1.5, commit bea3dfc
 
@@ -350,114 +436,73 @@ of that commit, so nothing of release 1.1 enters the build.
 
 ## Status
 
-The figures below are from the release 1.4 build of commit 2732b43 (run
-record 025) and, where that record does not give them, from the build of
-run record 024, whose layout is the same byte for byte. Release 1.5 keeps
-that layout byte for byte, and its release run (run record 027) repeats
-every figure but the own power check's, which moved with the stimulus.
+The figures below are from the build of commit 36ffbf8 (run record 028)
+unless an item names another run.
 
 Closed:
 
-- The four-state core_reset error is explained and mended (run record 026;
-  design review, rows R14c and R14d): the `test_mode` rule is stated in the
-  Interface specification and the integration notes and checked by the
-  testbench, every failing run fails its exit status in both simulators,
-  and every run of the bench list passes in the four-state simulator
-  (`make check-bench-runs`, in CI).
-- The protocol models hold the current load interface: load withdrawal with
-  the skid compare of row R13a, and four new properties, each failing on a
-  planted fault (Protocol models, Faults and withdrawal).
-- The threshold recovery's cells keep at least 17.1% of their slew limit
-  and 49.4% of their load limit at every stage of the release 1.4 build
-  (`make recovered-limits`; row R14a), so the recovery needs no rejection
-  for them.
-- Two makes can no longer race in one build folder (row R14b).
-- Release 1.5 is signed off: the release run on commit bea3dfc ended in
+- Release 1.6 is signed off: the release run on commit a486193 ended in
   SIGNOFF PASS, 31 passed, [frozen] (pins, pin order and outline against
-  release 1.4's routed layout before fill), lock, faults (10 of 10) and
-  record among them, and every own check, `make handoff`, `make
-  check-views` and `make compare-lef` passed (run record 027). Its layout is
-  release 1.4's byte for byte.
-- Release 1.4 is signed off: the release run on commit 2732b43 ended in
-  SIGNOFF PASS, 31 passed, [frozen] (pins, pin order and outline against
-  release 1.3's final layout), lock (the locked testbench) and record among
-  them, and every own check, `make handoff`, `make check-views` and `make
-  compare-lef` passed.
-- Release 1.4's cause is recorded (run record 024): the low-threshold cells
-  came from synthesis, the timed placement, the port buffers and repairs
-  that size all cells together, and the clock power from the tree builder
-  sharpening its slew aim behind the placement's setup miss. Synthesis did
-  not relax the clock.
-- Release 1.4 meets the full-load target: 11.929 mW at SS against release
-  1.2's 11.932 and release 1.3's 12.237, with 4,608 low-threshold cells
-  against 13,438 and 3.014 against 3.199 mW of clock power. Wire is within
-  0.6% of release 1.3's.
-- Release 1.4 changes no logic: `make change-count` against release 1.3's
-  synthesis finds no point that differs.
-- The three lesser points of the read of release 1.3's logic are rows R13a
-  to R13c of the design review: the skid withdrawal is described as built,
-  the writeback assertion that could not fire is replaced and fires on a
-  ninth planted fault, and the interface's valid rule names load
-  withdrawal.
-- Setup at SS: +51.2 ps, above the 40 ps bar; the worst path runs from a
-  context's fault element into the address banks' read address.
-- Hold at FF: +7.0 ps in both modes on an APB input, above the 5 ps bar;
-  the ECO stage lifts any end under +6 ps and had nothing to do.
-- The outline, pins, pin order and the 488 spare cells of release 1.2 are
-  kept ([frozen] against release 1.3's final layout, `make compare-lef`,
-  `make check-spares-kept`).
-- The power ratios, insertion delay, SLVT share, idle macros and IR at
-  their release 1.3 bars; scan chains in clock-tree order.
-- The hand-off views and their check against the block (`make handoff`,
-  `make check-views`); the hand-off SPEF is sign-off's extraction.
-- Releases 1.3, 1.2, 1.1 and 1.0 stay signed off at their commits and
-  buildable from them.
+  release 1.5's final layout), lock, faults (10 of 10) and record (29 of 29)
+  among them (run record 028).
+- With the block disabled, the beats of ops already taken are taken while
+  the next op's descriptor and its beats wait: the five-entry beat queues
+  pass beats that wait on their descriptor, with the readies registered and
+  the first-load latency kept. The registers run checks five cases, which
+  hang on logic revision 1.2.
+- Sustained gathers with L1 hits issue two elements a cycle on eight
+  contexts (16.00 cycles a 32-element gather, 17.00 on revision 1.2); the
+  testbench figure gather_issue_cycles is measured on that stream and the
+  throughput run fails under two loads a cycle.
+- The hand-off Liberty models are written in the functional mode and carry
+  no arc from `core_rst_n`, `apb_rst_n` or `test_mode` (24 before); the view
+  check times the block in that mode, requires every arc of a model on a
+  path of the block, and fails on planted reset and `test_mode` arcs.
+- The documents state the eleven rules of run record 028, each figure
+  derived from the RTL and confirmed in scratch simulations.
+- Setup +52.4 ps at SS and hold +7.7 ps at FF, above the 40 and 5 ps bars;
+  IR 14.1 mV on VDD after the channel straps (2.83% on the first layout).
+- Hold cells: 2,158 against release 1.3's 2,406 (release 1.5: 3,004).
+- The outline, pins and pin order of release 1.2 are kept ([frozen] against
+  release 1.5's final layout, `make compare-lef`), and so are the 488 spare
+  cells, in their places (`make check-spares-kept` finds all 488 in place;
+  revision bit 0's spare holds the other value now that the bit is 1).
+- Releases 1.5, 1.4, 1.3, 1.2, 1.1 and 1.0 stay signed off at their commits
+  and buildable from them.
 
 Open or resting on estimates:
 
-- Release 1.4 leakage at full load is 0.170 mW against the 0.150 mW target,
-  and idle 5.3% against 5.0% (run record 024). 3,929 low-threshold cells
-  remain outside the clock network, most in the fan-in cones of the ends
-  that the tree stage finds under the margin (the contexts' issued bits
-  and counts of requests in flight); the recovery cannot return them
-  without an end going below the margin. The netlist is also 1,233 cells
-  larger than release 1.2's, and those cells leak too.
-- Release 1.4 has 3,004 hold cells against release 1.3's 2,406, and 8,924.8
-  against 8,892.5 µm² of cell area. The global-route stage now repairs hold
-  before setup, which took about 1,000 of them, and the 45 ps tree moves the
-  north-edge capture registers' clock arrivals. Hold repaired first to 0 ps
-  instead of the 7 ps margin saved about 110 hold cells but left about 1,100
-  more low-threshold cells, and was not taken.
-- The full-load target is met by 0.003 mW on release 1.4's stimulus; the
-  trial layouts of the same logic read 11.896 to 12.129 mW, so the figure
-  moves with the layout by more than that margin. Release 1.5's testbench
-  gives the four-state simulator another random stream, on which the same
-  layout reads 11.856 mW, so the figure also moves with the stimulus.
-- The setup margin is 43 ps, from the trial build with 41 ps, on which the
-  estimate read the first percentile of the setup ends at 40 to 60 ps 3.0 ps
-  faster than sign-off. On the release 1.4 build the first percentile reads
-  1.6 ps faster and the lowest end 3.4 ps faster, so an end repaired to
-  exactly 43 ps reads at least 41.4 ps at the first percentile and 39.6 ps
-  at the worst end, under the 40 ps bar. The figure moved from 6 ps slower
-  (release 1.1) through 3.2 ps slower (releases 1.2 and 1.3) to faster, as
-  the recovery left more ends near the margin.
+- The five-entry beat queues add about 3,100 registers, so the block is
+  54,306 cells against the plan's 48,000 (corrected to about 54,000 in the
+  Specification, Sizes and margins), 10,465 µm² of cells against release
+  1.3's 8,892.5, and 12.042 mW at full load against 11.932, with 0.199 mW of
+  leakage against 0.150 and an idle ratio of 5.3% against 5.0%. These
+  targets of release 1.4 are open.
+- The 488 spare cells are 0.76% of the 64,563 placed cells, under the 0.8%
+  that `make check-spares` holds a layout to, so that check and `make
+  check-spares-kept` fail on the share. No island was added for the larger
+  logic.
+- Four mutants survive in sign-off's count (28 of 30 and 18 of 20). Two are
+  the clock-gate mutants of earlier releases (held open under a closed unit
+  gate; `make check-gates` catches both with a watcher bound to the gate
+  cells, run 011). Two lie in the pair tree of the load pipes' keep test
+  (`gsu_issue.sv` lines 142 and 143); the new streams with ops in one lane
+  group catch a planted copy of such a node, but which bit these two change
+  was not found, and the root's `any`, which is never read, may be one of
+  them (not proved).
+- The testbench's check of the store pipe's eight-edge bound
+  (`scatter_chain_beside_writeback`) takes beats as in after 10 edges,
+  where the interface now gives 22; its traffic never fills the beat
+  queue, so it passes, but it does not cover the 22-edge case.
 - The message model still holds release 1.2's store order: a store at or
   above a new fault stays valid until taken, where the block withdraws it
   (design review, row M1). The withdrawal of stores is not modelled, and the
   load skid has one register in the message model and two in the pipeline
-  model, where the block has three.
+  model, where the block has three. The models do not hold the beat queues.
 - The `test_mode` rule is checked by the testbench on its own stimulus; the
   chip's test controller must keep it (integration notes). A reset pin
   asserted again within four edges of its release gives its domain a
   one-cycle release (row R14d), which the logic keeps.
-- The rest of the input-port hold cells follow from the specification's
-  minimum input delay of 0 and the derates (run 012). About 480 more than
-  in release 1.1 come from north-edge capture registers that read later on
-  the global routes of the chains in tree order; that part was not mended.
-- The spare islands are kept where release 1.2 placed them, so three (cmp,
-  st and ld1) stand 5.2 to 11.0 µm from the port registers that they serve
-  in release 1.4's placement, against the 5 µm that the floorplan check holds a layout of
-  its own to.
 - The load withdrawal's second edge after the fault response is the
   design's figure; the testbench checks the seventh edge that the interface
   allows.
@@ -467,14 +512,14 @@ Open or resting on estimates:
 - The kit has no LVS deck and no antenna rules. Sign-off's LVS traced the
   GDS's metal to the cells' pins, and its DRC ran on a sample of the die's
   windows, leaving out the rules that stock blocks also break.
-- Two mutants survive in sign-off's count (29 of 30 and 19 of 20): each
-  holds a clock gate open under a closed unit gate, which no test at the
-  ports can see. `make check-gates` catches both with a watcher bound to the
-  gate cells, which sign-off's bench may not contain (run 011).
 - The ASAP7 platform has one set of extraction rules, so the SS, TT and FF
   SPEF files of the hand-off hold the same values.
 - The equivalence and RTL checks compare the functional mode only; the scan
   path rests on the scan-shift simulation through every chain.
+- The spare islands are kept where release 1.2 placed them, so six (idx,
+  cmp, fill, ld1, st and APB) stand 5.3 to 14.3 µm from the port registers
+  that they serve in this placement, against the 5 µm that the floorplan
+  check holds a layout of its own to.
 - The spare flops hang on the core_clk tree and add clock power in idle.
 - No metal-only change has been made with the spares yet. The revision-tie
   check and the floorplan checks hold what such a change needs.
@@ -515,17 +560,17 @@ contain. `build/` may be a link to a folder with room for about 3 GB.
 | `make ci` | The test command: testbench, coverage and mutants; every bench run in the four-state simulator; both protocol models; the flow through placement; equivalence of the synthesized and placed netlists; the early sign-off on the placed design; the floorplan check. Its last line counts the steps that passed and failed. `.ci/run` calls it. |
 | `make final` | Synthesis, floorplan, power grid, scan with the spare cells, placement, clock tree, routing, fill, the ECO and GDS (about 20 minutes for the flow at its fixed 6 and 8 threads, most of it in the threshold recovery of the tree and global-route stages, and about 8 for the sign-off parasitics run that the ECO reads) |
 | `make eco` | The engineering-change stage on the routed database: sign-off's parasitics of 6_final, the block's change in flow/celestite_gsu/eco.tcl, and 7_eco with its figures in reports/eco_figures.rpt |
-| `make views` | LEF abstract, SS and FF Liberty, netlist, sign-off's SPEF at SS, TT and FF, and both modes' SDC in build/celestite_gsu/views/ |
-| `make signoff` | Every stage, with release 1.4's layout built beside for the frozen check, the whole sign-off run, then the views, the own checks (`make own-checks`) and the IR map; `SIGNOFF_FLAGS=--release` applies the release bars |
+| `make views` | LEF abstract, SS and FF Liberty in the functional mode, netlist, sign-off's SPEF at SS, TT and FF, and both modes' SDC in build/celestite_gsu/views/ |
+| `make signoff` | Every stage, with release 1.5's layout built beside for the frozen check, the whole sign-off run, then the views, the own checks (`make own-checks`) and the IR map; `SIGNOFF_FLAGS=--release` applies the release bars |
 | `make check-views` | The LEF and both Liberty views in an integration top, against the routed block's own timing |
-| `make handoff` | Database, GDS, views, power reports and IR map in build/handoff/, after the view check and the LEF comparison with release 1.4; needs a sign-off run of the same layout for the IR map, and takes its parasitics from that run or from a parasitics run of its own |
+| `make handoff` | Database, GDS, views, power reports and IR map in build/handoff/, after the view check and the LEF comparison with release 1.5; needs a sign-off run of the same layout for the IR map, and takes its parasitics from that run or from a parasitics run of its own |
 | `make model` | Both protocol models and their counterexample variants (about 3 minutes, in CI) |
 | `make check-bench-runs` | Every run of the bench list on the RTL in the four-state simulator from X, twelve at once (about 12 s, in CI and `make own-checks`) |
 | `make recovered-limits` | Slew and load slack at the outputs of the cells that the threshold recovery moved, at each stage of a finished build; the tree and global-route stages are replayed to name them (about 12 minutes); nothing is rebuilt |
 | `make census` | Hold cells by origin and cell power by group at SS in reports/census.rpt, from a finished build's layout, the sign-off run's SS parasitics and the activity of `make check-power`; nothing is rebuilt, so `BUILD_DIR` can name another build |
 | `make vt-origin` | Low-threshold cells at each stage of a finished build, what each stage moved, the tree stage's setup ends by slack band before its repair with the starts of the paths to those under the margin, and the low-threshold cells in their fan-in cones, in reports/vt_origin.rpt; nothing is rebuilt |
-| `make previous-release` | Release 1.4's layout, built from its commit 2732b43 in build/release_1_4/ (about 22 minutes); the start of the frozen check, the reference of the kept spare places, `make compare-lef` and `make change-count` |
-| `make check-spares-kept` | Every spare cell of release 1.4's layout still in its place, with the same cell, in this layout |
+| `make previous-release` | Release 1.5's layout, built from its commit bea3dfc in build/release_1_5/ (about 16 minutes); the start of the frozen check, the reference of the kept spare places, `make compare-lef` and `make change-count` |
+| `make check-spares-kept` | Every spare cell of release 1.5's layout still in its place, with the same cell (a revision spare may hold the other value where the bit changed), in this layout |
 | `make change-count` | The registers and outputs whose logic differs between the previous release's synthesized netlist and this one's (about 10 minutes) |
 | `make port-terms` | Hold terms of input ports (data delay, capture against reference arrival, derates, hold time) and hold cells by interface on a stage database (`TERMS_DB`, `TERMS_PORTS`, `TERMS_CORNER`) |
 | `make reference-arrivals` | The clock arrival, early and late, at each clock's port-budget reference register and the Liberty views' clock insertion, at SS and FF, on the hand-off files, in reports/reference_arrivals.rpt |
