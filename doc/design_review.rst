@@ -384,7 +384,6 @@ Release 1.0 review
 ------------------
 
 The release 1.0 review of the block raised one case, which release 1.1 fixes.
-It is the only change to the RTL after the RTL freeze.
 
 .. list-table::
    :header-rows: 1
@@ -627,3 +626,53 @@ passed, and R14e from the protocol models.
        pipe, as built.
      - Both protocol models (count of requests in flight); faults
        (``load_kill_lost``)
+
+Release 1.5 logic read
+----------------------
+
+A read of release 1.5's logic (logic revision 1.2) found the three faults
+below, which release 1.6 repairs in logic revision 1.3. The five-entry beat
+queues take the block from 48,606 to 54,306 cells and its start utilization
+in the fixed outline from 52.0% to 60.5%. A read of the changed logic against
+the Interface specification found no further fault.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 29 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R15a
+     - Op A on context 0 has index beats 0 to 2 taken, ``CTRL`` is written
+       to 0x0000000E, and op B's descriptor on context 1 is offered with its
+       beat 0. With the block disabled, B's descriptor is not taken, and its
+       beat filled the two-entry beat queue that all contexts shared, so A's
+       last beat was never accepted and ``STATUS[0]`` stayed 1.
+     - high
+     - Each kind of beat has a five-entry queue that presents the oldest
+       beat whose context takes beats. Only the op whose descriptor waits on
+       ``disp_`` can have beats that wait on their descriptor, at most four
+       of each kind, because a descriptor in the intake queue enters its
+       context once that context's previous report has been taken.
+     - registers (``index_while_disabled`` with 1, 2 and 4 beats ahead,
+       ``store_data_while_disabled`` with 1 and 4)
+   * - R15b
+     - Sustained gathers with L1 hits on eight contexts issued 1.882 loads
+       a cycle with 64-bit elements and 1.939 with 32-bit elements, because
+       each load pipe idled one cycle at every change of context.
+     - medium
+     - A load pipe keeps its context only while an eligible element remains
+       after the cycle's pick.
+     - throughput (``gather_issue_cycles`` on the sustained stream, at
+       most 16)
+   * - R15c
+     - The hand-off Liberty models were written with ``scan_en`` and
+       ``test_mode`` free, and carried 24 arcs from ``core_rst_n``,
+       ``apb_rst_n`` and ``test_mode``.
+     - medium
+     - The models are written in the functional mode.
+     - ``make check-views``, with its planted models
+       (``reset_to_ready``, ``test_mode_to_ready``)

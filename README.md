@@ -371,8 +371,8 @@ are in run record 019.
 
 ### Release 1.1, commit 362865c
 
-Spare-cell islands, the ID register (the one RTL change after RTL freeze,
-from the release 1.0 review) and the flow's ECO stage, first used to restore
+Spare-cell islands, the ID register (an RTL change after RTL freeze, from
+the release 1.0 review) and the flow's ECO stage, first used to restore
 hold margin at the fast corner. Verdict: SIGNOFF PASS (30 passed; N/A:
 antenna, rebuilt, levels, faults), [frozen] among the passes, and every own
 check passed (run record 016). Its first `make signoff` lost the sign-off
@@ -527,9 +527,13 @@ Open or resting on estimates:
 **RTL freeze** is at commit aa11bcf. The outline was fixed from that
 netlist (core 169.398 x 113.400 µm, 420 rows, 52.0% start utilization).
 The RTL changes since are the ID register of release 1.1 (commit 53fe35c),
-from the release 1.0 review (design review, row R1), and the fixes of
-release 1.3 (commit a532728), from the read of release 1.2's RTL (rows F1
-to F4).
+from the release 1.0 review (design review, row R1); the fixes of release
+1.3 (commit a532728), from the read of release 1.2's RTL (rows F1 to F4);
+the writeback assertion of release 1.4 (commit 71aa949, row R13b), which
+adds no logic; and logic revision 1.3 of release 1.6 (commits 0523094,
+bca298c and 97dafa5: the five-entry beat queues, the load pipes' context
+keep and `ID` 0x47530103), from the read of release 1.5's logic (rows R15a
+to R15c).
 
 ## Layout of the repository
 
