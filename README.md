@@ -79,7 +79,8 @@ times.
 ### Release 1.6, commit a486193
 
 Logic revision 1.3 (`ID` 0x47530103), laid out anew on release 1.2's
-outline, pins and pin order (run record 028). What changed:
+outline, pins and pin order (design review, rows R15a to R15c; run record
+028). What changed:
 
 - With the block disabled, beats of a descriptor not yet taken no longer
   hold back the beats of ops already taken. Each beat queue has five
