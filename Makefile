@@ -41,6 +41,10 @@ LAYOUT := $(if $(ECO_SCRIPT),7_eco,6_final)
 
 include $(TOOLS_DIR)/tools.mk
 
+# the lines of a planted case, which say why its check failed on the faulty copy, as it must: each is named for the
+# case and carries no FAIL, so that every FAIL in the output of a run is a miss of the design itself
+planted = sed -E -e 's/^FAIL:? *//' -e 's/ +FAIL:?( |$$)/\1/g' -e "s/^/planted $(1), caught: /"
+
 export DESIGN PLATFORM_DIR THREADS RESULTS_DIR REPORTS_DIR LOGS_DIR VIEWS_DIR RTL_FILES SDC_FILE SHIFT_SDC_FILE SDC_INCLUDE_DIR MACROS
 export FLOW_DIR BLOCK_DIR SYNTH_VT SYNTH_EFFORT DONT_USE_CELLS LAYOUT
 
@@ -136,7 +140,7 @@ $(RESULTS_DIR)/7_eco.odb $(RESULTS_DIR)/7_eco.def $(RESULTS_DIR)/7_eco.v $(RESUL
 	@if python3 scripts/compare_hold.py $(RESULTS_DIR)/cases/hold_shifted.rpt $(ROUTED_SIGNOFF_DIR)/timing 50 1.5 > $(RESULTS_DIR)/cases/hold_shifted.log; then \
 	  echo "hold_shifted: passed, but must fail"; exit 1; \
 	fi
-	@sed "s/^/hold_shifted: /" $(RESULTS_DIR)/cases/hold_shifted.log
+	@$(call planted,hold_shifted) $(RESULTS_DIR)/cases/hold_shifted.log
 
 # the flow's stage estimates against sign-off's extraction of the routed layout, end by end, which the repair
 # margins are set from; a copy with a line it cannot read must fail
@@ -156,7 +160,7 @@ correlation: $(RESULTS_DIR)/4_cts.odb $(RESULTS_DIR)/5_grt.odb $(RESULTS_DIR)/6_
 	@if python3 scripts/correlation.py $(CORRELATION_DIR)/cases > $(CORRELATION_DIR)/cases/unparsed.log 2>&1; then \
 	  echo "unparsed: passed, but must fail"; exit 1; \
 	fi
-	@sed "s/^/unparsed: /" $(CORRELATION_DIR)/cases/unparsed.log
+	@$(call planted,unparsed) $(CORRELATION_DIR)/cases/unparsed.log
 
 # the macros have no layout of their own, so their cells stay empty in the merged gds
 $(RESULTS_DIR)/$(LAYOUT).gds: $(STAMPS_DIR)/gds.sha
@@ -237,7 +241,7 @@ check-floorplan: $(RESULTS_DIR)/3_place.def
 	  if $(call check_cmd,$(RESULTS_DIR)/cases/$$case.def) > $(REPORTS_DIR)/check_$$case.rpt 2>&1; then \
 	    echo "$$case: passed, but must fail"; exit 1; \
 	  fi; \
-	  grep -h "FAIL\|check_floorplan:" $(REPORTS_DIR)/check_$$case.rpt | sed "s/^/$$case: /"; \
+	  grep -h "FAIL\|check_floorplan:" $(REPORTS_DIR)/check_$$case.rpt | $(call planted,$$case); \
 	done
 
 # the spares in the final layout: each where placement fixed it, same cell, tied and open; a copy with one
@@ -250,7 +254,7 @@ check-spares: $(RESULTS_DIR)/$(LAYOUT).def $(RESULTS_DIR)/3_place.def
 	@if CHECK_PLACED_DEF=$(RESULTS_DIR)/3_place.def $(call check_cmd,$(RESULTS_DIR)/cases/final/spare_shifted.def) > $(REPORTS_DIR)/check_spare_shifted.rpt 2>&1; then \
 	  echo "spare_shifted: passed, but must fail"; exit 1; \
 	fi
-	@grep -h "FAIL\|check_floorplan:" $(REPORTS_DIR)/check_spare_shifted.rpt | sed "s/^/spare_shifted: /"
+	@grep -h "FAIL\|check_floorplan:" $(REPORTS_DIR)/check_spare_shifted.rpt | $(call planted,spare_shifted)
 
 # the spares of the previous release's layout, each still in its place in this one, with the same cell but for
 # revision spares whose bit changed; the copy with one spare off must fail here too. The committed places were
@@ -271,7 +275,7 @@ check-spares-kept: $(RESULTS_DIR)/$(LAYOUT).def $(PREVIOUS_LAYOUT)
 	@if CHECK_EARLIER_RELEASE=1 CHECK_PLACED_DEF=$(PREVIOUS_LAYOUT) $(call check_cmd,$(RESULTS_DIR)/cases/final/spare_shifted.def) > $(REPORTS_DIR)/check_spare_shifted_kept.rpt 2>&1; then \
 	  echo "spare_shifted: passed, but must fail"; exit 1; \
 	fi
-	@grep -h "FAIL\|check_floorplan:" $(REPORTS_DIR)/check_spare_shifted_kept.rpt | sed "s/^/spare_shifted: /"
+	@grep -h "FAIL\|check_floorplan:" $(REPORTS_DIR)/check_spare_shifted_kept.rpt | $(call planted,spare_shifted)
 
 # the registers and outputs whose logic differs from the previous release's, on the two synthesized netlists
 .PHONY: change-count
@@ -308,8 +312,10 @@ CHECK_NETLIST ?= $(RESULTS_DIR)/$(LAYOUT).v
 CHECK_DB ?= $(RESULTS_DIR)/$(LAYOUT).odb
 CASES_DIR := $(CHECKS_DIR)/cases
 
-.PHONY: checks check-scan check-four-state check-insertion check-vt-share check-gates check-revision-ties
-checks: check-scan check-four-state check-insertion check-vt-share check-gates check-revision-ties
+CHECK_TARGETS := check-scan check-four-state check-insertion check-vt-share check-gates check-revision-ties
+
+.PHONY: checks $(CHECK_TARGETS)
+checks: $(CHECK_TARGETS)
 
 $(CELL_MODELS): $(TOOLS_DIR)/checks.mk
 	$(cell_models_cmd)
@@ -324,16 +330,16 @@ check-scan: $(CHECK_NETLIST) $(CELL_MODELS)
 	@if tclsh scripts/check_scan_shift.tcl $(CASES_DIR)/broken_chain.v $(CASES_DIR)/broken_chain/chains.svh > $(CASES_DIR)/broken_chain.log; then \
 	  echo "broken_chain: passed, but must fail"; exit 1; \
 	fi
-	@grep -h "FAIL\|broken" $(CASES_DIR)/broken_chain.log | sed "s/^/broken_chain: /"
+	@grep -h "FAIL\|broken" $(CASES_DIR)/broken_chain.log | $(call planted,broken_chain)
 	@if tclsh scripts/check_scan_shift.tcl $(CASES_DIR)/spare_enabled.v $(CASES_DIR)/spare_enabled/chains.svh > $(CASES_DIR)/spare_enabled.log; then \
 	  echo "spare_enabled: passed, but must fail"; exit 1; \
 	fi
-	@grep -h "FAIL\|spare" $(CASES_DIR)/spare_enabled.log | sed "s/^/spare_enabled: /"
+	@grep -h "FAIL\|spare" $(CASES_DIR)/spare_enabled.log | $(call planted,spare_enabled)
 	tclsh scripts/check_scan_shift.tcl $(CASES_DIR)/se_tied.v $(CASES_DIR)/se_tied/chains.svh > $(CASES_DIR)/se_tied.log
 	@if $(call scan_shift_cmd,$(CASES_DIR)/se_tied,$(CASES_DIR)/se_tied.v) >> $(CASES_DIR)/se_tied.log 2>&1; then \
 	  echo "se_tied: passed, but must fail"; exit 1; \
 	fi
-	@grep -h "^scan_shift: .*FAIL$$" $(CASES_DIR)/se_tied.log | sed "s/^/se_tied: /"
+	@grep -h "^scan_shift: .*FAIL$$" $(CASES_DIR)/se_tied.log | $(call planted,se_tied)
 
 check-four-state: $(RTL_FILES) $(RESULTS_DIR)/1_synth.v $(CELL_MODELS)
 	mkdir -p $(CHECKS_DIR)/four_state
@@ -346,7 +352,7 @@ check-four-state: $(RTL_FILES) $(RESULTS_DIR)/1_synth.v $(CELL_MODELS)
 	    > $(CASES_DIR)/pslverr_unreset.log 2>&1; then \
 	  echo "pslverr_unreset: passed, but must fail"; exit 1; \
 	fi
-	@grep -h "^four_state: .*FAIL$$" $(CASES_DIR)/pslverr_unreset.log | sed "s/^/pslverr_unreset: /"
+	@grep -h "^four_state: .*FAIL$$" $(CASES_DIR)/pslverr_unreset.log | $(call planted,pslverr_unreset)
 
 # every run of the bench list on the RTL in the four-state simulator from X; a planted fault in the RTL and a
 # test_mode change outside reset in the bench must each fail it
@@ -364,7 +370,7 @@ check-bench-runs: design.json $(RTL_FILES) $(BENCH_FILES) $(CELL_MODELS)
 	  if $(call bench_runs_cmd,$$copy,$$copy/runs) > $$copy.rpt; then \
 	    echo "$$case: passed, but must fail"; exit 1; \
 	  fi; \
-	  grep -h "FAIL$$" $$copy.rpt | sed "s/^/$$case: /"; \
+	  grep -h "FAIL$$" $$copy.rpt | $(call planted,$$case); \
 	done
 
 # every clock gate closed through the idle window, and those of unused contexts, pipes and queues at partial load;
@@ -383,7 +389,7 @@ check-gates: $(RTL_FILES) $(BENCH_FILES) tb/gsu_gate_watch.sv $(CELL_MODELS)
 	@if ! grep -q "BENCH FAIL" $(CASES_DIR)/store_gate_open.log; then \
 	  echo "store_gate_open: passed, but must fail"; exit 1; \
 	fi
-	@grep -h "clock gate u_issue.u_store_gate.* opened" $(CASES_DIR)/store_gate_open.log | head -1 | sed "s/^/store_gate_open: /"
+	@grep -h "clock gate u_issue.u_store_gate.* opened" $(CASES_DIR)/store_gate_open.log | head -1 | $(call planted,store_gate_open)
 
 # the placed database has no clock tree, so it must miss the limit
 check-insertion: $(CHECK_DB) $(RESULTS_DIR)/3_place.odb
@@ -395,7 +401,7 @@ check-insertion: $(CHECK_DB) $(RESULTS_DIR)/3_place.odb
 	@if $(call insertion_cmd,func,constraints/$(DESIGN).sdc,$(RESULTS_DIR)/3_place.odb,$(INSERTION_LIMIT_PS)) > $(CASES_DIR)/no_tree.log 2>&1; then \
 	  echo "no_tree: passed, but must fail"; exit 1; \
 	fi
-	@grep -h "^insertion_delay_ps .*FAIL$$" $(CASES_DIR)/no_tree.log | sed "s/^/no_tree: /"
+	@grep -h "^insertion_delay_ps .*FAIL$$" $(CASES_DIR)/no_tree.log | $(call planted,no_tree)
 
 check-vt-share: $(CHECK_NETLIST)
 	mkdir -p $(CASES_DIR)
@@ -404,7 +410,7 @@ check-vt-share: $(CHECK_NETLIST)
 	@if tclsh scripts/check_vt_share.tcl $(CASES_DIR)/half_slvt.v $(SLVT_LIMIT_PCT) > $(CASES_DIR)/half_slvt.log; then \
 	  echo "half_slvt: passed, but must fail"; exit 1; \
 	fi
-	@grep -h "FAIL$$" $(CASES_DIR)/half_slvt.log | sed "s/^/half_slvt: /"
+	@grep -h "FAIL$$" $(CASES_DIR)/half_slvt.log | $(call planted,half_slvt)
 
 # each minor revision bit read from its own tie cell alone, so that a metal-only change can flip it
 check-revision-ties: $(CHECK_NETLIST)
@@ -414,7 +420,7 @@ check-revision-ties: $(CHECK_NETLIST)
 	@if python3 scripts/check_revision_ties.py $(CASES_DIR)/revision_retied.v $(PLATFORM_DIR) > $(CASES_DIR)/revision_retied.log; then \
 	  echo "revision_retied: passed, but must fail"; exit 1; \
 	fi
-	@grep -h "FAIL$$" $(CASES_DIR)/revision_retied.log | sed "s/^/revision_retied: /"
+	@grep -h "FAIL$$" $(CASES_DIR)/revision_retied.log | $(call planted,revision_retied)
 
 # the views in an integration top, against the routed block at the same corner: pins on their edges, supply
 # pins and obstructions, the slack of every port of the interfaces through the models, and every arc of the
@@ -448,19 +454,19 @@ check-views: $(VIEW_LEF) $(VIEW_LIBS) $(VIEWS_DIR)/$(DESIGN)_ss.spef $(VIEWS_DIR
 	if $(call views_check_cmd,top,slow,$$cases/pin_moved,$$cases/pin_moved.lef,$(VIEWS_DIR)/$(DESIGN)_ss.lib) > $$cases/pin_moved.log 2>&1; then \
 	  echo "pin_moved: passed, but must fail"; exit 1; \
 	fi; \
-	grep -h "FAIL$$" $$cases/pin_moved.log | sed "s/^/pin_moved: /"; \
+	grep -h "FAIL$$" $$cases/pin_moved.log | $(call planted,pin_moved); \
 	$(call views_check_cmd,top,slow,$$cases/arc_changed,$(VIEW_LEF),$$cases/arc_changed.lib) > $$cases/arc_changed.log 2>&1; \
 	if tclsh scripts/compare_views.tcl $$cases/arc_changed $(VIEWS_LIMIT_PS) > $$cases/arc_changed.rpt; then \
 	  echo "arc_changed: passed, but must fail"; exit 1; \
 	fi; \
-	grep -h "FAIL$$" $$cases/arc_changed.rpt | sed "s/^/arc_changed: /"; \
+	grep -h "FAIL$$" $$cases/arc_changed.rpt | $(call planted,arc_changed); \
 	for case in $(VIEWS_ARC_CASES); do \
 	  if $(call views_check_cmd,top,slow,$$cases/$$case,$(VIEW_LEF),$$cases/$$case.lib) > $$cases/$$case.log 2>&1; then \
 	    echo "$$case: passed, but must fail"; exit 1; \
 	  fi; \
 	  grep -q "arcs of the model .* on no path .*FAIL$$" $$cases/$$case.log || \
 	    { echo "$$case: failed, but not on the arcs of the model"; tail -5 $$cases/$$case.log; exit 1; }; \
-	  grep -h "arcs of the model .* on no path .*FAIL$$" $$cases/$$case.log | sed "s/^/$$case: /"; \
+	  grep -h "arcs of the model .* on no path .*FAIL$$" $$cases/$$case.log | $(call planted,$$case); \
 	done
 
 # the reference arrivals and the clock pins' Liberty insertion that the integration notes give the chip, one corner a
@@ -478,7 +484,7 @@ reference-arrivals: $(RESULTS_DIR)/$(LAYOUT).odb $(VIEW_LIBS) $(VIEWS_DIR)/$(DES
 	if $(call arrivals_cmd,slow,$(ARRIVALS_DIR)/no_reference.sdc,ss) > $(ARRIVALS_DIR)/no_reference.log 2>&1; then \
 	  echo "no_reference: passed, but must fail"; exit 1; \
 	fi; \
-	grep -h "FAIL$$" $(ARRIVALS_DIR)/no_reference.log | sed "s/^/no_reference: /"
+	grep -h "FAIL$$" $(ARRIVALS_DIR)/no_reference.log | $(call planted,no_reference)
 
 include $(TOOLS_DIR)/power.mk
 
@@ -515,13 +521,16 @@ check-power: $(POWER_DIR)/workload.vcd $(POWER_DIR)/idle.vcd $(POWER_DIR)/partia
 	  > $(REPORTS_DIR)/check_power_idle_busy.rpt 2>&1
 	read idle partial < $(POWER_DIR)/cases/tight_limits && \
 	  ! $(call power_ratio_cmd,$(POWER_DB),$(POWER_DIR),$$idle,$$partial) > $(REPORTS_DIR)/check_power_tight.rpt 2>&1
-	grep -h "FAIL" $(REPORTS_DIR)/check_power_idle_busy.rpt $(REPORTS_DIR)/check_power_tight.rpt
+	grep -h "FAIL" $(REPORTS_DIR)/check_power_idle_busy.rpt | $(call planted,idle_busy)
+	grep -h "FAIL" $(REPORTS_DIR)/check_power_tight.rpt | $(call planted,tight_limits)
 
 check-idle-macros: $(POWER_DIR)/idle.vcd
 	tclsh scripts/check_idle_macros.tcl $(POWER_NETLIST) $< $(POWER_DIR)/idle.window "$(MACROS)"
 	tclsh tests/cases/bad_idle_macros.tcl $< $(POWER_DIR)/idle.window $(POWER_DIR)/cases
 	for case in enable_high clock_toggles; do \
-	  ! tclsh scripts/check_idle_macros.tcl $(POWER_NETLIST) $(POWER_DIR)/cases/idle_$$case.vcd $(POWER_DIR)/idle.window "$(MACROS)" || exit 1; \
+	  ! tclsh scripts/check_idle_macros.tcl $(POWER_NETLIST) $(POWER_DIR)/cases/idle_$$case.vcd $(POWER_DIR)/idle.window "$(MACROS)" \
+	    > $(POWER_DIR)/cases/idle_$$case.log || { echo "$$case: passed, but must fail"; exit 1; }; \
+	  grep -h "FAIL$$\| not low \| toggles " $(POWER_DIR)/cases/idle_$$case.log | $(call planted,$$case); \
 	done
 
 # hold cells by origin and power by group at SS, on the layout and activity of an existing build, with sign-off's
@@ -538,7 +547,7 @@ census:
 	@if $(call census_cmd,$(CENSUS_DB),$(CENSUS_REPORT).missing.spef,$(POWER_DIR),$(CENSUS_REPORT).no_spef) > $(CENSUS_REPORT).no_spef.log 2>&1; then \
 	  echo "no_spef: passed, but must fail"; exit 1; \
 	fi
-	@grep -h "FAIL$$" $(CENSUS_REPORT).no_spef.log | sed "s/^/no_spef: /"
+	@grep -h "FAIL$$" $(CENSUS_REPORT).no_spef.log | $(call planted,no_spef)
 
 # low-threshold cells at each stage of an existing build, what each stage moved, and how many lie in the fan-in cones
 # of the ends that the tree stage found under the repair margin before its repair; nothing is rebuilt
@@ -560,7 +569,7 @@ vt-origin:
 	@if $(call origin_cmd,$(ORIGIN_DIR)/missing,$(ORIGIN_DIR)/missing,$(ORIGIN_DIR)/missing/vt_origin.rpt,$(ORIGIN_MARGIN),ends) > $(ORIGIN_DIR)/missing.log 2>&1; then \
 	  echo "missing: passed without the stage databases, but must fail"; exit 1; \
 	fi
-	@grep -h "FAIL$$" $(ORIGIN_DIR)/missing.log | sed "s/^/missing: /"
+	@grep -h "FAIL$$" $(ORIGIN_DIR)/missing.log | $(call planted,missing)
 
 # slew and load slack at the outputs of the cells that the threshold recovery moved, on an existing build: the tree
 # and global-route stages are replayed in a scratch folder to name those cells (about 12 minutes), then the routed
@@ -579,7 +588,7 @@ recovered-limits:
 	@if RESULTS_DIR=$(LIMITS_DIR)/missing $(call limits_cmd,grt,$(LIMITS_DIR)/missing) > $(LIMITS_DIR)/missing.out 2>&1; then \
 	  echo "missing: passed without the stage databases, but must fail"; exit 1; \
 	fi
-	@grep -h "FAIL$$" $(LIMITS_DIR)/missing.out | sed "s/^/missing: /"
+	@grep -h "FAIL$$" $(LIMITS_DIR)/missing.out | $(call planted,missing)
 
 # hold terms of input ports against the reference register, one line per port, and the hold cells below the
 # ports by interface; any layout database of a build, read as it is, on the placement or global-route estimate,
@@ -599,7 +608,8 @@ port-terms:
 	sed -n '/^terms:/,$$p' $(TERMS_REPORT).log | grep -v '^\[' > $(TERMS_REPORT)
 	cat $(TERMS_REPORT)
 
-# the whole sign-off: every stage to gds, the sign-off command, then the project's own checks
+# the whole sign-off: every stage to gds, the sign-off command, then the views, each of the project's own checks and
+# the IR map
 .PHONY: signoff own-checks ci ci-function ci-early picture ir-alignment ir-map
 # SIGNOFF_FLAGS takes the sign-off command's --release and --record
 SIGNOFF_FLAGS ?=
@@ -622,16 +632,43 @@ $(PREVIOUS_LAYOUT):
 	  { tail -20 $(PREVIOUS_DIR)/make.log; exit 1; }
 	test -s $@
 
-# the views follow the sign-off run, so that their parasitics are the run's own; release 1.5's layout is
-# built at the same time as this one's
+OWN_CHECKS := check-floorplan check-spares check-spares-kept $(CHECK_TARGETS) check-bench-runs check-power check-idle-macros \
+  check-views equivalence-final
+SIGNOFF_STEPS := signoff-command views $(OWN_CHECKS) ir-map
+STEPS_DIR := $(abspath $(BUILD_DIR))/signoff_steps
+
+# release 1.5's layout is built at the same time as this one's, and a failure there stops the run. Then each step
+# runs whatever the steps before it gave, with its output shown and kept in a log of its own: the views follow the
+# sign-off command, so that their parasitics are its own. The last lines count the steps that passed and name
+# each one that missed, with its FAIL lines, and make fails when any step missed
 signoff:
 	$(MAKE) --no-print-directory previous-release & previous=$$!; \
 	$(MAKE) --no-print-directory final; status=$$?; \
 	wait $$previous && test $$status -eq 0
-	signoff run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)
-	$(MAKE) views own-checks ir-map
+	@rm -rf $(STEPS_DIR) && mkdir -p $(STEPS_DIR); \
+	for step in $(SIGNOFF_STEPS); do \
+	  { $(MAKE) -k --no-print-directory $$step; echo $$? > $(STEPS_DIR)/$$step.status; } 2>&1 | tee $(STEPS_DIR)/$$step.log; \
+	done; \
+	missed=""; \
+	for step in $(SIGNOFF_STEPS); do \
+	  test "$$(cat $(STEPS_DIR)/$$step.status)" = 0 || missed="$$missed $$step"; \
+	done; \
+	echo "signoff: $$(( $(words $(SIGNOFF_STEPS)) - $$(echo $$missed | wc -w) )) of $(words $(SIGNOFF_STEPS)) steps passed"; \
+	for step in $$missed; do \
+	  echo "signoff: $$step missed (log $(STEPS_DIR)/$$step.log)"; \
+	  if grep -q "FAIL" $(STEPS_DIR)/$$step.log; then \
+	    grep -h "FAIL" $(STEPS_DIR)/$$step.log | sed "s/^/signoff:   /"; \
+	  else \
+	    tail -3 $(STEPS_DIR)/$$step.log | sed "s/^/signoff:   /"; \
+	  fi; \
+	done; \
+	test -z "$$missed"
 
-own-checks: check-floorplan check-spares check-spares-kept checks check-bench-runs check-power check-idle-macros check-views equivalence-final
+.PHONY: signoff-command
+signoff-command:
+	signoff run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)
+
+own-checks: $(OWN_CHECKS)
 
 # continuous integration: every step runs, and the last line counts them
 CI_STEPS := ci-function check-bench-runs model place equivalence ci-early check-floorplan
@@ -714,4 +751,4 @@ compare-lef: $(VIEW_LEF) $(PREVIOUS_LEF)
 	@if python3 scripts/compare_lef.py $(PREVIOUS_LEF) $(RESULTS_DIR)/cases/pin_moved.lef > $(REPORTS_DIR)/compare_lef_pin_moved.rpt; then \
 	  echo "pin_moved: passed, but must fail"; exit 1; \
 	fi
-	@grep -h "FAIL" $(REPORTS_DIR)/compare_lef_pin_moved.rpt | sed "s/^/pin_moved: /"
+	@grep -h "FAIL" $(REPORTS_DIR)/compare_lef_pin_moved.rpt | $(call planted,pin_moved)
