@@ -257,7 +257,8 @@ check-spares: $(RESULTS_DIR)/$(LAYOUT).def $(RESULTS_DIR)/3_place.def
 	@grep -h "FAIL\|check_floorplan:" $(REPORTS_DIR)/check_spare_shifted.rpt | $(call planted,spare_shifted)
 
 # the spares of the previous release's layout, each still in its place in this one, with the same cell but for
-# revision spares whose bit changed; the copy with one spare off must fail here too. The committed places were
+# revision spares whose bit changed, and no spare added to an island of that layout; the copy with one spare off and
+# the copy with a cell added to a kept island must fail. The committed places were
 # written from release 1.3's layout, so their header line, which names the release, is left out of the comparison
 SPARE_PLACES := $(BLOCK_DIR)/spare_places.tcl
 PIN_PLACES := $(BLOCK_DIR)/pin_places.tcl
@@ -276,6 +277,12 @@ check-spares-kept: $(RESULTS_DIR)/$(LAYOUT).def $(PREVIOUS_LAYOUT)
 	  echo "spare_shifted: passed, but must fail"; exit 1; \
 	fi
 	@grep -h "FAIL\|check_floorplan:" $(REPORTS_DIR)/check_spare_shifted_kept.rpt | $(call planted,spare_shifted)
+	@if CHECK_EARLIER_RELEASE=1 CHECK_PLACED_DEF=$(PREVIOUS_LAYOUT) $(call check_cmd,$(RESULTS_DIR)/cases/final/spare_added.def) > $(REPORTS_DIR)/check_spare_added_kept.rpt 2>&1; then \
+	  echo "spare_added: passed, but must fail"; exit 1; \
+	fi
+	@grep -q "^FAIL: .* moved, resized or added: .*spare_disp_inv9 added" $(REPORTS_DIR)/check_spare_added_kept.rpt || \
+	  { echo "spare_added: failed, but not on the cell added to a kept island"; exit 1; }
+	@grep -h "FAIL\|check_floorplan:" $(REPORTS_DIR)/check_spare_added_kept.rpt | $(call planted,spare_added)
 
 # the registers and outputs whose logic differs from the previous release's, on the two synthesized netlists
 .PHONY: change-count

@@ -115,6 +115,22 @@ foreach {name location} $targets {
   }
 }
 
+# a layout that keeps an earlier release's spares takes those islands and places from that release in place of the
+# islands at the targets; the grid below then gives each bin what its quota asks beyond the islands already in it
+set kept_places [file join $::env(BLOCK_DIR) spare_places.tcl]
+set kept_islands {}
+if {[file exists $kept_places]} {
+  source $kept_places
+  set islands {}
+  foreach name [lsort [dict keys $spare_places]] {
+    if {![regexp "^${spare_prefix}(.+)_tielo0\$" $name -> island]} continue
+    lappend islands $island [list [expr {[lindex [dict get $spare_places $name] 1] / double($dbu)}] \
+      [expr {[lindex [dict get $spare_places $name] 2] / double($dbu)}]]
+    lappend kept_islands $island
+  }
+  puts "spares: [llength $kept_islands] islands kept from $kept_places"
+}
+
 # grid: a bin's quota, less the islands already in it, goes to the middle of equal slices of its cells by x
 lassign $spare_grid columns rows
 set bin_width [expr {[$core dx] / double($columns * $dbu)}]
@@ -136,6 +152,11 @@ foreach {name location} $islands {
   dict incr taken [bin_of {*}$location $grid_shape]
 }
 set grid 0
+foreach island $kept_islands {
+  if {[regexp {^grid([0-9]+)$} $island -> index] && $index >= $grid} {
+    set grid [expr {$index + 1}]
+  }
+}
 foreach bin [lsort [dict keys $bins]] {
   set members [dict get $bins $bin]
   set quota [expr {round([llength $members] / double($spare_cells_per_island))}]
@@ -173,19 +194,6 @@ proc clear_of_macros {location macros margin} {
   list $x $y
 }
 set margin [expr {max($macro_halo_x, $macro_halo_y) + $spare_island_width / 2}]
-
-# a layout that keeps an earlier release's spares takes its islands and places from that release
-set kept_places [file join $::env(BLOCK_DIR) spare_places.tcl]
-if {[file exists $kept_places]} {
-  source $kept_places
-  set islands {}
-  foreach name [lsort [dict keys $spare_places]] {
-    if {![regexp "^${spare_prefix}(.+)_tielo0\$" $name -> island]} continue
-    lappend islands $island [list [expr {[lindex [dict get $spare_places $name] 1] / double($dbu)}] \
-      [expr {[lindex [dict get $spare_places $name] 2] / double($dbu)}]]
-  }
-  puts "spares: [expr {[llength $islands] / 2}] islands kept from $kept_places"
-}
 
 # each island in rows of the island width about its place, every input on its tie-low and outputs open;
 # the detailed placement legalizes them, unless their places are kept, when it places other cells around them
@@ -245,18 +253,18 @@ foreach {name location} $islands {
     }
   }
   $low setDoNotTouch 1
-  if {[info exists spare_places]} {
+  if {$name in $kept_islands} {
     foreach inst $members {
-      set name [$inst getName]
-      if {![dict exists $spare_places $name]} {
-        error "spares: $name has no kept place"
+      set cell_name [$inst getName]
+      if {![dict exists $spare_places $cell_name]} {
+        error "spares: $cell_name has no kept place"
       }
-      lassign [dict get $spare_places $name] cell x y orient
+      lassign [dict get $spare_places $cell_name] cell place_x place_y orient
       if {[[$inst getMaster] getName] ne $cell} {
-        error "spares: $name is a [[$inst getMaster] getName], kept as a $cell"
+        error "spares: $cell_name is a [[$inst getMaster] getName], kept as a $cell"
       }
       $inst setOrient [string map {FN MY FS MX S R180 N R0} $orient]
-      $inst setLocation $x $y
+      $inst setLocation $place_x $place_y
       $inst setPlacementStatus FIRM
     }
   }
@@ -264,8 +272,15 @@ foreach {name location} $islands {
   puts [format "spares: island %s at %.1f %.1f, %d cells" $name $x $y [llength $members]]
 }
 
-if {[info exists spare_places] && [llength $spare_cells] != [dict size $spare_places]} {
-  error "spares: [llength $spare_cells] spare cells made, [dict size $spare_places] kept"
+if {[llength $kept_islands]} {
+  set kept_cells [llength [lmap inst $spare_cells {
+    if {![dict exists $spare_places [$inst getName]]} continue
+    set inst
+  }]]
+  if {$kept_cells != [dict size $spare_places]} {
+    error "spares: $kept_cells spare cells made in kept places, [dict size $spare_places] kept"
+  }
+  puts "spares: [llength $kept_islands] islands kept, [expr {[llength $islands] / 2 - [llength $kept_islands]}] added by the grid"
 }
 
 # minor revision bits: beside each bit's tie, a tie of the other value, so that a metal-only change can flip the bit

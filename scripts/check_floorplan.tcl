@@ -342,10 +342,20 @@ if {[info exists ::env(CHECK_PLACED_DEF)]} {
   }
   close $handle
   # against an earlier release's layout, a revision spare may be the tie of the other value where the logic's
-  # revision bit changed; the revision check above judges its value
+  # revision bit changed; the revision check above judges its value. Islands that the earlier layout has no cell of
+  # are new with this layout, which placement made and the check against it judges; a cell added to an island
+  # of the earlier layout fails
   set other_release [info exists ::env(CHECK_EARLIER_RELEASE)]
+  set island_pattern "^${spare_prefix}(.+)_([join [dict keys $kinds] |])(\[0-9\]+)\$"
+  set earlier_islands [dict create]
+  foreach name [dict keys $placed] {
+    if {[regexp $island_pattern $name -> island]} {
+      dict set earlier_islands $island 1
+    }
+  }
   set changed {}
   set flipped {}
+  set new_islands [dict create]
   set present 0
   foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -353,7 +363,11 @@ if {[info exists ::env(CHECK_PLACED_DEF)]} {
     incr present
     set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
     if {![dict exists $placed $name]} {
-      lappend changed "$name added"
+      if {$other_release && [regexp $island_pattern $name -> island] && ![dict exists $earlier_islands $island]} {
+        dict lappend new_islands $island $name
+      } else {
+        lappend changed "$name added"
+      }
     } elseif {$now eq [dict get $placed $name]} {
       continue
     } elseif {$other_release && [regexp "^${spare_prefix}revision_" $name] && [lrange $now 1 end] eq [lrange [dict get $placed $name] 1 end]} {
@@ -362,10 +376,12 @@ if {[info exists ::env(CHECK_PLACED_DEF)]} {
       lappend changed "$name [dict get $placed $name] became $now"
     }
   }
-  verdict [expr {[dict size $placed] > 0 && $present == [dict size $placed] && ![llength $changed]}] \
+  set new_cells [llength [concat {*}[dict values $new_islands]]]
+  verdict [expr {[dict size $placed] > 0 && $present - $new_cells == [dict size $placed] && ![llength $changed]}] \
     "[dict size $placed] spares placed, $present final, [llength $changed] moved, resized or added: [lrange $changed 0 2]"
   if {$other_release} {
     puts "check_floorplan: [llength $flipped] revision spares in place with the other value: $flipped"
+    puts "check_floorplan: $new_cells spares in [dict size $new_islands] islands that the earlier layout has no cell of: [lsort [dict keys $new_islands]]"
   }
   conclude
 }

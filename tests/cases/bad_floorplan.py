@@ -27,3 +27,11 @@ far = spare.sub(lambda m: f"{m.group(1)}{int(m.group(2)) + width // 4} {m.group(
 open(f"{folder}/spare_moved.def", "w").write(far)
 near = spare.sub(lambda m: f"{m.group(1)}{int(m.group(2)) + 216} {m.group(3)}{m.group(4)}", text, count=1)
 open(f"{folder}/spare_shifted.def", "w").write(near)
+
+# a cell added to the dispatch island beside its first inverter, which the island of the earlier layout lacks
+inverter = re.compile(r"^(\s*- )spare_disp_inv0( \S+ \+ \w+ \( )(\d+) (\d+)( \) \w+ ;\n)", re.M)
+first = inverter.search(text)
+extra = f"{first.group(1)}spare_disp_inv9{first.group(2)}{int(first.group(3)) + 216} {first.group(4)}{first.group(5)}"
+grown = text[:first.end()] + extra + text[first.end():]
+grown = re.sub(r"^COMPONENTS (\d+) ;", lambda m: f"COMPONENTS {int(m.group(1)) + 1} ;", grown, flags=re.M)
+open(f"{folder}/spare_added.def", "w").write(grown)
