@@ -621,11 +621,11 @@ port-terms:
 # SIGNOFF_FLAGS takes the sign-off command's --release and --record
 SIGNOFF_FLAGS ?=
 
-# release 1.5's layout, rebuilt from its own commit beside this one, is the start of the frozen check of pins,
+# release 1.6's layout, rebuilt from its own commit beside this one, is the start of the frozen check of pins,
 # pin order and outline; its tree keeps build/ as a link to the folder that holds its results
-PREVIOUS_RELEASE := bea3dfc
-PREVIOUS_NAME := 1.5
-PREVIOUS_DIR := $(abspath $(BUILD_DIR))/release_1_5
+PREVIOUS_RELEASE := a486193
+PREVIOUS_NAME := 1.6
+PREVIOUS_DIR := $(abspath $(BUILD_DIR))/release_1_6
 PREVIOUS_LAYOUT := $(PREVIOUS_DIR)/$(DESIGN)/7_eco.def
 
 .PHONY: previous-release
@@ -644,7 +644,7 @@ OWN_CHECKS := check-floorplan check-spares check-spares-kept $(CHECK_TARGETS) ch
 SIGNOFF_STEPS := signoff-command views $(OWN_CHECKS) ir-map
 STEPS_DIR := $(abspath $(BUILD_DIR))/signoff_steps
 
-# release 1.5's layout is built at the same time as this one's, and a failure there stops the run. Then each step
+# release 1.6's layout is built at the same time as this one's, and a failure there stops the run. Then each step
 # runs whatever the steps before it gave, with its output shown and kept in a log of its own: the views follow the
 # sign-off command, so that their parasitics are its own. The last lines count the steps that passed and name
 # each one that missed, with its FAIL lines, and make fails when any step missed
@@ -741,7 +741,7 @@ handoff: final
 	cd $(HANDOFF_DIR) && sha256sum $$(ls | grep -v SHA256SUMS) > SHA256SUMS
 	ls -l $(HANDOFF_DIR)
 
-# this layout's abstract against release 1.5's, which its own tree writes: outline and every pin's shapes; a copy
+# this layout's abstract against release 1.6's, which its own tree writes: outline and every pin's shapes; a copy
 # with one pin moved must fail
 PREVIOUS_LEF := $(PREVIOUS_DIR)/$(DESIGN)/views/$(DESIGN).lef
 

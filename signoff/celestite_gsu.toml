@@ -12,9 +12,9 @@ synth = "build/celestite_gsu/1_synth.v"
 def = "build/celestite_gsu/$layout.def"
 gds = "build/celestite_gsu/$layout.gds"
 
-# the start is release 1.5's final layout, rebuilt from its commit, and the block's outside is kept
+# the start is release 1.6's final layout, rebuilt from its commit, and the block's outside is kept
 [frozen]
-start = "build/release_1_5/celestite_gsu/7_eco.def"
+start = "build/release_1_6/celestite_gsu/7_eco.def"
 keep = ["pins", "pin_order", "outline"]
 
 [[mode]]
