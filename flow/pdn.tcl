@@ -19,12 +19,20 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -off
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.16 -pitch 6.25 -offset 1.5
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 6.25 -offset 1.5
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch 6.25 -offset 1.5
-# a core m5 strap in each channel between two facing macros that the regular straps miss, so that the
-# rails across the channel are fed from inside it and not from one end alone
+# core m5 strap pairs in each channel between two facing macros: one at each edge of the channel and one in its
+# middle, less those that a regular strap inside the channel stands near (the regular straps stop at the macros'
+# halos), so that no rail across the channel is fed from one end
+# alone or runs more than about 2 um to a strap; the clock gates and root buffers that gather in a channel draw
+# more current than its single regular or middle strap carries over the thin rails
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core_left [expr {[[$block getCoreArea] xMin] / double($dbu)}]
+set core_right [expr {[[$block getCoreArea] xMax] / double($dbu)}]
 set strap_width [expr {2 * 0.12 + 0.072}]
+set regular_straps {}
+for {set x [expr {$core_left + 2.16}]} {$x < $core_right} {set x [expr {$x + 10.8}]} {
+  lappend regular_straps $x
+}
 set macro_spans {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
@@ -38,16 +46,28 @@ foreach left [lrange $macro_spans 0 end-1] right [lrange $macro_spans 1 end] {
   if {$right_y0 >= $left_y1 || $left_y0 >= $right_y1} continue
   set from [expr {$left_x1 + $macro_halo_x}]
   set to [expr {$right_x0 - $macro_halo_x}]
-  set covered 0
-  for {set x [expr {$core_left + 2.16}]} {$x < $to} {set x [expr {$x + 10.8}]} {
-    if {$x >= $from && $x + $strap_width <= $to} {
-      set covered 1
+  foreach place [list [expr {$from + 0.216}] [expr {($from + $to - $strap_width) / 2.0}] [expr {$to - 0.216 - $strap_width}]] {
+    set offset [expr {round(($place - $core_left) / 0.054) * 0.054}]
+    set x [expr {$core_left + $offset}]
+    if {$x < $from - 1e-6} {
+      set offset [expr {$offset + 0.054}]
+    } elseif {$x + $strap_width > $to + 1e-6} {
+      set offset [expr {$offset - 0.054}]
     }
+    set x [expr {$core_left + $offset}]
+    set near ""
+    foreach regular $regular_straps {
+      if {$regular >= $from && $regular + $strap_width <= $to && abs($regular - $x) < $strap_width + 1.0} {
+        set near $regular
+      }
+    }
+    if {$near ne ""} {
+      puts [format "pdn: channel between %.3f and %.3f um: regular strap at %.3f um near %.3f um" $from $to $near $x]
+      continue
+    }
+    puts [format "pdn: channel strap at %.3f um between %.3f and %.3f um" $x $from $to]
+    add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset $offset -number_of_straps 1
   }
-  if {$covered} continue
-  set offset [expr {round((($from + $to - $strap_width) / 2.0 - $core_left) / 0.054) * 0.054}]
-  puts [format "pdn: channel strap at %.3f um between %.3f and %.3f um" [expr {$core_left + $offset}] $from $to]
-  add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset $offset -number_of_straps 1
 }
 
 add_pdn_connect -grid core -layers {M1 M2}
