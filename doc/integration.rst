@@ -310,20 +310,21 @@ earliest sinks are the macro clock pins.
 ======  ============  ================================  ==================
 Corner  Clock         Reference arrival, early to late  Liberty insertion
 ======  ============  ================================  ==================
-SS      ``core_clk``  243.2 to 290.4 ps                 139.2 to 278.4 ps
-SS      ``apb_clk``   53.9 to 66.3 ps                   41.8 to 45.8 ps
-FF      ``core_clk``  153.9 to 181.9 ps                 86.8 to 176.5 ps
-FF      ``apb_clk``   31.9 to 38.4 ps                   26.4 to 29.2 ps
+SS      ``core_clk``  246.0 to 293.4 ps                 165.3 to 274.3 ps
+SS      ``apb_clk``   52.5 to 64.6 ps                   39.6 to 43.6 ps
+FF      ``core_clk``  147.9 to 173.9 ps                 98.8 to 167.4 ps
+FF      ``apb_clk``   31.1 to 37.2 ps                   24.7 to 27.4 ps
 ======  ============  ================================  ==================
 
-The reference registers are ``u_intake.g_beat_entry[0].sdat_beat[12]$_DFF_P_``
+The reference registers are ``u_context.g_context[3].addressed_q[24]$_SDFF_PP0_``
 for ``core_clk`` and ``u_apb.u_slave.prdata[11]$_DFFE_PP_`` for ``apb_clk``, as
 the hand-off constraints name them. The arrivals include the
 BUFx2_ASAP7_75t_R driver at the clock port and the 5% derates, on the
 hand-off SPEF of the corner. They were measured by ``make
-reference-arrivals`` on the build of release 1.6 (run record "Release 1.6");
-on releases 1.4 and 1.5 the table read 227.6 to 273.2 ps for ``core_clk`` at
-SS, at ``u_intake.g_context[1].base[15]$_DFF_P_``. The constraints pick the
+reference-arrivals`` on the build of release 1.7 (run record "Release 1.7");
+on release 1.6 the table read 243.2 to 290.4 ps for ``core_clk`` at SS, at
+``u_intake.g_beat_entry[0].sdat_beat[12]$_DFF_P_``, and on releases 1.4 and
+1.5 227.6 to 273.2 ps, at ``u_intake.g_context[1].base[15]$_DFF_P_``. The constraints pick the
 register at the mean arrival of each layout's tree, so a chip built against
 an earlier release must take the new reference arrival. The Liberty figures
 are the clock rise at the smallest input slew of the table.
@@ -420,17 +421,21 @@ the clock pin, so the model cannot give that credit, and the chip sees the
 outputs that much later. The difference is on the safe side. On input paths
 the block's timing gives no such credit. The results are from the build of
 release 1.6 (run record "Release 1.6"), and the method from run record
-"Hand-off views and the integration check".
+"Hand-off views and the integration check". The table was not measured
+again on release 1.7's new layout; there the view check finds every port
+within 1.58 ps once the credit is off (run record "Release 1.7").
 
 Spare cells and engineering changes
 -----------------------------------
 
-The layout carries 488 spare cells for metal-only changes: 32 islands of 15
+The layout carries 563 spare cells for metal-only changes: 37 islands of 15
 cells (two each of INVx1, NAND2x1, NOR2x1, AOI21x1 and OAI21x1, and one each
 of XOR2x1, BUFx2, SDFHx1, TIEHIx1 and TIELOx1), and a tie cell of the other
 value beside each of the eight tie cells of the minor revision. They take
-51.7 µm\ :sup:`2`, 0.84% of the placed cells. Releases 1.3 and 1.4 keep every
-one of them where release 1.2 placed it, and use none. An island stands beside
+59.7 µm\ :sup:`2`, 0.86% of the placed cells of release 1.7. Releases 1.3 to
+1.7 keep release 1.2's 32 islands and revision spares where release 1.2
+placed them, and use none; release 1.7 adds five islands on the grid for the
+larger logic of revision 1.3. An island stands beside
 the port registers of each interface, amid the ``apb_clk`` registers and at
 the south mouth of each macro channel, and the rest are spread over the core
 by cell density. The Specification, section Spare cells, gives the rule and
@@ -445,7 +450,7 @@ unclocked, needs no exception. Spares and revision ties are fixed where placemen
 them, so the clock tree, repair and routing never move or resize them. A metal-only change takes a spare by cutting its inputs
 from the tie net and wiring it in on the routing layers alone.
 
-The minor revision in ``ID`` (0x00C) reads 3 in release 1.6. Each of its
+The minor revision in ``ID`` (0x00C) reads 3 in releases 1.6 and 1.7. Each of its
 eight bits is driven by a tie cell of its own, whose net reaches nothing but
 that bit's read logic (``make check-revision-ties`` checks it on the final
 netlist). Moving a bit's readers to the spare tie beside it changes the bit
@@ -469,17 +474,18 @@ holds this block's change. ``make eco`` runs it:
    cells added and resized, the nets rerouted and the stage's run time.
 
 Views, sign-off, the own checks and ``make handoff`` read ``7_eco`` when the
-block has a change file. Release 1.5 keeps release 1.4's logic and layout
-flow, and its ``7_eco`` is release 1.4's byte for byte. Sign-off's
-``[frozen]`` check refuses a start equal to the layout it judges, so it
-compares ``7_eco`` with release 1.4's routed layout before fill, which ``make
-previous-release`` rebuilds from its commit, and checks that the pins, their
-order and the outline are unchanged. ``make compare-lef`` holds the hand-off
-LEF to release 1.4's, and ``make check-spares-kept`` every spare cell to its
-place in release 1.4. Release 1.4, a new layout of release 1.3's logic, was
-compared with release 1.3's final layout in the same way, and release 1.3 with
-release 1.2's. Releases 1.1 and 1.2 compared ``7_eco`` with their own routed
-layout before fill and also kept the logic, the placement and the clock tree.
+block has a change file. Release 1.7 is a new layout of logic revision 1.3
+on release 1.2's floorplan. Sign-off's ``[frozen]`` check compares its
+``7_eco`` with release 1.6's final layout, which ``make previous-release``
+rebuilds from its commit, and checks that the pins, their order and the
+outline are unchanged. ``make compare-lef`` holds the hand-off LEF to
+release 1.6's, and ``make check-spares-kept`` every spare cell of release
+1.6 to its place. Each earlier release was compared with the one before it
+in the same way; release 1.5, which kept release 1.4's logic and layout
+byte for byte, was compared with release 1.4's routed layout before fill,
+since ``[frozen]`` refuses a start equal to the layout it judges. Releases
+1.1 and 1.2 compared ``7_eco`` with their own routed layout before fill and
+also kept the logic, the placement and the clock tree.
 
 The change lifts every end at FF to +6 ps on sign-off's parasitics (+5 ps,
 and the 1 ps that the stage accepts against sign-off). On the release 1.1

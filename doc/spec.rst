@@ -709,7 +709,10 @@ from an earlier one shares its island, which is the case for the APB ports
 and the ``apb_clk`` registers. The core is then cut into 6 x 4 bins. Each
 bin is given one island per 1,800 placed cells, rounded, less the islands
 already in it, and these go to the middle of equal slices of the bin's cells
-by x. Every island is kept clear of the macros and their halos. Beside each
+by x. A layout that keeps an earlier release's islands (below) takes them in
+place of the islands at the targets, and the grid then gives each bin what
+its quota asks beyond the kept islands in it, so the islands grow with the
+logic. Every island is kept clear of the macros and their halos. Beside each
 of the eight tie cells of the minor revision in ``ID``, a tie cell of the
 other value (``spare_revision_<N>``) is placed, so that a metal-only change
 can flip the bit.
@@ -717,11 +720,18 @@ can flip the bit.
 ===============================  ==============================================
 Spare cells                      Figure
 ===============================  ==============================================
-Islands                          32 (14 at targets, 18 on the grid)
-Cells                            480 in islands and 8 revision ties, 488 in all
-Area                             51.7 µm\ :sup:`2`
-Share of the placed cells        0.92% of 53,211 at placement
+Islands                          37: 32 kept from release 1.2 (14 at targets,
+                                 18 on the grid), 5 added on the grid
+Cells                            555 in islands and 8 revision ties, 563 in all
+Area                             59.7 µm\ :sup:`2`
+Share of the placed cells        0.92% of 60,895 at placement, 0.86% of
+                                 65,345 in the routed layout
 ===============================  ==============================================
+
+The figures are from the build of release 1.7 (run record "Release 1.7").
+Release 1.2 placed 32 islands for its 53,211 cells at placement. Logic
+revision 1.3 has 60,895 there in the same core, and the grid adds an island
+in each of the five bins whose quota grew: ``grid18`` to ``grid22``.
 
 The floorplan check requires the spare cells to be 0.8% to 1.2% of the
 placed cells, every island to hold the whole mix within 3 µm of its middle,
@@ -732,12 +742,16 @@ with the new placement. In the final layout every spare must stand where placeme
 it, as the same cell, tied and open.
 
 From release 1.3 on, a new layout keeps release 1.2's spares. Their places
-are generated from release 1.2's layout into the block setting
-``spare_places.tcl``, and placement puts every island cell, each revision
-tie and its spare there, fixed, before legalization, so the other cells are
-legalized around them. ``make check-spares-kept`` holds the final layout's
-spares to release 1.2's, where a revision spare may be the tie of the other
-value when its bit changed.
+are written from release 1.3's layout, which holds them where release 1.2
+put them, into the block setting ``spare_places.tcl`` (``make
+kept-places``), and placement puts every island cell, each revision tie and
+its spare there, fixed, before legalization, so the other cells are
+legalized around them. Islands that the grid adds are legalized with the
+logic. ``make check-spares-kept`` holds the final layout to the previous
+release's: each of that layout's spares in its place as its cell, where a
+revision spare may be the tie of the other value when its bit changed, and
+no cell added to one of its islands. An island that the previous layout has
+no cell of is reported as new; the check against placement judges it.
 
 Engineering changes
 ~~~~~~~~~~~~~~~~~~~
@@ -776,16 +790,22 @@ Logic revision 1.3 (release 1.6) adds about 3,100 registers to the beat
 queues and changes the load pipes' context choice, on one of the block's
 critical paths, so it too is a new layout on the same floorplan, compared
 with release 1.5's final layout by ``[frozen]``. Synthesized alike, it has
-54,314 cells against 48,614.
+54,314 cells against 48,614. Release 1.7 lays out the same logic anew, with
+the added spare islands and the channel straps, and ``[frozen]`` compares it
+with release 1.6's final layout.
 
 Power grid
 ----------
 
 The grid has M1 and M2 rails on the standard-cell rows, M5 and M6 straps,
 denser over the macro band, and an M7, M8 and M9 mesh fed from bumps on M9.
-A channel between two facing macros that the regular M5 straps miss gets a
-strap pair of its own, so that its rails are not fed from one end alone (the
-channels between address banks 2 and 3 and between data banks 1 and 2).
+Each channel between two facing macros gets an M5 strap pair at each edge
+and one in its middle, less those that a regular strap inside the channel
+stands near, so that no rail across a channel is fed from one end alone or
+runs more than about 2 µm to a strap (18 pairs in the seven channels). The
+clock gates of the contexts and the root buffers of their trees, the
+block's densest switching current, gather in the channel between address
+banks 2 and 3.
 The bump array has a 50 µm pitch, with VDD and VSS alternating in a
 checkerboard, so each rail has one bump per 5,000 µm\ :sup:`2`. A 165 x 110 µm
 core holds between three by two and four by three bump sites, depending on

@@ -351,3 +351,33 @@ figure.
      - 0
      - 54,314
      - 10,414
+   * - 029a
+     - 0381d02
+     - release 1.7, first layout with the five added spare islands (563 spares, 0.85%): flow (no ECO change), make signoff with --record stopped after ir failed (2.42% VDD, 2.70% VSS against 2.4%, at the context clock gates' root buffers at the east edge of the channel between address banks 2 and 3); slack from the ECO's start on sign-off's parasitics
+     - 0 (+46.4)
+     - 0
+     - +7.9
+     - --
+     - 0
+     - 54,314
+     - 10,414
+   * - 029
+     - 47ecd96
+     - release 1.7 candidate: strap pairs at both edges of every macro channel, flow (no ECO change), make signoff with --record (SIGNOFF PASS, 30 passed; record written; 17 of 17 steps, every own check), make census, make compare-lef against release 1.6, CI 7 of 7 (on 0381d02)
+     - 0 (+55.9)
+     - 0
+     - +8.1
+     - --
+     - 0
+     - 54,314
+     - 10,414
+   * - 029b
+     - 9730908
+     - release 1.7 from a fresh clone: flow (layout byte for byte run 029's), ECO (no change), make signoff with the release bars (SIGNOFF PASS, 31 passed; frozen against release 1.6's final layout, record 29 of 29; 17 of 17 steps, every own check), CI 7 of 7
+     - 0 (+55.9)
+     - 0
+     - +8.1
+     - --
+     - 0
+     - 54,314
+     - 10,414

@@ -11,70 +11,136 @@ block is flat, in ASAP7, clocked at 800 MHz, with about 54,300 standard cells
 and eight SRAM macros (four 128x64 address banks and four 64x64 data banks).
 APB on its own clock gives the enables, fault status, event counters and the
 block's revision, which identifies the logic (releases 1.1 and 1.2 read 1.1,
-releases 1.3 to 1.5 read 1.2, release 1.6 reads 1.3).
+releases 1.3 to 1.5 read 1.2, releases 1.6 and 1.7 read 1.3).
 
-![Routed layout of release 1.6: address banks in the west half and data banks in the east half of the macro band](runs/layout.png)
+![Routed layout of release 1.7: address banks in the west half and data banks in the east half of the macro band](runs/layout.png)
 
-Release 1.6 is logic revision 1.3, laid out anew on release 1.2's outline,
-pins and pin order: with the block disabled, the beats of ops already taken
-no longer wait behind the beats of a descriptor not yet taken (five-entry
-beat queues), sustained gathers with L1 hits issue two elements a cycle, and
-the hand-off timing models are written in the functional mode. Release 1.6
-(commit a486193) is signed off: its release run, `make -k signoff
-SIGNOFF_FLAGS=--release` on a fresh clone alone on the machine, ended in
-SIGNOFF PASS (31 passed, [frozen] against release 1.5, lock, faults and
-record among them; run record 028).
-Its full-load power, leakage, idle ratio, cell area and spare share miss
-release 1.4's targets with the larger beat queues (see [Release
-1.6](#release-16-commit-a486193) and [Status](#status)).
-Releases 1.5 (commit bea3dfc), 1.4 (commit 2732b43), 1.3 (commit 47bd106),
+Release 1.7 is release 1.6's logic (revision 1.3) laid out anew on release
+1.2's outline, pins and pin order, with five spare islands added for the
+larger logic (563 spare cells, 0.86% of the placed cells, against 0.76%) and
+strap pairs at both edges of every macro channel. `make signoff` now runs
+every step to its end and names each one that missed. Release 1.7 (commit
+9730908) is signed off: its release run, `make signoff
+SIGNOFF_FLAGS=--release` on a fresh clone, passed 17 of 17 steps, the
+sign-off command in SIGNOFF PASS (31 passed, [frozen] against release 1.6,
+lock, faults and record among them) and every own check (run record 029).
+Its full-load power, leakage, idle ratio, cell area and hold-cell count miss
+release 1.4's targets (see [Release 1.7](#release-17-commit-9730908) and
+[Status](#status)).
+Releases 1.6 (commit a486193), 1.5 (commit bea3dfc), 1.4 (commit 2732b43), 1.3 (commit 47bd106),
 1.2 (commit a95bcac), 1.1 (commit 362865c) and 1.0 (commit 44e269c) stay
 buildable. See [Releases](#releases).
 
 ## Targets and results
 
-Figures come from the build of commit 36ffbf8 (run record 028, "Release
-1.6"): its whole sign-off run with `--record`, its own checks, `make census`
-and `make compare-lef`; the release run on commit a486193 rebuilt that
-layout byte for byte. Power and timing targets are the specification's at
+Figures come from the build of commit 47ecd96 (run record 029, "Release
+1.7"): its `make signoff` with `--record`, which ran the sign-off command,
+the views, its own checks and the IR map, then `make census`, `make
+compare-lef` and `make reference-arrivals`. The release run on commit 9730908 rebuilt that layout
+byte for byte. Power and timing targets are the specification's at
 SS (0.63 V, 100 C, 5% OCV); hold is judged at every corner. The run records
 are in runs/ (table: runs/index.rst).
 
 | Target | Limit | Measured | Where |
 | --- | --- | --- | --- |
-| Clock, setup at SS (5% OCV, 40 ps uncertainty) | core_clk 1.25 ns, apb_clk 10 ns | met, worst setup slack +52.4 ps, from a context's fault element into the address banks' read address (the repair margins keep +40 ps) | sign-off slack |
-| Hold at SS, TT and FF (8 ps uncertainty) | slack at least 0 | met, worst +29.8, +15.3 and +7.7 ps in both modes | sign-off slack |
+| Clock, setup at SS (5% OCV, 40 ps uncertainty) | core_clk 1.25 ns, apb_clk 10 ns | met, worst setup slack +55.9 ps, from a context's fault element into the address banks' read address (the repair margins keep +40 ps) | sign-off slack |
+| Hold at SS, TT and FF (8 ps uncertainty) | slack at least 0 | met, worst +30.3, +15.8 and +8.1 ps in both modes | sign-off slack |
 | Port budgets from the mean clock arrival | 500 ps north, 560 ps south, 5 ns APB | met in func and shift | sign-off sdc and slack |
-| Clock insertion delay, every mode, SS | 350 ps | core_clk 309 ps, apb_clk 67 ps, in func and shift | own check |
+| Clock insertion delay, every mode, SS | 350 ps | core_clk 307 ps, apb_clk 65 ps, in func and shift | own check |
 | SLVT share | 32% of cells | 0.0% | own check |
-| Idle standard-cell power | 15% of full load at SS (release 1.4: 5.0%) | SS 5.3% (0.638 of 12.042 mW), over release 1.4's 5.0%, open; typical 3.4% (0.513 of 14.982 mW) | own check on the routed netlist's activity |
-| One context on one load pipe | 40% of full load at SS | SS 27.2% (3.272 mW); typical 25.8% (3.867 mW) | own check |
+| Idle standard-cell power | 15% of full load at SS (release 1.4: 5.0%) | SS 5.8% (0.700 of 12.106 mW), over release 1.4's 5.0%, open; typical 3.8% (0.578 of 15.052 mW) | own check on the routed netlist's activity |
+| One context on one load pipe | 40% of full load at SS | SS 27.5% (3.335 mW); typical 26.1% (3.933 mW) | own check |
 | No SRAM enabled in an idle cycle | none | none at 400 edges; no macro clock toggles | own check |
-| Static IR drop per rail at full-load power | 2.4% of 0.63 V = 15.1 mV (3% at 1.25 times) | VDD 14.1 mV, VSS 11.5 mV (2.02% and 1.64% of the typical corner's 0.70 V, at typical power) | sign-off ir at the worst bump alignment; sweep in run 005 |
-| Outline, fixed at RTL freeze | die at most 20,451 µm² | 20,450.1 µm² (core 169.398 x 113.400 µm), the outline, pins and pin order of release 1.2; 60.5% start utilization with logic revision 1.3 (52.0% at RTL freeze) | sign-off goals and frozen; floorplan check; `make compare-lef` |
+| Static IR drop per rail at full-load power | 2.4% of 0.63 V = 15.1 mV (3% at 1.25 times) | VDD 8.5 mV, VSS 10.9 mV (1.22% and 1.56% of the typical corner's 0.70 V, at typical power) | sign-off ir at the worst bump alignment; sweep in run 005 |
+| Outline, fixed at RTL freeze | die at most 20,451 µm² | 20,450.1 µm² (core 169.398 x 113.400 µm), the outline, pins and pin order of release 1.2; 60.9% start utilization with logic revision 1.3 (52.0% at RTL freeze) | sign-off goals and frozen; floorplan check; `make compare-lef` |
 | Gather throughput | two elements a cycle with L1 hits, sustained over eight contexts, so 16 cycles a 32-element gather | 16.00 cycles a 32-element gather on the sustained stream (32.00 for 64 elements of 32 bits) | testbench figure gather_issue_cycles |
 | Gather throughput under misses | none (figure at REPLAY_DEPTH 16) | 17.5 cycles a 32-element gather with 10% of lines missing and fills 40 cycles after the request | testbench figure miss_gather_cycles, run 011 |
 | Last return to first writeback beat | 6 cycles, testbench figure | beat 0 at the fifth edge after the edge that takes the last return; the figure, counted to the edge that raises wb_valid, reads 4 | testbench figure wb_latency_cycles |
-| Size | about 48,000 cells (plan); about 54,000 corrected for the five-entry beat queues | 54,306 cells with REPLAY_DEPTH = 16 (48,606 in release 1.5); 64,563 placed with buffers and hold cells | sign-off size and placement; run 028 |
-| Routing | signal M1 to M7, power on M8 and M9 | signal on M2 to M7, 575,830 µm, 0 router violations | sign-off routing |
+| Size | about 48,000 cells (plan); about 54,000 corrected for the five-entry beat queues | 54,306 cells with REPLAY_DEPTH = 16 (48,606 in release 1.5); 65,345 placed with buffers, hold cells and spares | sign-off size and placement; run 029 |
+| Routing | signal M1 to M7, power on M8 and M9 | signal on M2 to M7, 576,546 µm, 0 router violations | sign-off routing |
 | DRC and LVS | no class beyond a stock block's | pass | sign-off drc and lvs |
 | Testbench, coverage, mutants | every run passes; 90% of lines and branches; 26 of 30 and 14 of 20 | 12 runs pass in the sign-off simulator and in the four-state simulator from X, and a failing run exits 1 in both; 99.8% of lines and 99.4% of branches; 28 of 30 and 18 of 20; the 10 planted faults are caught | sign-off bench, coverage, mutants and faults; `make check-bench-runs` |
 | Gate-level simulation | every run from three random starts and all ones | 24 of 24 (both netlists) | sign-off gatesim |
 | Scan | 17 chains, shift at 100 MHz | 17 chains in clock-tree order, 14,548 scan flops, every chain flushed; shift setup +967.6 ps; spare flops off the chains | own check; runs 013 and 018 |
-| Hold cells | release 1.4: at most release 1.3's 2,406 | 2,158 cells, 173.8 µm²: 28 on shift paths, 2,107 on input ports, 23 other | make census |
-| Full-load standard-cell power | release 1.4: at most release 1.2's 11.932 mW at SS | 12.042 mW (release 1.5: 11.856 mW), with about 3,100 more registers; open | own check |
-| Leakage at full load | release 1.4: at most 0.150 mW at SS | 0.199 mW, with 4,297 low-threshold cells outside the clock network (release 1.5: 0.170 mW); open | own check, `make census` |
-| Cell area | release 1.4: at most release 1.3's 8,892.5 µm² | 10,465 µm² with the five-entry beat queues (release 1.5: 8,924.8 µm²); open | sign-off size |
-| Spare cells for metal-only changes | about 1% of the placed cells, an island at each interface, the APB domain and each macro pair | release 1.2's 488 cells (32 islands and 8 revision spares, 51.7 µm²) in their places, 0.76% of the 64,563 placed cells, under the spare check's 0.8%; open; none used by releases 1.3 to 1.6 | floorplan, spare and kept-spare checks |
-| Revision register | ID at 0x00C reads the logic's revision, minor bits settable by metal | 0x47530103 (1.3, the logic of release 1.6); each minor bit read from its own tie cell alone | testbench; own revision-tie check |
-| Engineering change | [frozen] against the previous release: pins, pin order, outline | against release 1.5's final layout, 0 pin, order and outline changes; a new layout, so every cell may move | sign-off frozen |
-| Hand-off views | LEF and Liberty agree with the block | pins on their edges; models in the functional mode, every arc on a path of the block; every port within 1.59 ps once the clock credit is taken off; SPEF is sign-off's extraction; LEF outline and pins equal release 1.5's | own view check; `make compare-lef` |
+| Hold cells | release 1.4: at most release 1.3's 2,406 | 2,829 cells, 223.5 µm²: 17 on shift paths, 2,804 on input ports, 8 other (release 1.6: 2,158); open | make census |
+| Full-load standard-cell power | release 1.4: at most release 1.2's 11.932 mW at SS | 12.106 mW (release 1.6: 12.042 mW, release 1.5: 11.856 mW), with about 3,100 more registers than release 1.5; open | own check |
+| Leakage at full load | release 1.4: at most 0.150 mW at SS | 0.207 mW, with 5,462 low-threshold cells outside the clock network (release 1.6: 0.199 mW, release 1.5: 0.170 mW); open | own check, `make census` |
+| Cell area | release 1.4: at most release 1.3's 8,892.5 µm² | 10,518 µm² with the five-entry beat queues (release 1.6: 10,465 µm², release 1.5: 8,924.8 µm²); open | sign-off size |
+| Spare cells for metal-only changes | about 1% of the placed cells, an island at each interface, the APB domain and each macro pair | 563 cells, 59.7 µm²: release 1.2's 32 islands and 8 revision spares in their places and 5 islands added on the grid for the larger logic; 0.86% of the 65,345 placed cells; none used by releases 1.3 to 1.7 | floorplan, spare and kept-spare checks |
+| Revision register | ID at 0x00C reads the logic's revision, minor bits settable by metal | 0x47530103 (1.3, the logic of releases 1.6 and 1.7); each minor bit read from its own tie cell alone | testbench; own revision-tie check |
+| Engineering change | [frozen] against the previous release: pins, pin order, outline | against release 1.6's final layout, 0 pin, order and outline changes; a new layout, so every cell may move | sign-off frozen |
+| Hand-off views | LEF and Liberty agree with the block | pins on their edges; models in the functional mode, every arc on a path of the block; every port within 1.58 ps once the clock credit is taken off; SPEF is sign-off's extraction; LEF outline and pins equal release 1.6's | own view check; `make compare-lef` |
 
 ## Releases
 
 Each release is named by the commit that its release run was made on. A
 release's run record in runs/ gives the verdict, the report lines and the
 times.
+
+### Release 1.7, commit 9730908
+
+Logic revision 1.3 (`ID` 0x47530103), release 1.6's logic, laid out anew on
+release 1.2's outline, pins and pin order (run record 029). What changed:
+
+- `make signoff` runs the sign-off command, the views, each own check and
+  the IR map one by one, each to its end whatever the others gave, keeps
+  each step's output in build/signoff_steps/, and ends with the count of
+  steps that passed and each step that missed with its FAIL lines; make
+  fails when one missed. Release 1.6's `make signoff` stopped at the first
+  own check that failed.
+- The lines of planted cases, the faulty copies that a check must fail on,
+  read `planted <case>, caught: ...` and carry no FAIL.
+- A layout that keeps release 1.2's spare islands also gets the islands
+  that the grid's rule gives the bins whose logic grew: five on logic
+  revision 1.3, so 563 spare cells, 0.86% of the placed cells (release 1.6:
+  488, 0.76%, under the spare check's 0.8%). `make check-spares-kept` holds
+  every spare of the previous release in its place, fails on a cell added
+  to one of its islands, and reports the new islands.
+- Each macro channel has an M5 strap pair at each edge and one in the
+  middle (18 pairs, 2 before), which took the worst static drop from 17.0
+  mV on this release's first layout, and 14.1 mV on release 1.6's, to 8.5
+  mV on VDD.
+- The previous release, the start of [frozen], the kept spares, `make
+  compare-lef` and `make change-count`, is release 1.6.
+
+Verdict: `make signoff SIGNOFF_FLAGS=--record` on the build of commit
+47ecd96 passed 17 of 17 steps: the sign-off command ended in SIGNOFF PASS
+(30 passed; not applicable: antenna, rebuilt, levels, record) and wrote
+runs/signoff.csv (commit 9730908), and the views, every own check and the
+IR map passed. [frozen] found 0 pin, pin order and outline changes against
+release 1.6's final layout, rebuilt from its commit, and faults caught the
+ten planted faults.
+
+The release run, `make signoff SIGNOFF_FLAGS=--release` on a fresh clone of
+9730908 with an empty build folder, rebuilt the same layout (7_eco.def
+SHA-256 43d5aa2a...) and release 1.6's beside it (643bfc4b..., the
+release's) in 14 minutes; the sign-off command ended in SIGNOFF PASS (31
+passed; not applicable: antenna, rebuilt, levels) after 51 minutes, with
+the record check finding 29 of 29 figures as recorded, and the views, every
+own check and the IR map followed: 17 of 17 steps, and make returned 0. `.ci/run` with an empty HOME passed 7 of 7 steps on a fresh
+clone of 9730908 (537 s). The commits after 9730908 change the run records
+and documents alone.
+
+| Target | Limit | Release 1.6 | Release 1.7 |
+| --- | --- | --- | --- |
+| Sign-off | SIGNOFF PASS | 30 passed | 30 passed |
+| `make signoff` steps | all pass | stopped at check-spares | 17 of 17 |
+| Spare cells | about 1% (check: 0.8% to 1.2%) | 488, 0.76%, open | 563, 0.86%, met |
+| Setup at SS / hold at FF | +40 / +5 ps | +52.4 / +7.7 ps | +55.9 / +8.1 ps, met |
+| Static IR drop, VDD / VSS | 15.1 mV | 14.1 / 11.5 mV | 8.5 / 10.9 mV, met |
+| Cells, synthesized / placed | about 54,000 (corrected) | 54,306 / 64,563 | 54,306 / 65,345 |
+| Full-load standard-cell power | 11.932 mW | 12.042 mW | 12.106 mW, open |
+| Leakage at full load | 0.150 mW | 0.199 mW | 0.207 mW, open |
+| Idle / partial | 5.0% / 40% | 5.3% / 27.2% | 5.8%, open / 27.5% |
+| Hold cells | 2,406 | 2,158 | 2,829, open |
+| Cell area | 8,892.5 µm² | 10,465 µm² | 10,518 µm², open |
+| Wire | reported | 575,830 µm | 576,546 µm |
+
+To build release 1.6 again, clone the repository, check out commit
+a486193, make build/ a link to an empty folder, and run `make -k signoff
+SIGNOFF_FLAGS=--release` (or `make final views` for the layout and views
+alone), with the sign-off command installed. `make previous-release` on
+this release's commit builds the same layout in build/release_1_6/.
 
 ### Release 1.6, commit a486193
 
@@ -437,52 +503,58 @@ of that commit, so nothing of release 1.1 enters the build.
 
 ## Status
 
-The figures below are from the build of commit 36ffbf8 (run record 028)
+The figures below are from the build of commit 47ecd96 (run record 029)
 unless an item names another run.
 
 Closed:
 
-- Release 1.6 is signed off: the release run on commit a486193 ended in
-  SIGNOFF PASS, 31 passed, [frozen] (pins, pin order and outline against
-  release 1.5's final layout), lock, faults (10 of 10) and record (29 of 29)
-  among them (run record 028).
+- Release 1.7 is signed off: `make signoff` with `--record` on the build of
+  commit 47ecd96 passed 17 of 17 steps, the sign-off command (SIGNOFF
+  PASS, 30 passed, [frozen] against release 1.6's final layout, lock and
+  faults 10 of 10 among them) and every own check.
+  The release run on commit 9730908 passed 17 of 17 steps too: SIGNOFF
+  PASS, 31 passed, record 29 of 29 among them (run record 029).
+- `make signoff` runs every step to its end, keeps each step's output in
+  build/signoff_steps/, and ends with the count of steps that passed and
+  each step that missed with its FAIL lines. The lines of planted cases
+  read `planted <case>, caught: ...`, so every FAIL in its output is a miss
+  of the design.
+- Spare cells: 563 (release 1.2's 32 islands and 8 revision spares in their
+  places, and five islands that the grid adds for the larger logic), 0.86%
+  of the 65,345 placed cells, within the spare check's 0.8% to 1.2%; `make
+  check-spares` and `make check-spares-kept` pass, and the latter fails on a
+  planted cell added to a kept island.
+- Static IR drop 8.5 mV on VDD and 10.9 mV on VSS, with a strap pair at each
+  edge of every macro channel (the first layout of this release failed at
+  17.0 and 18.9 mV with the context clock gates' root buffers at a channel's
+  edge).
+- Setup +55.9 ps at SS and hold +8.1 ps at FF, above the 40 and 5 ps bars.
 - With the block disabled, the beats of ops already taken are taken while
-  the next op's descriptor and its beats wait: the five-entry beat queues
-  pass beats that wait on their descriptor, with the readies registered and
-  the first-load latency kept. The registers run checks five cases, which
-  hang on logic revision 1.2.
-- Sustained gathers with L1 hits issue two elements a cycle on eight
-  contexts (16.00 cycles a 32-element gather, 17.00 on revision 1.2); the
-  testbench figure gather_issue_cycles is measured on that stream and the
-  throughput run fails under two loads a cycle.
-- The hand-off Liberty models are written in the functional mode and carry
-  no arc from `core_rst_n`, `apb_rst_n` or `test_mode` (24 before); the view
-  check times the block in that mode, requires every arc of a model on a
-  path of the block, and fails on planted reset and `test_mode` arcs.
-- The documents state the eleven rules of run record 028, each figure
-  derived from the RTL and confirmed in scratch simulations.
-- Setup +52.4 ps at SS and hold +7.7 ps at FF, above the 40 and 5 ps bars;
-  IR 14.1 mV on VDD after the channel straps (2.83% on the first layout).
-- Hold cells: 2,158 against release 1.3's 2,406 (release 1.5: 3,004).
+  the next op's descriptor and its beats wait (release 1.6, logic revision
+  1.3); sustained gathers with L1 hits issue two elements a cycle (16.00
+  cycles a 32-element gather); the hand-off Liberty models carry no arc
+  from `core_rst_n`, `apb_rst_n` or `test_mode`.
 - The outline, pins and pin order of release 1.2 are kept ([frozen] against
-  release 1.5's final layout, `make compare-lef`), and so are the 488 spare
-  cells, in their places (`make check-spares-kept` finds all 488 in place;
-  revision bit 0's spare holds the other value now that the bit is 1).
-- Releases 1.5, 1.4, 1.3, 1.2, 1.1 and 1.0 stay signed off at their commits
-  and buildable from them.
+  release 1.6's final layout, `make compare-lef`), and so are release 1.2's
+  488 spare cells, in their places (`make check-spares-kept` finds all 488
+  of release 1.6's in place and reports the 75 new ones in five islands).
+- Releases 1.6, 1.5, 1.4, 1.3, 1.2, 1.1 and 1.0 stay signed off at their
+  commits and buildable from them.
 
 Open or resting on estimates:
 
 - The five-entry beat queues add about 3,100 registers, so the block is
   54,306 cells against the plan's 48,000 (corrected to about 54,000 in the
-  Specification, Sizes and margins), 10,465 µm² of cells against release
-  1.3's 8,892.5, and 12.042 mW at full load against 11.932, with 0.199 mW of
-  leakage against 0.150 and an idle ratio of 5.3% against 5.0%. These
-  targets of release 1.4 are open.
-- The 488 spare cells are 0.76% of the 64,563 placed cells, under the 0.8%
-  that `make check-spares` holds a layout to, so that check and `make
-  check-spares-kept` fail on the share. No island was added for the larger
-  logic.
+  Specification, Sizes and margins), 10,518 µm² of cells against release
+  1.3's 8,892.5, and 12.106 mW at full load against 11.932, with 0.207 mW of
+  leakage against 0.150 and an idle ratio of 5.8% against 5.0%. These
+  targets of release 1.4 are open. The five added spare islands put five
+  more flops on the `core_clk` tree, which idle power counts.
+- Hold cells: 2,829 (223.5 µm²), 2,804 of them on input ports, over release
+  1.3's 2,406, which release 1.4 set as the limit (release 1.6: 2,158,
+  release 1.5: 3,004). The count follows the capture registers' places
+  against the port budgets' reference register and moves from layout to
+  layout; this layout was not tuned for it. Open.
 - Four mutants survive in sign-off's count (28 of 30 and 18 of 20). Two are
   the clock-gate mutants of earlier releases (held open under a closed unit
   gate; `make check-gates` catches both with a watcher bound to the gate
@@ -517,10 +589,12 @@ Open or resting on estimates:
   SPEF files of the hand-off hold the same values.
 - The equivalence and RTL checks compare the functional mode only; the scan
   path rests on the scan-shift simulation through every chain.
-- The spare islands are kept where release 1.2 placed them, so six (idx,
-  cmp, fill, ld1, st and APB) stand 5.3 to 14.3 µm from the port registers
-  that they serve in this placement, against the 5 µm that the floorplan
-  check holds a layout of its own to.
+- The spare islands are kept where release 1.2 placed them, so five (idx,
+  cmp, fill, ld1 and st) stand 8.0 to 14.5 µm from the port registers that
+  they serve in this placement, against the 5 µm that the floorplan check
+  holds a layout of its own to. The places of the five islands added in
+  release 1.7 are not yet in the kept-place setting, which a later layout
+  would take from release 1.7's layout (`make kept-places`).
 - The spare flops hang on the core_clk tree and add clock power in idle.
 - No metal-only change has been made with the spares yet. The revision-tie
   check and the floorplan checks hold what such a change needs.
@@ -566,16 +640,16 @@ contain. `build/` may be a link to a folder with room for about 3 GB.
 | `make final` | Synthesis, floorplan, power grid, scan with the spare cells, placement, clock tree, routing, fill, the ECO and GDS (about 20 minutes for the flow at its fixed 6 and 8 threads, most of it in the threshold recovery of the tree and global-route stages, and about 8 for the sign-off parasitics run that the ECO reads) |
 | `make eco` | The engineering-change stage on the routed database: sign-off's parasitics of 6_final, the block's change in flow/celestite_gsu/eco.tcl, and 7_eco with its figures in reports/eco_figures.rpt |
 | `make views` | LEF abstract, SS and FF Liberty in the functional mode, netlist, sign-off's SPEF at SS, TT and FF, and both modes' SDC in build/celestite_gsu/views/ |
-| `make signoff` | Every stage, with release 1.5's layout built beside for the frozen check, the whole sign-off run, then the views, the own checks (`make own-checks`) and the IR map; `SIGNOFF_FLAGS=--release` applies the release bars |
+| `make signoff` | Every stage, with release 1.6's layout built beside for the frozen check, then the whole sign-off run, the views, each own check (`make own-checks`) and the IR map, each run to its end whatever the others gave, with its output in build/signoff_steps/; the last lines count the steps that passed and name each one that missed with its FAIL lines, and make fails when one did. `SIGNOFF_FLAGS=--release` applies the release bars. Lines of planted cases, the faulty copies that a check must fail on, read `planted <case>, caught: ...` and carry no FAIL |
 | `make check-views` | The LEF and both Liberty views in an integration top, against the routed block's own timing |
-| `make handoff` | Database, GDS, views, power reports and IR map in build/handoff/, after the view check and the LEF comparison with release 1.5; needs a sign-off run of the same layout for the IR map, and takes its parasitics from that run or from a parasitics run of its own |
+| `make handoff` | Database, GDS, views, power reports and IR map in build/handoff/, after the view check and the LEF comparison with release 1.6; needs a sign-off run of the same layout for the IR map, and takes its parasitics from that run or from a parasitics run of its own |
 | `make model` | Both protocol models and their counterexample variants (about 3 minutes, in CI) |
 | `make check-bench-runs` | Every run of the bench list on the RTL in the four-state simulator from X, twelve at once (about 12 s, in CI and `make own-checks`) |
 | `make recovered-limits` | Slew and load slack at the outputs of the cells that the threshold recovery moved, at each stage of a finished build; the tree and global-route stages are replayed to name them (about 12 minutes); nothing is rebuilt |
 | `make census` | Hold cells by origin and cell power by group at SS in reports/census.rpt, from a finished build's layout, the sign-off run's SS parasitics and the activity of `make check-power`; nothing is rebuilt, so `BUILD_DIR` can name another build |
 | `make vt-origin` | Low-threshold cells at each stage of a finished build, what each stage moved, the tree stage's setup ends by slack band before its repair with the starts of the paths to those under the margin, and the low-threshold cells in their fan-in cones, in reports/vt_origin.rpt; nothing is rebuilt |
-| `make previous-release` | Release 1.5's layout, built from its commit bea3dfc in build/release_1_5/ (about 16 minutes); the start of the frozen check, the reference of the kept spare places, `make compare-lef` and `make change-count` |
-| `make check-spares-kept` | Every spare cell of release 1.5's layout still in its place, with the same cell (a revision spare may hold the other value where the bit changed), in this layout |
+| `make previous-release` | Release 1.6's layout, built from its commit a486193 in build/release_1_6/ (about 16 minutes); the start of the frozen check, the reference of the kept spare places, `make compare-lef` and `make change-count` |
+| `make check-spares-kept` | Every spare cell of release 1.6's layout still in its place, with the same cell (a revision spare may hold the other value where the bit changed), and no cell added to one of its islands, in this layout; islands that layout has no cell of are reported as new |
 | `make change-count` | The registers and outputs whose logic differs between the previous release's synthesized netlist and this one's (about 10 minutes) |
 | `make port-terms` | Hold terms of input ports (data delay, capture against reference arrival, derates, hold time) and hold cells by interface on a stage database (`TERMS_DB`, `TERMS_PORTS`, `TERMS_CORNER`) |
 | `make reference-arrivals` | The clock arrival, early and late, at each clock's port-budget reference register and the Liberty views' clock insertion, at SS and FF, on the hand-off files, in reports/reference_arrivals.rpt |
